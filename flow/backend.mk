@@ -7,7 +7,7 @@
 
 PYTHON_EXE ?= python3
 
-.PHONY: cts grt route finish gds views
+.PHONY: cts grt route eco finish gds views
 
 # backend_stage TARGET, SCRIPT, CHECKPOINT, INPUTS, LOG, ENVIRONMENT, THREADS
 # Like openroad_stage, with a log name of its own and variables for the
@@ -42,7 +42,13 @@ $(eval $(call backend_stage,cts,cts.tcl,4_cts.odb,$(BUILD_DIR)/3_place.odb flow/
 $(eval $(call backend_stage,grt,route.tcl,5_1_grt.odb,$(BUILD_DIR)/4_cts.odb flow/backend.tcl,5_1_grt,ROUTE_STEP=global))
 $(eval $(call backend_stage,route,route.tcl,5_route.odb,$(BUILD_DIR)/5_1_grt.odb flow/backend.tcl,5_2_route,ROUTE_STEP=detailed,$(ROUTE_THREADS)))
 
-$(eval $(call backend_stage,finish,finish.tcl,6_final.odb,$(BUILD_DIR)/5_route.odb flow/backend.tcl,6_finish,))
+# Repair on the extracted routed block. Its detailed routing runs alone on
+# the machine, like the route stage's, with a thread count of its own,
+# fixed so that it repeats.
+ECO_THREADS ?= 14
+$(eval $(call backend_stage,eco,eco.tcl,5_3_eco.odb,$(BUILD_DIR)/5_route.odb flow/backend.tcl flow/extract.tcl,5_3_eco,,$(ECO_THREADS)))
+
+$(eval $(call backend_stage,finish,finish.tcl,6_final.odb,$(BUILD_DIR)/5_3_eco.odb flow/backend.tcl,6_finish,))
 
 FINAL_VIEWS := $(addprefix $(BUILD_DIR)/,6_final.v 6_final.def 6_final_slow.spef 6_final_fast.spef)
 $(FINAL_VIEWS): $(BUILD_DIR)/6_final.odb

@@ -1,0 +1,240 @@
+# ============================================================================
+# eco.tcl  Timing and slew repair on the routed database
+# ============================================================================
+
+# Global routing's estimates miss the routed wires: in run F1 the slow-corner
+# setup slack read -138 ps after repair there and -208.9 ps on the extracted
+# routed block, with 231 pins over the slew limit. This stage extracts the
+# routed block as sign-off does, repairs slew, setup and hold on those
+# parasitics, legalizes only the cells it added or resized, and gives new
+# guides only to the nets whose pins changed or moved, whose wires it
+# removes. The detailed router keeps every other wire as its starting point,
+# but its first pass still visits the whole die: on F1's routed database
+# (132 cells added, 744 changed, 2,329 nets to reroute) that pass took about
+# 25 minutes at 8 threads and ended near 8,500 violations.
+#
+# ECO_STEP=repair stops before detailed routing and writes the repaired
+# database, so that a repair can be judged in minutes.
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+set eco_step ""
+if {[info exists ::env(ECO_STEP)]} {
+  set eco_step $::env(ECO_STEP)
+}
+
+read_db $build_dir/5_route.odb
+read_timing_views
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+proc write_report {file_name lines} {
+  set channel [open $file_name w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the wires in memory, so it runs
+# in a child session (extract.tcl) on the database as written.
+set script_dir [file dirname [info script]]
+proc extract_routed {database name} {
+  global build_dir script_dir
+  set spef $build_dir/$name.spef
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -threads 1 -exit \
+    $script_dir/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
+
+# Nets that the repair changes are estimated from placement; every other net
+# keeps its extracted parasitics.
+set_parasitic_estimates
+estimate_parasitics -placement
+extract_routed $build_dir/5_route.odb 5_3_eco_extracted
+set ::clock_tree_built 1
+read_constraints
+
+puts "Routed block before repair:"
+report_scene_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/5_3_eco_electrical_before.rpt
+
+# ----------------------------------------------------------------------------
+# What the repair may change
+# ----------------------------------------------------------------------------
+
+# Each instance's master and origin, and each net's pins, before repair
+proc instance_state {} {
+  global block
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+set instances_before [instance_state]
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -max_iterations 400 -verbose
+# The kit's delay cells serve hold repair alone, as at global routing
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 10 -max_passes 10 -max_iterations 2000 -verbose
+set_dont_use [get_lib_cells */HB*]
+
+# Only cells that the repair added, resized or moved are legalized: the rest
+# keep their routed places.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $instances_before $name] &&
+      [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# A net is rerouted when its pins changed, or when one of its cells is new,
+# resized or moved.
+set changed_instances {}
+set instances_after [instance_state]
+dict for {name state} $instances_after {
+  if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne $state} {
+    dict set changed_instances $name 1
+  }
+}
+set changed_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set reroute [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  if {!$reroute} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_instances [[$iterm getInst] getName]]} {
+        set reroute 1
+        break
+      }
+    }
+  }
+  if {$reroute} {
+    lappend changed_nets $name
+  }
+}
+set added 0
+dict for {name state} $instances_after {
+  if {![dict exists $instances_before $name]} {
+    incr added
+  }
+}
+set lines [list \
+  "instances added       $added" \
+  "instances changed     [expr {[dict size $changed_instances] - $added}]" \
+  "nets rerouted         [llength $changed_nets]"]
+write_report $report_dir/5_3_eco_changes.rpt $lines
+
+puts "Repaired block, changed nets on placement estimates:"
+report_scene_slack
+
+# ----------------------------------------------------------------------------
+# Global routing of the changed nets
+# ----------------------------------------------------------------------------
+
+# The repair runs before incremental global routing starts, since with it
+# started the repair's estimates stop on routes loaded from the database
+# (GRT-0703). The changed nets are then marked for the incremental router by
+# taking one pin off and on again, so that every other net keeps its guides
+# and, in detailed routing, its wires.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.15
+global_route -start_incremental
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+foreach name $changed_nets {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+if {$eco_step eq "repair"} {
+  write_db $build_dir/5_3_eco_repair.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing of the changed nets
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $report_dir/5_3_eco_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+global_connect
+write_db $build_dir/5_3_eco.odb
+
+# ----------------------------------------------------------------------------
+# The routed result, extracted as before
+# ----------------------------------------------------------------------------
+
+extract_routed $build_dir/5_3_eco.odb 5_3_eco_final
+read_constraints
+puts "Routed block after repair:"
+report_scene_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/5_3_eco_electrical_after.rpt
+lappend lines "router violations     $violations"
+write_report $report_dir/5_3_eco_changes.rpt $lines
