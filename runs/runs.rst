@@ -10,7 +10,8 @@ corner (SS, 0.63 V, 100 C) in functional mode with 5% OCV and 32 ps of setup
 uncertainty, with ideal clocks before the clock tree and propagated clocks
 after it. Hold is the worse of the slow and fast corners, and is not judged
 before the clock tree. Rows C1 to C4 and F1 are the clock tree and routing
-runs of ``route.rst``; their slack is read at the stage named, on that
+runs of ``route.rst``, and F2 (the rebuild from a clean checkout) and E2 (the
+ECO stage's repair on F2's routed database) are those of ``rebuild.rst``; their slack is read at the stage named, on that
 stage's parasitics (placement estimates after the tree, global routes at
 global routing, extraction at sign-off).
 
@@ -30,6 +31,11 @@ C4     clock tree, repaired          cafccec     -51.95     -12,923.2   -10.18  
 F1     clock tree, repaired          cafccec     -6.94      -21.9       +9.39       not run   n/r    26,063
 F1     global route, repaired        cafccec     -229.2     -86,074     -38.5       1 cell    n/r    26,371
 F1     sign-off                      cafccec     -208.9     -82,730     -43.6       n/a       0      26,371
+F2     placement, repaired           cafccec     -9.3       -18.9       not run     not run   n/r    24,673
+F2     clock tree, repaired          cafccec     -14.63     -507.4      +7.42       not run   n/r    26,089
+F2     global route, repaired        cafccec     -403.1     -60,445     -18.3       0         n/r    26,391
+F2     sign-off                      cafccec     -309.6     -57,160     -27.4       n/a       0      26,391
+E2     ECO repair on F2, unrouted    cafccec     -59.6      n/r         -9.7        n/a       n/r    n/r
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and
@@ -45,3 +51,5 @@ their RTL column gives the nearest earlier commit.
 - ``checks.rst``: each project check seen failing on a bad input.
 - ``route.rst``: the clock tree trials C1 to C4 and the first full pass F1,
   through routing, GDS and the full sign-off.
+- ``rebuild.rst``: the rebuild F2 by ``make signoff`` from a clean checkout,
+  and the ECO stage's trials E1 and E2 on the routed databases of F1 and F2.

@@ -8,9 +8,9 @@ traversal stack in eight 256x64 banks and prunes entries beyond the culling
 distance, and sends each finished ray to the SM in four 256-bit beats. It is
 one flat block in ASAP7 at 937.5 MHz with 17 SRAM macros.
 
-![Routed block of run F1, cells coloured by unit, clock tree cells in white](runs/mhc_route.png)
+![Routed block of run F2, cells coloured by unit, clock tree cells in white](runs/mhc_route.png)
 
-The picture is the final database of run F1 (`runs/route.rst`),
+The picture is the final database of run F2 (`runs/rebuild.rst`),
 drawn by `scripts/layout_picture.py`: hit banks above, stack banks below, the culling
 store at the east end of the stack row, the northeast keep-out in dark
 green, and the clock tree's buffers in white. The placed picture of run P5 is
@@ -19,33 +19,37 @@ green, and the clock tree's buffers in white. The placed picture of run P5 is
 ## Targets and results
 
 The RTL is frozen at commit `cafccec` (Specification, RTL Freeze). The figures
-below come from run F1, the first full pass from the clock tree to sign-off,
-made with the flow of the commit that records it (`runs/route.rst`), and from
-the runs named beside them. F1 ran `make signoff` to its verdict, SIGNOFF FAIL
-with slack, clocks and electrical failing (now rows of `signoff/pending`), so
-the design is not signed off.
+below come from run F2, `make signoff` from a clean checkout of commit
+`2bde642` to its verdict (`runs/rebuild.rst`), and from the runs named beside
+them. F2's verdict was SIGNOFF FAIL: slack and record failed, clocks,
+electrical and goals were open. Its misses now stand in `signoff/pending`
+with F2's figures, and `runs/signoff.csv` holds F2's figures (a second
+`signoff run --record` on F2's files). The design is not signed off. The
+ECO stage that follows detailed routing since commit `f77a4a5` is not part
+of F2; its repair has been run on F2's routed database (E2), and no ECO
+result has been routed to the end and signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | placed: WNS -3.4 ps, TNS -4.0 ps (ideal clocks); after the clock tree: -6.94 ps, TNS -21.9 ps; signed off: -208.9 ps, 1,160 endpoints, 82.73 ns in all (open) | P6, F1 |
-| placed timing bound before the clock tree | WNS no worse than -53 ps | -3.4 ps | P6 |
-| hold at FF, 8 ps uncertainty | no violation | after the tree +9.39 ps; signed off -43.6 ps at FF, 6 endpoints (open) | F1 |
-| clock tree | SRAM clock pins 30 to 40 ps before the register tree | insertion 454.4 ps slow, 270.7 ps fast; register spread 86.2 ps slow, port registers 28.5 ps; SRAM pins 16.9 to 49.6 ps early slow (12 of 17 in 30 to 40), 14.9 to 34.0 ps fast (open) | F1 |
-| SRAM hold buffers | room for about five an input | 20 buffers, one per pin at most | F1 |
-| instances | about 48,000 placed, within a factor of two | 54,476 standard cells, 7,404 taps, 17 macros placed; the legalizer counted 63,734 movable cells after the tree and 66,491 after repair at global routing | P6, F1 |
-| SRAM macros | 17 | 17 (`RANKS` = 8) | P6 |
-| SLVT share | at most 28% of instances | 0.2% placed (repair swaps only) | P6 |
-| outline | about 1.6:1 at 52% starting utilization | die 278.208 x 174.960 um (48,675 um2), core 276.048 x 172.800 um (47,701 um2, 1.60:1); 52.04% by the plan's definition, 51.7% of the whole core | P6 |
-| keep-out | northeast, 1/4 of north by 1/5 of east, no cells, no M1 to M3 | 69.120 x 34.560 um, empty | P6 floorplan check |
-| pin edges | hits and push west, launch and pop south, drain east, APB north | as specified | P6 floorplan check |
-| scan | full scan, 8 core chains and 1 APB chain | 8 x 1,083 to 1,084 flops, 1 x 66 flops, shift simulation passes on the placed netlist | P6 |
-| global-route overflow | none in the channels between SRAM columns | none in the channels; 1 cell elsewhere after timing repair | F1 |
-| detailed routing, SRAM pins reached | no violation, all | 0 router violations after 1 h 34 min at 14 threads; 3,458 of 3,458 SRAM signal pins reached; sign-off's routing check: 0 opens, 0 shorts, 0 rule violations | F1 |
-| static IR drop | 2.5% per rail | 0.83% VDD, 0.81% VSS at 113.3 mW on the workload, TT (sign-off's limit 2.5%) | F1 |
+| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | placed: WNS -9.3 ps, TNS -18.9 ps (ideal clocks); after the clock tree: -14.63 ps, TNS -507 ps; signed off: -309.6 ps, 970 endpoints, 57.16 ns in all, and -90.3 ps at TT (open); the ECO stage's repair on F2's routed block: -59.6 ps before rerouting | F2, E2 |
+| placed timing bound before the clock tree | WNS no worse than -53 ps | -9.3 ps (P6: -3.4 ps) | F2, P6 |
+| hold at FF, 8 ps uncertainty | no violation | after the tree +7.42 ps; signed off -27.4 ps at FF, 10 endpoints, and -12.4 ps at TT (open) | F2 |
+| clock tree | SRAM clock pins 30 to 40 ps before the register tree | latency 459 ps at SS (sign-off's mean); register spread 142.2 ps slow, port registers 87.8 ps (F1: 86.2 and 28.5); SRAM pins 10.0 to 42.6 ps early slow, 5.1 to 30.6 ps fast (open) | F2 |
+| SRAM hold buffers | room for about five an input | 87 buffers, one per pin at most | F2 |
+| instances | about 48,000 placed, within a factor of two | 54,399 standard cells, 7,404 taps, 17 macros placed | F2 |
+| SRAM macros | 17 | 17 (`RANKS` = 8) | F2 |
+| SLVT share | at most 28% of instances | 4.1% on the final database | F2 |
+| outline | about 1.6:1 at 52% starting utilization | die 278.208 x 174.960 um (48,675 um2), core 276.048 x 172.800 um (47,701 um2, 1.60:1); 52.04% by the plan's definition at the floorplan, 51.7% of the whole core placed | F2 |
+| keep-out | northeast, 1/4 of north by 1/5 of east, no cells, no M1 to M3 | 69.120 x 34.560 um, empty | F2 floorplan check |
+| pin edges | hits and push west, launch and pop south, drain east, APB north | as specified | F2 floorplan check |
+| scan | full scan, 8 core chains and 1 APB chain | 8,731 scan flops traced by the shift simulation on the final netlist | F2 |
+| global-route overflow | none in the channels between SRAM columns | none anywhere after timing repair | F2 |
+| detailed routing, SRAM pins reached | no violation, all | 0 router violations after 7 iterations, 1 h 22 min at 14 threads; 3,458 of 3,458 SRAM signal pins reached; sign-off's routing, DRC and LVS checks pass | F2 |
+| static IR drop | 2.5% per rail | 0.83% at 113.4 mW on the workload, TT | F2 |
 | hit rate | at least 0.5 insertions per cycle | 0.4987 (open) | bench, workload run |
 | stack rate | at least 1.0 operations per cycle | 1.0 | bench, workload run |
 | culling latency | at most 8 cycles | 7 | bench, workload run |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, IR, power, equiv, rtl, gatesim, crossings among them); slack, clocks (port skew 65.9 ps against 53.3, clock slew at TT) and electrical (231 slew pins at SS) fail and stand in `signoff/pending` | F1 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, IR, power, equiv, rtl, gatesim, crossings among them); slack (setup and hold) failed, as did record against F1's figures; clocks (port skew 98.6 ps against 53.3, clock slew 187.9 ps at TT against 60), electrical (441 slew pins at SS) and goals (hit rate) were open | F2 |
 
 ## What is closed and what is open
 
@@ -54,31 +58,37 @@ cases, the full RTL at `RANKS` = 8, frozen at `cafccec`, the self-checking
 testbench (eleven runs, all passing), line and branch coverage of 100% in CI,
 mutant analysis within its bars (29 of 30 and 19 of 20 caught), the
 constraints for both modes with every clock-domain crossing listed, and the
-flow through placement with timing inside the placed bound. Scan chains are
-stitched by placement and pass the shift simulation. The project's floorplan
-check, the SLVT check, the four-state check and `signoff run --early` pass on
-the placed database. The clock tree, global routing, fill, GDS stream and
-hand-off view stages have run on the full design (F1): routing is clean
-with every SRAM pin reached, and sign-off's DRC, LVS, routing, IR, power,
-equivalence, RTL comparison, gate-level simulation and crossings checks pass
-on it. The scan shift simulation, four-state run, SLVT check (3.4%) and
-floorplan check pass on F1's final database.
+flow from synthesis to GDS and hand-off views. `make signoff` has rebuilt
+the design from a clean checkout and run every check to its verdict (F2):
+routing is clean with every SRAM pin reached, and sign-off's DRC, LVS,
+routing, IR, power, equivalence, RTL comparison, gate-level simulation and
+crossings checks pass on it; the scan shift simulation, four-state run, SLVT
+check (4.1%) and floorplan and scan target check pass on its final database.
 
 Open:
 
-- Setup at the slow corner is far from met after routing: -208.9 ps signed
-  off. The slot state flops fan out across the die to the drain
-  scheduler with slews above the cells' limits, and no design repair follows
-  the hold repair there. The drain store gate's 767 flops span the die under
-  one gate, whose leaf nets were the slowest of the tree. Both call for an
-  ECO stage on the routed database and a look at the drain store's gating.
-- Hold: -43.6 ps at the fast corner, six endpoints
-  (`u_cull.write_distance_q[0]_reg/D`), on paths without setup slack.
-- Clock port skew (65.9 ps on one drain store register, against 53.3) and
-  clock slew at TT (240 pins over 60 ps), from the drain store gate's tree.
-- Slew: 231 pins over 320 ps at the slow corner.
-- The SRAM clock pins come 14.9 to 34.0 ps before the registers at the fast
-  corner, short of the plan's 30 to 40 ps at most SRAMs.
+- Setup: -309.6 ps at SS (970 endpoints) and -90.3 ps at TT signed off in
+  F2. Global routing's estimates miss the routed wires by 100 to 200 ps, and
+  F2's flow had no repair after detailed routing; 720 of the failing paths
+  run from the rank registers to their write registers. The ECO stage
+  (`flow/eco.tcl`, since `f77a4a5`) repairs on the extracted routed block:
+  on F2's database it reached -59.6 ps before rerouting (E2), but no ECO
+  result has been rerouted to the end and signed off, so `make signoff` at
+  the current commit runs a stage that has not yet completed on this design.
+- Hold: -27.4 ps at FF and -12.4 ps at TT (F2), ten endpoints, on paths
+  whose hold repair at global routing had no setup slack to give.
+- Clock port skew: 43 port registers more than 53.3 ps from the mean, worst
+  98.6 ps (`u_drain.out_overflow_q_reg`). The clock tree script's gate
+  balancing held F1's port registers to 28.5 ps but F2's only to 87.8 ps.
+- Clock slew at TT: 181 pins over 60 ps, worst 187.9 ps. Nets that reach
+  register clock pins take the signal layers, since the global router keeps
+  the clock layers (M4 to M7) only for clock nets without register pins, and
+  leaf nets spread over 40 to 50 um run on M2 and M3.
+- Slew: 441 pins over 320 ps at SS, on long routed nets that no repair
+  followed.
+- The SRAM clock pins come 5.1 to 30.6 ps before the registers at the fast
+  corner and 10.0 to 42.6 ps at the slow one, not all within the plan's 30
+  to 40 ps.
 - `hit_rate` is 0.4987 against 0.5 (`signoff/pending`). Drains take an
   insertion slot when no ray's first insertion lends its unused read in time.
 - Two mutants survive with written reasons and no test at the ports: the
@@ -86,12 +96,14 @@ Open:
   edge (only moves a latency that the specification leaves free), and the
   default of `farther_at_n`, which needs an N of 0 or above `RANKS` that the
   register refuses.
-- F1's clock tree database was built at 5 threads in a scratch folder by the
-  committed script, and its global-route database was completed from the
-  checkpoint at an overflow stop (`runs/route.rst`), and the steps of
-  `make signoff` ran in the build folder, the project's checks beside the
-  sign-off run. A rebuild by `make signoff` from a clean checkout has not run.
-- The placed count (54,476 standard cells) is 13% above the planned 48,000
+- The rebuild does not repeat earlier runs bit for bit: synthesis names the
+  registers that it merges across ranks after one rank or another from run
+  to run, and F2's placement (-9.3 ps) and clock tree differ from P6's and
+  F1's.
+- F2's first `make signoff` was stopped by the out-of-memory killer during
+  detailed routing, while a second router ran beside it; a second
+  `make signoff` in the same checkout went on from the global-route database.
+- The placed count (54,399 standard cells) is 13% above the planned 48,000
   instances (`runs/sizing.rst`).
 
 ## Building and testing
