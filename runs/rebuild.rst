@@ -99,7 +99,14 @@ sign-off then read.
   The pending rows then named F1's figures, so the items that F1 had not
   missed (setup at TT, hold in shift mode) failed, and the record check
   compared with F1's recorded setup slack. The rows now carry F2's figures
-  and causes (``signoff/pending``).
+  and causes (``signoff/pending``, commit ``ee79219``). A second
+  ``signoff run signoff/mhc.toml -j 4 --record`` in the same checkout at
+  that commit, on F2's unchanged files, wrote F2's figures to
+  ``runs/signoff.csv`` and read::
+
+    SIGNOFF OPEN mhc (not signed off): 24 passed; open: slack, clocks,
+      electrical, goals; not applicable: frozen, antenna, rebuilt, levels,
+      faults, record
 
 Figures: power 113.44 mW on the workload at TT, static drop 0.83%; clock
 latency 459 ps at SS; die 278.208 x 174.960 um (48,675 um2), core

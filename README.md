@@ -23,8 +23,9 @@ below come from run F2, `make signoff` from a clean checkout of commit
 `2bde642` to its verdict (`runs/rebuild.rst`), and from the runs named beside
 them. F2's verdict was SIGNOFF FAIL: slack and record failed, clocks,
 electrical and goals were open. Its misses now stand in `signoff/pending`
-with F2's figures, and `runs/signoff.csv` holds F2's figures (a second
-`signoff run --record` on F2's files). The design is not signed off. The
+with F2's figures, and a second `signoff run --record` on F2's unchanged
+files wrote them to `runs/signoff.csv` and read SIGNOFF OPEN (slack, clocks,
+electrical and goals open). The design is not signed off. The
 ECO stage that follows detailed routing since commit `f77a4a5` is not part
 of F2; its repair has been run on F2's routed database (E2), and no ECO
 result has been routed to the end and signed off.
