@@ -157,5 +157,12 @@ the final ``write_db``, the router's patches were dropped from every wire,
 and detailed routing then read 1.1 million violations in its first pass;
 extraction now runs in a child session (``flow/extract.tcl``). With that,
 E1's detailed routing read 8,497 violations at 90% of its first pass, after
-23.5 minutes at 8 threads; it was stopped there to give the machine to F2,
-so no ECO result has been routed to the end and signed off yet.
+23.5 minutes at 8 threads; it was stopped there to give the machine to F2.
+
+E3 is the whole stage, ``make eco`` at 14 threads, on F2's routed database
+in the build folder. Its first attempt was killed by the out-of-memory
+killer in the router's first pass, while the ``--record`` sign-off ran
+beside it. The second repeated E2's repair exactly, and its router ended
+the first pass with 8,109 violations (about 24 minutes) and was at 70% of
+the second pass, 4,969 violations, when this record was written. No ECO
+result has been routed to the end and signed off yet.
