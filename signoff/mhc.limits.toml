@@ -93,3 +93,8 @@ min = 1.0
 [[goal]]
 figure = "bench_cull_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: 1.6:1 at 52% starting utilization, die 278.208 x 174.960 um
+[[goal]]
+figure = "die_area_um2"
+max = 48700
