@@ -7,7 +7,7 @@
 
 PYTHON_EXE ?= python3
 
-.PHONY: cts grt route eco finish gds views
+.PHONY: cts grt route post-route finish gds views
 
 # backend_stage TARGET, SCRIPT, CHECKPOINT, INPUTS, LOG, ENVIRONMENT, THREADS
 # Like openroad_stage, with a log name of its own and variables for the
@@ -45,10 +45,10 @@ $(eval $(call backend_stage,route,route.tcl,5_route.odb,$(BUILD_DIR)/5_1_grt.odb
 # Repair on the extracted routed block. Its detailed routing runs alone on
 # the machine, like the route stage's, with a thread count of its own,
 # fixed so that it repeats.
-ECO_THREADS ?= 14
-$(eval $(call backend_stage,eco,eco.tcl,5_3_eco.odb,$(BUILD_DIR)/5_route.odb flow/backend.tcl flow/extract.tcl,5_3_eco,,$(ECO_THREADS)))
+POST_ROUTE_THREADS ?= 14
+$(eval $(call backend_stage,post-route,post_route.tcl,5_3_post_route.odb,$(BUILD_DIR)/5_route.odb flow/backend.tcl flow/extract.tcl,5_3_post_route,,$(POST_ROUTE_THREADS)))
 
-$(eval $(call backend_stage,finish,finish.tcl,6_final.odb,$(BUILD_DIR)/5_3_eco.odb flow/backend.tcl,6_finish,))
+$(eval $(call backend_stage,finish,finish.tcl,6_final.odb,$(BUILD_DIR)/5_3_post_route.odb flow/backend.tcl,6_finish,))
 
 FINAL_VIEWS := $(addprefix $(BUILD_DIR)/,6_final.v 6_final.def 6_final_slow.spef 6_final_fast.spef)
 $(FINAL_VIEWS): $(BUILD_DIR)/6_final.odb

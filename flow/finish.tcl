@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_3_post_route.odb
 read_timing_views
 set_parasitic_estimates
 

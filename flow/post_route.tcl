@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Timing and slew repair on the routed database
+# post_route.tcl  Timing and slew repair on the routed database
 # ============================================================================
 
 # Global routing's estimates miss the routed wires: in run F1 the slow-corner
@@ -13,15 +13,15 @@
 # (132 cells added, 744 changed, 2,329 nets to reroute) that pass took about
 # 25 minutes at 8 threads and ended near 8,500 violations.
 #
-# ECO_STEP=repair stops before detailed routing and writes the repaired
-# database, so that a repair can be judged in minutes.
+# POST_ROUTE_STEP=repair stops before detailed routing and writes the
+# repaired database, so that a repair can be judged in minutes.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
-set eco_step ""
-if {[info exists ::env(ECO_STEP)]} {
-  set eco_step $::env(ECO_STEP)
+set repair_step ""
+if {[info exists ::env(POST_ROUTE_STEP)]} {
+  set repair_step $::env(POST_ROUTE_STEP)
 }
 
 read_db $build_dir/5_route.odb
@@ -61,14 +61,14 @@ proc extract_routed {database name} {
 # keeps its extracted parasitics.
 set_parasitic_estimates
 estimate_parasitics -placement
-extract_routed $build_dir/5_route.odb 5_3_eco_extracted
+extract_routed $build_dir/5_route.odb 5_3_post_route_extracted
 set ::clock_tree_built 1
 read_constraints
 
 puts "Routed block before repair:"
 report_scene_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $report_dir/5_3_eco_electrical_before.rpt
+  > $report_dir/5_3_post_route_electrical_before.rpt
 
 # ----------------------------------------------------------------------------
 # What the repair may change
@@ -172,7 +172,7 @@ set lines [list \
   "instances added       $added" \
   "instances changed     [expr {[dict size $changed_instances] - $added}]" \
   "nets rerouted         [llength $changed_nets]"]
-write_report $report_dir/5_3_eco_changes.rpt $lines
+write_report $report_dir/5_3_post_route_changes.rpt $lines
 
 puts "Repaired block, changed nets on placement estimates:"
 report_scene_slack
@@ -201,7 +201,7 @@ foreach name $changed_nets {
     $iterm connect $net
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/5_3_post_route_congestion.rpt
 foreach name $changed_nets {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
@@ -209,8 +209,8 @@ foreach name $changed_nets {
   }
 }
 
-if {$eco_step eq "repair"} {
-  write_db $build_dir/5_3_eco_repair.odb
+if {$repair_step eq "repair"} {
+  write_db $build_dir/5_3_post_route_repair.odb
   exit
 }
 
@@ -218,23 +218,61 @@ if {$eco_step eq "repair"} {
 # Detailed routing of the changed nets
 # ----------------------------------------------------------------------------
 
-detailed_route \
-  -output_drc $report_dir/5_3_eco_drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1
+# The router can stop on a pin that has no access point left (DRT-1231),
+# on a net that the repair did not touch but whose wires now block a moved
+# neighbour. The wires of the nets named are then removed as well and the
+# router runs again, at most three times.
+proc blocked_pin_nets {message} {
+  global block
+  set nets {}
+  foreach {match inst_name pin_name} [regexp -all -inline {No access point for ([^/ ]+)/([^ ]+) } $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getNet] getName] 1
+    }
+  }
+  dict keys $nets
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route \
+      -output_drc $report_dir/5_3_post_route_drc.rpt \
+      -drc_report_iter_step 10 \
+      -verbose 1
+  } message]
+  if {!$failed} {
+    break
+  }
+  set blocked [blocked_pin_nets $message]
+  if {$attempt >= 3 || ![llength $blocked]} {
+    error $message
+  }
+  puts "Detailed routing stopped on [llength $blocked] nets without pin access, rerouted with them: $blocked"
+  foreach name $blocked {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set violations [drt::detailed_route_num_drvs]
 global_connect
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/5_3_post_route.odb
 
 # ----------------------------------------------------------------------------
 # The routed result, extracted as before
 # ----------------------------------------------------------------------------
 
-extract_routed $build_dir/5_3_eco.odb 5_3_eco_final
+extract_routed $build_dir/5_3_post_route.odb 5_3_post_route_final
 read_constraints
 puts "Routed block after repair:"
 report_scene_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $report_dir/5_3_eco_electrical_after.rpt
+  > $report_dir/5_3_post_route_electrical_after.rpt
 lappend lines "router violations     $violations"
-write_report $report_dir/5_3_eco_changes.rpt $lines
+write_report $report_dir/5_3_post_route_changes.rpt $lines
