@@ -258,8 +258,14 @@ stage_time "repair timing"
 
 detailed_placement
 optimize_mirroring
-check_placement -verbose
 stage_time "detailed placement"
+
+# Legalization stretches some nets past the slew and capacitance limits
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+stage_time "repair after legalization"
 
 estimate_parasitics -placement
 check_supplies

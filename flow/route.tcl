@@ -145,13 +145,29 @@ if {[lsearch -exact $steps global] >= 0} {
   report_scene_slack
   report_clock_arrivals $report_dir/5_1_grt_clock.rpt
 
-  repair_design
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
+  # Each repair is followed by legalization and new routes for the nets
+  # that it changed, and then judged again on global-route parasitics: in
+  # run F2 setup read -90.9 ps after its repair and -403.1 ps once the hold
+  # buffers were legalized and their nets routed, with 441 slew misses that
+  # no later repair saw.
+  proc route_changes {name} {
+    global report_dir
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_$name.rpt
+    estimate_parasitics -global_routing
+    puts "After $name:"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+  }
 
-  estimate_parasitics -global_routing
+  repair_design
+  route_changes repair_design
+
   repair_timing -setup -max_iterations 400 -verbose
+  route_changes repair_setup
+
   set hold_margin 20
   # The kit's delay cells (HB*) stand behind its *xp* dont-use list, which
   # is there for congestion. One of them replaces two or three BUFx2 on a
@@ -162,9 +178,14 @@ if {[lsearch -exact $steps global] >= 0} {
   # 3,000 iterations at the same total, so the repair is bounded.
   repair_timing -hold -hold_margin $hold_margin -max_passes 10 -max_iterations 2000 -verbose
   set_dont_use [get_lib_cells */HB*]
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_timing.rpt
+  route_changes repair_hold
+
+  # What legalization and new routes took back is repaired once more. The
+  # setup repair may not remove buffers, since those are now hold buffers.
+  repair_design
+  repair_timing -setup -skip_buffer_removal -max_iterations 200 -verbose
+  route_changes repair_final
+
   # The repair's buffers can leave a few cells over capacity. The macro
   # channels must stay clear, since their pins have no other way out; a few
   # cells elsewhere are left to detailed routing, which detours around them.
