@@ -28,8 +28,15 @@ ENABLE_CULL = 0x2
 ENABLE_PRUNE = 0x4
 ENABLE_RESET = 0x7
 
+OPAQUE_BIT = 88
+
+# Steppings and their ID register values
+STEPPINGS = {
+    "base": 0x4D48_4301,
+    "clamp": 0x4D48_4302,
+}
+
 # Register map
-BLOCK_ID = 0x4D48_4301
 ADDRESS_MASK = 0xFFC
 
 REGISTERS = {
@@ -78,6 +85,10 @@ def bits_field(value, width, name):
     return value
 
 
+def is_opaque(record):
+    return bool(record >> OPAQUE_BIT & 1)
+
+
 def is_nan(bits):
     return (bits & EXPONENT_MASK) == EXPONENT_MASK and (bits & MANTISSA_MASK) != 0
 
@@ -116,10 +127,14 @@ class SlotStatus:
 class Collector:
     """One collector, both clock domains, applied one whole transaction at a time."""
 
-    def __init__(self, ranks=8, fill=(1 << 128) - 1):
+    def __init__(self, ranks=8, fill=(1 << 128) - 1, stepping="base"):
         if ranks not in LEGAL_RANKS:
             raise ValueError(f"RANKS must be one of {LEGAL_RANKS}, not {ranks}")
+        if stepping not in STEPPINGS:
+            raise ValueError(f"stepping must be one of {sorted(STEPPINGS)}, not {stepping!r}")
         self.ranks = ranks
+        self.clamp = stepping == "clamp"
+        self.block_id = STEPPINGS[stepping]
         bits_field(fill, 128, "fill")
 
         # SRAM contents, never cleared by a reset
@@ -257,14 +272,22 @@ class Collector:
             self._count("CNT_HIT_CULLED")
             return {"outcome": "culled"}
 
+        # Nothing lands behind a held opaque hit
+        if self.clamp and any(is_opaque(old) for old in held[:position]):
+            self._count("CNT_HIT_CULLED")
+            return {"outcome": "culled"}
+
         # Shift and write back
         kept = (held[:position] + [record] + held[position:])[:self.core_n]
+        opaque = self.clamp and is_opaque(record)
+        if opaque:
+            kept = kept[:position + 1]
         for rank in range(position, len(kept)):
             self.hit_banks[rank][slot] = kept[rank]
         status.count = len(kept)
 
-        # Culling update
-        if status.count == self.core_n and self.core_enable & ENABLE_CULL:
+        # Culling update, by an opaque hit at any count
+        if (status.count == self.core_n or opaque) and self.core_enable & ENABLE_CULL:
             self.cull_store[slot] = kept[-1] & MASK32
 
         self._count("CNT_HIT")
@@ -401,7 +424,7 @@ class Collector:
         counter = self._counter_name(address)
 
         if address == REGISTERS["ID"]:
-            data = BLOCK_ID
+            data = self.block_id
         elif address == REGISTERS["PARAM"]:
             data = self.ranks | STACK_DEPTH << 8 | SLOTS << 16
         elif address == REGISTERS["HITS_N"]:

@@ -136,7 +136,7 @@ def mismatch(expected, actual, key):
 # Case runner
 # =============================================================================
 
-def run_case(path):
+def run_case(path, stepping="base"):
     """Returns None when every expectation holds, else the reason for failure."""
     try:
         steps = json.loads(path.read_text())
@@ -147,7 +147,7 @@ def run_case(path):
     if not any("expect" in step for step in steps if isinstance(step, dict)):
         raise CaseError("the case checks nothing")
 
-    collector = model.Collector()
+    collector = model.Collector(stepping=stepping)
     known = set(OPERATIONS) | {"power_on"}
     for index, step in enumerate(steps, start=1):
         operation = step.get("op") if isinstance(step, dict) else None
@@ -167,7 +167,8 @@ def run_case(path):
         try:
             if operation == "power_on":
                 collector = model.Collector(number(arguments.get("ranks", 8)),
-                                            number(arguments.get("fill", "0x" + "f" * 32)))
+                                            number(arguments.get("fill", "0x" + "f" * 32)),
+                                            stepping)
                 result = {}
             else:
                 result = OPERATIONS[operation][1](collector, arguments)
@@ -183,14 +184,17 @@ def main():
     parser = argparse.ArgumentParser(description="Run directed cases against the model.")
     parser.add_argument("paths", nargs="*", type=Path, default=[CASE_FOLDER],
                         help="case files or folders of them")
+    parser.add_argument("--stepping", choices=sorted(model.STEPPINGS), default="base",
+                        help="silicon stepping that the model follows")
+    arguments = parser.parse_args()
     paths = []
-    for path in parser.parse_args().paths:
+    for path in arguments.paths:
         paths.extend(sorted(path.glob("*.json")) if path.is_dir() else [path])
 
     passed = failed = 0
     for path in paths:
         try:
-            reason = run_case(path)
+            reason = run_case(path, arguments.stepping)
         except CaseError as error:
             reason = f"ERROR {error}"
         if reason is None:
