@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 6
 
 export RANKS THREADS BUILD_DIR
 
-.PHONY: all ci function early floorplan-check model-check four-state scan-shift signoff clean
+.PHONY: all ci function early floorplan-check model-check model-check-eco four-state scan-shift signoff clean
 
 all: gds views
 
@@ -29,6 +29,9 @@ include flow/flow.mk
 
 model-check:
 	$(PYTHON) model/run_cases.py tests/cases
+
+model-check-eco:
+	$(PYTHON) model/run_cases.py --stepping clamp tests/cases/clamp
 
 # ----------------------------------------------------------------------------
 # Project checks
@@ -66,7 +69,7 @@ signoff: gds views four-state floorplan-check
 
 # The functional sign-off runs beside the flow, which holds THREADS cores
 ci:
-	$(MAKE) model-check
+	$(MAKE) model-check model-check-eco
 	$(MAKE) -j2 function place
 	$(MAKE) early floorplan-check check-vt scan-shift four-state
 
