@@ -179,7 +179,8 @@ Bits     Field                Format
 31:0     distance             FP32
 63:32    primitive ID         unsigned
 87:64    instance ID          unsigned
-95:88    flags                bit 88 is opaque, carried but not acted on
+95:88    flags                bit 88 is opaque, acted on only in the clamp
+                              stepping (section 10)
 111:96   barycentric u        UNORM16
 127:112  barycentric v        UNORM16
 =======  ===================  ================================================
@@ -413,8 +414,9 @@ as 0 and are ignored on write.
 =============  ====================  ======  ==========  ==========================
 Address        Name                  Access  Reset       Fields
 =============  ====================  ======  ==========  ==========================
-0x000          ``ID``                RO      0x4D484301  block identifier and
-                                                         revision
+0x000          ``ID``                RO      0x4D484301  31:8 block identifier,
+                                                         7:0 stepping
+                                                         (section 10)
 0x004          ``PARAM``             RO      fixed       7:0 ``RANKS``, 15:8 stack
                                                          depth (8), 31:16 slots
                                                          (256), 0x01000808 at
@@ -715,3 +717,195 @@ Figure                   Measurement                                      Bound
                          of the first pop (accepted at p) whose
                          ``pop_tcull`` shows the new distance
 =======================  ===============================================  ======
+
+10. Clamp Stepping
+==================
+
+10.1 Identification
+-------------------
+
+The clamp stepping is the next stepping of the block. It adds the opaque clamp
+to the insertion of hits and changes nothing else at the ports and registers.
+The two steppings are told apart by bits 7:0 of the ``ID`` register, as listed
+below.
+
+========  ==========  ========================================================
+Stepping  ``ID``      Behaviour
+========  ==========  ========================================================
+base      0x4D484301  sections 1 to 9
+clamp     0x4D484302  sections 1 to 9, with the additions of this section
+========  ==========  ========================================================
+
+Bits 31:8 (0x4D4843) identify the block in both steppings. The ports,
+``PARAM``, ``HITS_N``, ``ENABLE``, ``STATUS`` and the counter addresses are the
+same in both, and no register, enable or counter is added. The clamp cannot be
+turned off, and a ray that takes no opaque hit behaves exactly as in the base
+stepping.
+
+10.2 Opaque clamp
+-----------------
+
+A hit is opaque when bit 88 of its record (flag bit 0, section 2.1) is 1. The
+other flag bits are carried and not acted on. The rules of section 4.3 hold,
+with the additions below.
+
+* An opaque hit is placed by its distance like any other hit, behind held hits
+  of equal distance. When it is inserted at rank p, the hit count becomes
+  p + 1, so the held hits behind it leave the ranks. With cull enabled the
+  culling distance becomes the opaque hit's distance, whether or not N hits are
+  held.
+* A hit whose place lies behind a held opaque hit, because its distance is
+  equal to or greater than that hit's, is discarded and counted in
+  ``CNT_HIT_CULLED``. The ranks, the count and the culling distance are left
+  unchanged. The rule applies to opaque hits as well.
+* A hit that would land at rank N or beyond is culled as before, whether or not
+  it is opaque.
+
+A held opaque hit is therefore always at the last held rank, and at most one is
+held. It leaves the ranks when a nearer opaque hit is inserted, or when N hits
+are held and nearer hits push it to rank N. The culling distance is then the
+distance at rank N-1, which is nearer than the opaque hit, so hits beyond the
+opaque hit stay culled.
+
+The ranks that a ray ends with do not depend on the order in which its hits
+arrive, except among equal distances. They are the hits that the ray takes
+while it is active or finished, sorted by distance with equal distances in
+order of acceptance (section 4.3), up to and including the first opaque hit, and at most N of
+them. While cull stays enabled from the ray's launch on, its culling distance
+after each insertion is the distance at the last held rank when N hits are
+held or that rank is opaque, and t_max otherwise.
+
+The block still does not test hits against the culling distance (section 3).
+While cull stays enabled, a hit at or beyond the culling distance is culled by
+the rules above whenever N hits or an opaque hit are held. While neither is held the culling distance is
+t_max, and a hit beyond it is inserted as in the base stepping. If that hit is
+opaque, its distance becomes the culling distance, above t_max. Triangle units
+that keep the rule of section 3 never report such a hit.
+
+10.3 Outcomes
+-------------
+
+The outcome of each case in which an opaque hit meets another rule is listed
+below. Counts and culling distances are those after the hit's insertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - First opaque hit of a ray, fewer than N hits held
+     - Inserted at its rank p. The count becomes p + 1 and the culling distance
+       becomes its distance.
+   * - Hit at exactly the distance of a held opaque hit, opaque or not
+     - Culled and counted in ``CNT_HIT_CULLED``. Nothing changes.
+   * - Opaque hit at the distance of a held hit that is not opaque
+     - Inserted behind it. The held hit stays.
+   * - Stack entry at exactly the clamped culling distance
+     - Kept by the pruning test, which drops only entries beyond the culling
+       distance (section 4.5).
+   * - Second opaque hit, nearer than the held one
+     - Inserted. The earlier opaque hit and the hits behind it leave the ranks,
+       and the culling distance becomes the new hit's distance.
+   * - Second opaque hit, farther than the held one or at its distance
+     - Culled. Nothing changes.
+   * - Hit nearer than a held opaque hit, fewer than N hits held after it
+     - Inserted. The count grows by one and the culling distance is not
+       written.
+   * - Hit nearer than a held opaque hit that brings the count to N
+     - Inserted. The culling distance is written with the distance at rank
+       N-1, which is the opaque hit's, so its value does not change.
+   * - Hit nearer than a held opaque hit, N hits held
+     - Inserted. The opaque hit leaves at rank N and the culling distance
+       becomes the distance at rank N-1.
+   * - Opaque hit with N hits held, at or beyond the distance at rank N-1
+     - Culled, as in the base stepping. Nothing changes.
+   * - Opaque hit with N hits held, landing at rank N-1
+     - Inserted. The count stays N, and both rules write its distance as the
+       culling distance.
+   * - Opaque hit beyond the culling distance while N hits or an opaque hit
+       are held
+     - Culled, because it lands at rank N or beyond or behind the opaque hit.
+   * - Opaque hit beyond t_max while fewer than N hits and no opaque hit are
+       held
+     - Inserted, and its distance becomes the culling distance, above t_max.
+       Never seen with triangle units that keep the rule of section 3.
+   * - Opaque hit with distance -0.0
+     - Taken as +0 (section 3), so the culling distance becomes +0 and every
+       later hit of the ray is culled.
+   * - Opaque hit with a bad distance
+     - Discarded at intake and counted in ``CNT_HIT_BAD``. Nothing changes.
+   * - Opaque hit for an idle or draining slot, or with collect disabled
+     - Discarded and counted in ``CNT_HIT_DISCARD``. Nothing changes.
+   * - Opaque hit for a finished slot
+     - Inserted with the clamp, because the drain read waits for it.
+   * - Opaque hit with cull disabled
+     - Inserted with the count rule above, and later hits behind it are
+       culled, but the culling distance is not written and keeps its value.
+       Enabling cull writes nothing (section 4.7). The culling distance takes
+       the clamp at the next opaque insertion, or at the next insertion that
+       leaves N hits held.
+   * - Prune disabled
+     - Pops are not tested (section 4.7), and ``pop_tcull`` shows the clamped
+       culling distance.
+   * - N set to 1
+     - The clamp gives the base results, because an inserted hit is always
+       at rank 0 and sets the culling distance in both steppings.
+   * - A new N written while a clamped ray is in flight
+     - N changes only once no slot is active or finished (section 6.4), so
+       every ray is clamped under the N of its launch.
+
+10.4 Meeting requests
+---------------------
+
+The cases of section 7 keep their outcomes. The cases below add to them in the
+clamp stepping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Hits for one slot in consecutive insertion slots
+     - The later hit sees the earlier one's ranks, flags and count through the
+       forward, as in the base stepping. A hit right behind an opaque
+       insertion is culled when it lands behind the opaque hit, and the count
+       it sees already has the opaque hit's count.
+   * - Hits for one slot on both ports in one cycle, one of them opaque
+     - Inserted in a free order. The ranks, the count and the culling distance
+       end the same, unless the two distances are equal, in which case whether
+       the other hit is held is free. The counters depend on the order. A hit
+       behind the opaque one counts in ``CNT_HIT`` when it is inserted first
+       and then leaves the ranks, and in ``CNT_HIT_CULLED`` when it comes
+       second.
+   * - Pop test and the clamp's culling write of one slot
+     - The clamp's write is issued at the same point as the base write, so the
+       timing contract of section 4.5 holds unchanged. With no contention a
+       pop tests with the clamped distance 6 or 7 cycles after the opaque
+       hit's acceptance, within the bound of 8.
+   * - Launch and the clamp's culling write on the culling store
+     - The clamp's write is an insertion write, with the priority of
+       section 7.
+   * - Insertion and drain of one slot
+     - The drain read follows every hit of the slot (section 4.6).
+       ``drain_count`` is the count after the last insertion, which an opaque
+       hit can make lower than before. The opaque hit is the last record
+       drained, with bit 88 set, and every record at or beyond ``drain_count``
+       is zero.
+   * - A new cull enable and an opaque hit in flight
+     - The enable decides the clamp's write at the same point as the base
+       write (section 7).
+
+10.5 Counters and figures
+-------------------------
+
+An inserted opaque hit counts in ``CNT_HIT``. Hits that leave the ranks
+behind it were counted in ``CNT_HIT`` when they were inserted, like hits pushed
+to rank N. ``CNT_HIT_CULLED`` counts hits that would land at rank N or beyond
+or behind a held opaque hit. Every hit taken still counts in exactly one of the
+four hit counters.
+
+A hit culled behind an opaque hit takes its insertion slot like any culled hit,
+so the rates, the latencies of section 4.8 and the figures of section 9 are
+the same in both steppings.
