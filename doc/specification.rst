@@ -968,6 +968,10 @@ Macros, the clock tree and the power grid are frozen for the ECO, and at most
 insertion control for the new cells, and the clock leaves there keep spare
 fanout, and the new flops join existing leaves and scan chains.
 
+The Interface Specification, section 10, states the clamp stepping at the
+ports and registers, and the ECO description "Opaque Clamp ECO" gives the logic
+change, which needs no new flop.
+
 17. Changes from the Reviewed Plan
 ==================================
 
