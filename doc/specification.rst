@@ -139,10 +139,13 @@ A (grant)      g       The arbiter picks the oldest usable head (or grants a
 R              g+1     All ``RANKS`` hit banks are read at the slot.
 Q              g+2     The read data is registered in ``rank_q`` and the hit
                        count is looked up and registered, or both are taken
-                       from the previous insertion (section 3.4).
-C              g+3     Each rank slice compares and selects, the result is
-                       registered in ``write_q`` with the new count, and the
-                       culling write is issued when the ray holds N hits.
+                       from the previous insertion (section 3.4). Each rank
+                       slice registers the distance compare of its new
+                       ``rank_q`` with the hit.
+C              g+3     Each rank slice completes its compare bit with the
+                       count and selects, the result is registered in
+                       ``write_q`` with the new count, and the culling write
+                       is issued when the ray holds N hits.
 W              g+4     The banks are written from ``write_q``, the count is
                        written to the status table, and the culling store
                        takes the write issued in stage C.
@@ -172,7 +175,9 @@ distance of -0.0 is stored as +0.
 
 Slice i sets its compare bit when rank i is farther than the new hit, that is
 when i is at or beyond the hit count or its distance is greater (unsigned
-32-bit compare). Because the held ranks are sorted, the compare bits form a
+32-bit compare). The distance compare is made in stage Q on the value that
+``rank_q`` takes and is registered beside it, and stage C adds only the count
+test. Because the held ranks are sorted, the compare bits form a
 thermometer code and the new hit lands at the first set bit. Slice i selects:
 
 * keep, when its own bit is clear,
@@ -207,9 +212,9 @@ The previous insertion registers ``write_q`` at edge g+1, one edge before this
 insertion loads ``rank_q`` at g+2, and ``write_q`` does not change again until
 g+3. A multiplexer in front of the compare during stage C would therefore see
 the same value that stage Q has already loaded, and the result equals that of a
-stage C forward. The multiplexer sits in front of ``rank_q`` instead, and stage
-C is left with the 32-bit compare, the neighbour select and the 128-bit select
-with its fan-out.
+stage C forward. The multiplexer sits in front of ``rank_q`` instead, where it
+also feeds the distance compare, and stage C is left with the count test, the
+neighbour select and the 128-bit select with its fan-out.
 
 3.5 Slot state and culling write
 --------------------------------

@@ -181,6 +181,7 @@ module mhc_insert #(
       .read_slot        (read_slot),
       .rank_load        (query_bank_q),
       .rank_forward     (rank_forward),
+      .query_distance   (hit_record_q[31:0]),
       .write_load       (compare_valid_q),
       .write_slot       (compare_slot_q),
       .above_count      (above_count[i]),

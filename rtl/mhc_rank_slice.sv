@@ -12,6 +12,7 @@ module mhc_rank_slice (
   input  logic [7:0]   read_slot,
   input  logic         rank_load,
   input  logic         rank_forward,
+  input  logic [31:0]  query_distance,
   input  logic         write_load,
   input  logic [7:0]   write_slot,
 
@@ -27,6 +28,8 @@ module mhc_rank_slice (
 );
 
   logic [127:0] rank_q;
+  logic [127:0] rank_next;
+  logic         distance_farther_q;
   logic [127:0] write_q;
   logic [127:0] selected;
   logic [127:0] read_data;
@@ -42,7 +45,9 @@ module mhc_rank_slice (
 
   // Compare and select, neighbouring slices form the thermometer code. The
   // selects are one-hot and written as AND-OR, which maps to one cell a bit.
-  assign farther    = above_count || rank_q[31:0] > new_record[31:0];
+  // The distance compare is made in stage Q on the value that rank_q takes,
+  // so stage C starts from a registered compare bit.
+  assign farther    = above_count || distance_farther_q;
   assign keep_rank  = !farther;
   assign shift_rank = farther && lower_farther;
   assign take_new   = farther && !lower_farther;
@@ -74,8 +79,11 @@ module mhc_rank_slice (
 
   // The previous insertion of the same ray writes its banks after this read,
   // but its result is already in write_q, so it replaces the stale read
+  assign rank_next = ({128{rank_forward}} & write_q) | ({128{!rank_forward}} & read_data);
+
   always_ff @(posedge rank_clk) begin
-    rank_q <= ({128{rank_forward}} & write_q) | ({128{!rank_forward}} & read_data);
+    rank_q             <= rank_next;
+    distance_farther_q <= rank_next[31:0] > query_distance;
   end
 
   // Bank controls
