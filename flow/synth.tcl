@@ -59,6 +59,11 @@ yosys proc
 # Generic synthesis, flat
 # ----------------------------------------------------------------------------
 
+# A register declared with the keep attribute keeps its own flops. The
+# attribute is copied from the register to its flop cells, because opt_merge
+# folds registers with equal inputs into one and honours keep only on a cell.
+setattr -set keep 1 a:keep %ci:+[Q] t:$*dff* %i
+
 # Register outputs are kept until the flops are named, so that each flop
 # takes its own register's name (u_cull.write_slot_q[0]_reg) and not the
 # first alias left by flattening, such as a port of the module that it feeds.

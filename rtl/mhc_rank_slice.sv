@@ -33,7 +33,7 @@ module mhc_rank_slice (
   logic [127:0] write_q;
   logic [127:0] selected;
   logic [127:0] read_data;
-  logic [7:0]   bank_address_q;
+  (* keep *) logic [7:0] bank_address_q;
   logic         bank_enable_q;
   logic         bank_write_q;
   logic         bank_write;
@@ -87,6 +87,9 @@ module mhc_rank_slice (
   end
 
   // Bank controls
+  // Every slice keeps its own address register beside its bank. They have the
+  // same inputs in every rank, and synthesis would otherwise merge them into
+  // one register that drives all banks along the row.
   always_ff @(posedge clk) begin
     if (read_load)
       bank_address_q <= read_slot;
