@@ -83,6 +83,7 @@ module mhc_stack (
   logic [1:0][63:0]  push_entry1_data;
   logic              push_write_pointer_q;
   logic              push_read_pointer_q;
+  (* keep *) logic   push_head_pointer_q;
   logic              push_accept;
   logic [1:0]        push_fill_next;
   logic              push_head_valid;
@@ -195,11 +196,13 @@ module mhc_stack (
       push_entry_valid_q   <= 2'b00;
       push_write_pointer_q <= 1'b0;
       push_read_pointer_q  <= 1'b0;
+      push_head_pointer_q  <= 1'b0;
     end else begin
       push_ready_q <= push_fill_next != 2'd2;
       if (stage_push) begin
         push_entry_valid_q[push_read_pointer_q] <= 1'b0;
         push_read_pointer_q                     <= !push_read_pointer_q;
+        push_head_pointer_q                     <= !push_head_pointer_q;
       end
       if (push_accept) begin
         push_entry_valid_q[push_write_pointer_q] <= 1'b1;
@@ -235,9 +238,12 @@ module mhc_stack (
     assign push_entry1_data[entry]  = entry1_q;
   end
 
+  // The head pointer is a copy of the read pointer for the head's slot and
+  // valid bit, which start the stage L lookup. The read pointer selects the
+  // entry data of the staged push and spreads over the push buffer.
   assign push_ready      = push_ready_q && reset_n;
-  assign push_head_valid = push_entry_valid_q[push_read_pointer_q];
-  assign push_head_slot  = push_entry_slot[push_read_pointer_q];
+  assign push_head_valid = push_entry_valid_q[push_head_pointer_q];
+  assign push_head_slot  = push_entry_slot[push_head_pointer_q];
 
   // --------------------------------------------------------------------------
   // Pop request buffer and response credit
