@@ -114,6 +114,7 @@ module mhc #(
 
   // Insertion
   logic                    grant_edge;
+  logic                    lookup_edge;
   logic                    read_pending_valid;
   logic [7:0]              read_pending_slot;
   logic                    write_pending_valid;
@@ -195,7 +196,7 @@ module mhc #(
   // --------------------------------------------------------------------------
   // Stage Q of the insertion engine owns the count lookup on grant edges and
   // the drain scheduler on the others
-  assign count_lookup_slot = grant_edge ? insert_lookup_slot : drain_lookup_slot;
+  assign count_lookup_slot = lookup_edge ? insert_lookup_slot : drain_lookup_slot;
 
   mhc_status u_status (
     .clk                   (core_clk),
@@ -308,6 +309,7 @@ module mhc #(
     .hits_n              (hits_n),
     .cull_enable         (cull_enable),
     .grant_edge          (grant_edge),
+    .lookup_edge         (lookup_edge),
     .read_pending_valid  (read_pending_valid),
     .read_pending_slot   (read_pending_slot),
     .write_pending_valid (write_pending_valid),

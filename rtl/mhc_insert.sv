@@ -15,6 +15,7 @@ module mhc_insert #(
 
   // Intake
   output logic                    grant_edge,
+  output logic                    lookup_edge,
   output logic                    read_pending_valid,
   output logic [7:0]              read_pending_slot,
   output logic                    write_pending_valid,
@@ -49,6 +50,7 @@ module mhc_insert #(
 
   // Banks are read on edges where grant_edge is low and written where it is high
   logic                    phase_q;
+  (* keep *) logic         lookup_phase_q;
 
   // Stages R and Q
   logic                    read_valid_q;
@@ -94,7 +96,18 @@ module mhc_insert #(
       phase_q <= !phase_q;
   end
 
-  assign grant_edge = phase_q;
+  // A copy of the phase selects the slot of the count lookup. The phase
+  // itself reaches the intake, the drain and every hit register gate, and
+  // its buffer tree stood in front of the 256-way lookup.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      lookup_phase_q <= 1'b0;
+    else
+      lookup_phase_q <= !lookup_phase_q;
+  end
+
+  assign grant_edge  = phase_q;
+  assign lookup_edge = lookup_phase_q;
 
   // --------------------------------------------------------------------------
   // Stage valid pulses, one cycle each
