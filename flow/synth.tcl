@@ -62,7 +62,7 @@ yosys proc
 # A register declared with the keep attribute keeps its own flops. The
 # attribute is copied from the register to its flop cells, because opt_merge
 # folds registers with equal inputs into one and honours keep only on a cell.
-setattr -set keep 1 a:keep %ci:+[Q] t:$*dff* %i
+setattr -set keep 1 a:keep {%ci:+[Q]} {t:$*dff*} %i
 
 # Register outputs are kept until the flops are named, so that each flop
 # takes its own register's name (u_cull.write_slot_q[0]_reg) and not the
