@@ -120,6 +120,10 @@ opt_clean -purge
 
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# insbuf takes the connections in an order that changes from run to run, so
+# its buffers are named after the wires that they drive.
+yosys rename -wire t:BUFx2_ASAP7_75t_L
 opt_clean -purge
 check -assert
 
