@@ -7,7 +7,7 @@
 
 PYTHON_EXE ?= python3
 
-.PHONY: cts grt route post-route finish gds views
+.PHONY: cts grt route post-route finish gds
 
 # backend_stage TARGET, SCRIPT, CHECKPOINT, INPUTS, LOG, ENVIRONMENT, THREADS
 # Like openroad_stage, with a log name of its own and variables for the
@@ -68,15 +68,53 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/gds.py
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# One session for each corner's timing model, and one for the abstract and
-# the constraints.
-VIEW_FILES := $(addprefix $(BUILD_DIR)/,mhc_slow.lib mhc_fast.lib mhc.lef mhc.sdc)
-views: $(VIEW_FILES)
+# hand_off_views TARGET, FOLDER
+# Views of the finished block in FOLDER under the names that integration
+# takes: one session for each corner's timing model and each mode's
+# constraints, and one for the abstract. TARGET builds them and checks them
+# against the netlist and the DEF. A revision finished in a folder of its
+# own, such as the functional ECO, gets its views by another call.
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+VIEW_NAMES   := mhc.gds mhc.v mhc.lef $(foreach corner,$(VIEW_CORNERS),mhc_$(corner).lib mhc_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),mhc_$(mode).sdc)
 
-$(BUILD_DIR)/mhc_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_%.spef flow/views.tcl
-	@mkdir -p $(LOG_DIR) && rm -f $@
-	set -o pipefail; VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/6_views_$*.log
+define hand_off_views
+.PHONY: $(1)
+$(1): $(addprefix $(2)/,$(VIEW_NAMES)) $(2)/6_final.def
+	openroad -no_init -no_splash -exit -python scripts/check_views.py $(2)
 
-$(BUILD_DIR)/mhc.lef $(BUILD_DIR)/mhc.sdc &: $(BUILD_DIR)/6_final.odb flow/views.tcl
-	@mkdir -p $(LOG_DIR) && rm -f $(BUILD_DIR)/mhc.lef $(BUILD_DIR)/mhc.sdc
-	set -o pipefail; VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/6_views_abstract.log
+$(2)/mhc.gds: $(2)/6_final.gds
+	cp $$< $$@
+
+$(2)/mhc.v: $(2)/6_final.v
+	cp $$< $$@
+
+# The kit has one set of extraction rules, so every corner's SPEF holds the
+# same parasitics, and the typical one is the slow corner's file.
+$(2)/mhc_ss.spef: $(2)/6_final_slow.spef
+	cp $$< $$@
+
+$(2)/mhc_tt.spef: $(2)/6_final_slow.spef
+	cp $$< $$@
+
+$(2)/mhc_ff.spef: $(2)/6_final_fast.spef
+	cp $$< $$@
+
+$(2)/mhc_%.lib: $(2)/6_final.odb $(2)/mhc_%.spef flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(2)/logs && rm -f $$@
+	set -o pipefail; BUILD_DIR=$(2) VIEW=$$* $$(OPENROAD) flow/views.tcl 2>&1 | tee $(2)/logs/6_views_$$*.log
+	@test -f $$@ || { echo "flow/views.tcl wrote no $$@"; exit 1; }
+
+$(2)/mhc_%.sdc: $(2)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(2)/mhc_$(corner).spef) flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(2)/logs && rm -f $$@
+	set -o pipefail; BUILD_DIR=$(2) VIEW=$$* $$(OPENROAD) flow/views.tcl 2>&1 | tee $(2)/logs/6_views_$$*.log
+	@test -f $$@ || { echo "flow/views.tcl wrote no $$@"; exit 1; }
+
+$(2)/mhc.lef: $(2)/6_final.odb flow/views.tcl flow/settings.tcl
+	@mkdir -p $(2)/logs && rm -f $$@
+	set -o pipefail; BUILD_DIR=$(2) VIEW=abstract $$(OPENROAD) flow/views.tcl 2>&1 | tee $(2)/logs/6_views_abstract.log
+	@test -f $$@ || { echo "flow/views.tcl wrote no $$@"; exit 1; }
+endef
+
+$(eval $(call hand_off_views,views,$(BUILD_DIR)))
