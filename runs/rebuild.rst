@@ -164,5 +164,13 @@ in the build folder. Its first attempt was killed by the out-of-memory
 killer in the router's first pass, while the ``--record`` sign-off ran
 beside it. The second repeated E2's repair exactly, and its router ended
 the first pass with 8,109 violations (about 24 minutes) and was at 70% of
-the second pass, 4,969 violations, when this record was written. No ECO
-result has been routed to the end and signed off yet.
+the second pass, 4,969 violations, when this record was written. The
+machine's session ended with E3's router at 80% of its second pass, with
+3,436 violations (about 40 minutes in detailed routing), so E3 did not
+complete and no result of the stage has been routed to the end or signed
+off. Its log shows the first pass's 8,109 violations spread over every
+layer from M1 to M7 (2,588 shorts, 1,953 metal spacing, 2,070 end-of-line
+keep-out), not only at the pins of moved cells.
+
+The stage has since been renamed post-route repair (``flow/post_route.tcl``,
+``make post-route``), so that ECO names only the functional change.

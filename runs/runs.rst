@@ -10,8 +10,8 @@ corner (SS, 0.63 V, 100 C) in functional mode with 5% OCV and 32 ps of setup
 uncertainty, with ideal clocks before the clock tree and propagated clocks
 after it. Hold is the worse of the slow and fast corners, and is not judged
 before the clock tree. Rows C1 to C4 and F1 are the clock tree and routing
-runs of ``route.rst``, and F2 (the rebuild from a clean checkout) and E2 (the
-ECO stage's repair on F2's routed database) are those of ``rebuild.rst``; their slack is read at the stage named, on that
+runs of ``route.rst``, and F2 (the rebuild from a clean checkout) and E2 and E3 (the
+repair stage after detailed routing, on F2's routed database) are those of ``rebuild.rst``; their slack is read at the stage named, on that
 stage's parasitics (placement estimates after the tree, global routes at
 global routing, extraction at sign-off).
 
@@ -36,11 +36,13 @@ F2     clock tree, repaired          cafccec     -14.63     -507.4      +7.42   
 F2     global route, repaired        cafccec     -403.1     -60,445     -18.3       0         n/r    26,391
 F2     sign-off                      cafccec     -309.6     -57,160     -27.4       n/a       0      26,391
 E2     ECO repair on F2, unrouted    cafccec     -59.6      n/r         -9.7        n/a       n/r    n/r
+E3     ECO stage on F2, stopped      cafccec     n/r        n/r         n/r         n/a       3,436  n/r
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and
 17 macros). C4G is C4's database taken through global routing alone, without
-repair; its overflow was read there. P1 and P2 ran on intermediate RTL between the commits named, so
+repair; its overflow was read there. E3's DRC figure is the router's
+violation count when the run was stopped. P1 and P2 ran on intermediate RTL between the commits named, so
 their RTL column gives the nearest earlier commit.
 
 2. Records
