@@ -793,7 +793,7 @@ class Patch:
         outputs = {pin: self.new_net() for pin in pins if self.models[master].direction(pin) == "output"}
         if "QN" not in outputs:
             outputs["QN"] = self.new_net()
-        cell_name = Design.key(name)
+        cell_name = database_name(Design.key(name))
         self.new_flops[name] = {"cell": cell_name, "master": f"SDFHx1{match.group(1)}", "outputs": outputs}
         for pin, net in outputs.items():
             if pin in pins:
@@ -1087,6 +1087,11 @@ class Patch:
         print(f"{'dead cells':<22}{len(self.dead):>6}")
         for note in self.notes:
             print(note)
+
+
+def database_name(name):
+    """A register's name as the database spells it, brackets escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def tcl_word(text):

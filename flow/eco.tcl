@@ -1,0 +1,419 @@
+# ============================================================================
+# eco.tcl  Functional ECO patch on the final routed database
+# ============================================================================
+
+# The patch (ECO_DIR/eco_patch.tcl) comes from scripts/eco_diff.py. Only new
+# cells and cells that timing repair adds or resizes are placed; every other
+# cell keeps its routed place, and only the nets whose pins changed lose
+# their wires. The result, refilled, is ECO_DIR/5_3_post_route.odb, which
+# finish.tcl takes as any build folder's.
+#
+# ECO_STEP=global stops after incremental global routing and writes
+# ECO_DIR/5_3_eco_global.odb.
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+set base_dir $::env(BASE_DIR)
+set eco_step ""
+if {[info exists ::env(ECO_STEP)]} {
+  set eco_step $::env(ECO_STEP)
+}
+
+# The detailed router needs about 33 GB on this block. It starts only with
+# this much memory free, so that it never runs beside another large session.
+set router_memory_gb 38
+
+read_db $base_dir/6_final.odb
+read_timing_views
+set_dont_use $dont_use_cells
+set_parasitic_estimates
+source $build_dir/eco_patch.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc write_report {file_name lines} {
+  set channel [open $file_name w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+}
+
+proc find_net {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "the patch names net $name, which the database lacks"
+  }
+  return $net
+}
+
+proc find_instance {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "the patch names cell $name, which the database lacks"
+  }
+  return $inst
+}
+
+# ----------------------------------------------------------------------------
+# Cells before the patch
+# ----------------------------------------------------------------------------
+
+proc is_physical {inst} {
+  expr {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP ENDCAP CORE_ANTENNACELL}}
+}
+
+set instances_before {}
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+}
+
+# ----------------------------------------------------------------------------
+# Netlist edits
+# ----------------------------------------------------------------------------
+
+set touched_nets {}
+
+foreach name $eco_new_nets {
+  if {[$block findNet $name] ne "NULL"} {
+    error "new net $name is already in the database"
+  }
+  odb::dbNet_create $block $name
+  dict set touched_nets $name 1
+}
+
+# New cells start at the patch's place, centred on it
+set new_instances {}
+foreach cell $eco_new_cells {
+  lassign $cell name master_name x y pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "the patch names master $master_name, which no library holds"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "new cell $name is already in the database"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net_name} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "$master_name has no pin $pin"
+    }
+    $iterm connect [find_net $net_name]
+    dict set touched_nets $net_name 1
+  }
+  set origin_x [expr {round($x * $dbu - [$master getWidth] / 2.0)}]
+  set origin_y [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+  $inst setLocation $origin_x $origin_y
+  $inst setPlacementStatus PLACED
+  lappend new_instances $inst
+}
+
+foreach rewire $eco_rewires {
+  lassign $rewire inst_name pin net_name
+  set iterm [[find_instance $inst_name] findITerm $pin]
+  set old_net [$iterm getNet]
+  if {$old_net ne "NULL"} {
+    dict set touched_nets [$old_net getName] 1
+    $iterm disconnect
+  }
+  $iterm connect [find_net $net_name]
+  dict set touched_nets $net_name 1
+}
+
+foreach rewire $eco_port_rewires {
+  lassign $rewire port_name net_name
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    error "the patch names port $port_name, which the database lacks"
+  }
+  dict set touched_nets [[$bterm getNet] getName] 1
+  $bterm disconnect
+  $bterm connect [find_net $net_name]
+  dict set touched_nets $net_name 1
+}
+
+# Dead cells go with every net that they leave without pins
+foreach name $eco_dead_cells {
+  set inst [find_instance $name]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      dict unset touched_nets [$net getName]
+      odb::dbNet_destroy $net
+    } else {
+      dict set touched_nets [$net getName] 1
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Room for the new cells
+# ----------------------------------------------------------------------------
+
+# Fillers are removed only around the new cells, so that the rest of the
+# die keeps its fill and fill names.
+set margin_x [expr {round(3.0 * $dbu)}]
+set margin_y [expr {round(0.6 * $dbu)}]
+set windows {}
+foreach inst $new_instances {
+  set box [$inst getBBox]
+  lappend windows [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+                        [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+}
+set fillers_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr fillers_removed
+      break
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair of the touched nets
+# ----------------------------------------------------------------------------
+
+# Untouched nets keep the base's extracted parasitics, and the touched ones
+# are estimated from placement. Repair may change only new cells, cells
+# whose pins the patch moved, and touched nets, so that the rest of the
+# block stays as routed. Setup is not repaired here: the base's own misses
+# would send the repair through the whole block. Paths through the new
+# cells are reported instead.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $base_dir/6_final_$corner.spef
+}
+set ::clock_tree_built 1
+read_constraints
+
+# Worst paths through the new cells, at each scene
+proc report_new_cell_paths {file_name} {
+  global new_instances
+  set names {}
+  foreach inst $new_instances {
+    lappend names [$inst getName]
+  }
+  set pins [get_pins -of_objects [get_cells $names]]
+  file delete $file_name
+  foreach scene [get_scenes] {
+    foreach delay {max min} {
+      report_checks -scenes $scene -path_delay $delay -through $pins \
+        -format full_clock_expanded -fields {slew cap input_pins} >> $file_name
+    }
+  }
+  foreach scene [get_scenes] {
+    report_checks -scenes $scene -path_delay min_max -through $pins -format slack_only
+  }
+}
+
+puts "Patched block before repair, paths through new cells:"
+report_new_cell_paths $report_dir/eco_new_cells_placed.rpt
+
+set rewired_cells {}
+foreach rewire $eco_rewires {
+  dict set rewired_cells [lindex $rewire 0] 1
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $instances_before $name] || [dict exists $rewired_cells $name] || [is_physical $inst]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  if {![dict exists $touched_nets [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+repair_design
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 10 -max_passes 4 -max_iterations 100 -verbose
+set_dont_use [get_lib_cells */HB*]
+puts "Patched block after repair, paths through new cells:"
+report_new_cell_paths $report_dir/eco_new_cells_repaired.rpt
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# ----------------------------------------------------------------------------
+# Legalization of new and repaired cells
+# ----------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $instances_before $name] &&
+      [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net on a new, resized or moved cell, or with changed pins, is rerouted
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[is_physical $inst]} {
+    continue
+  }
+  set state [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+  if {![dict exists $instances_before $name]} {
+    incr added
+  } elseif {[dict get $instances_before $name] eq $state} {
+    continue
+  } else {
+    incr changed
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched_nets [$net getName] 1
+    }
+  }
+}
+set reroute {}
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    lappend reroute $net
+  }
+}
+set lines [list \
+  "cells added           $added" \
+  "cells changed         $changed" \
+  "cells removed         [llength $eco_dead_cells]" \
+  "fillers removed       $fillers_removed" \
+  "nets rerouted         [llength $reroute]"]
+write_report $report_dir/eco_changes.rpt $lines
+
+# ----------------------------------------------------------------------------
+# Global routing of the touched nets
+# ----------------------------------------------------------------------------
+
+# As in post_route.tcl: the touched nets are marked for the incremental
+# router by taking one pin off and on again, and lose their wires after it.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.15
+global_route -start_incremental
+foreach net $reroute {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+foreach net $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+if {$eco_step eq "global"} {
+  write_db $build_dir/5_3_eco_global.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing of the touched nets
+# ----------------------------------------------------------------------------
+
+set available_gb 0
+foreach line [split [exec free -g] \n] {
+  if {[lindex $line 0] eq "Mem:"} {
+    set available_gb [lindex $line end]
+  }
+}
+if {$available_gb <= $router_memory_gb} {
+  write_db $build_dir/5_3_eco_global.odb
+  error "only $available_gb GB free, under the router's $router_memory_gb GB: stopped before\
+         detailed routing with 5_3_eco_global.odb written"
+}
+
+detailed_route \
+  -output_drc $report_dir/eco_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+lappend lines "router violations     $violations"
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# The new fill takes a prefix of its own, so that no name of the base's fill
+# is taken again.
+set fill_cells {}
+foreach flavour $vt_flavours {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+filler_placement -prefix ECO_FILLER_ $fill_cells
+check_placement -verbose
+global_connect
+write_db $build_dir/5_3_post_route.odb
+
+# ----------------------------------------------------------------------------
+# Timing on the routed patch
+# ----------------------------------------------------------------------------
+
+set spef $build_dir/eco_extracted.spef
+set ::env(EXTRACT_DB)   $build_dir/5_3_post_route.odb
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -no_init -no_splash -threads 1 -exit \
+  [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+read_constraints
+
+puts "Routed patch:"
+report_scene_slack
+report_new_cell_paths $report_dir/eco_new_cells_routed.rpt
+write_report $report_dir/eco_changes.rpt $lines
