@@ -29,7 +29,7 @@ ECO_LIBERTY := $(foreach flavour,LVT RVT SLVT,\
 # the RTL but driven by the chains in the database.
 ECO_DIFF_ARGS := --liberty $(ECO_LIBERTY) --hold scan_en=0 --inserted 'scan_out*'
 
-.PHONY: eco eco-rtl eco-synth eco-diff eco-apply eco-finish eco-count eco-check
+.PHONY: eco eco-rtl eco-synth eco-diff eco-apply eco-route eco-finish eco-count eco-check
 
 eco: eco-count eco-check
 
@@ -72,12 +72,20 @@ $(ECO_DIR)/eco_patch.tcl: $(BASE_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/
 # Layout
 # ----------------------------------------------------------------------------
 
-eco-apply: $(ECO_DIR)/5_3_post_route.odb
+eco-apply: $(ECO_DIR)/5_3_eco_global.odb
 
-$(ECO_DIR)/5_3_post_route.odb: $(ECO_DIR)/eco_patch.tcl $(BASE_DIR)/6_final.odb flow/eco.tcl flow/settings.tcl flow/backend.tcl flow/extract.tcl
+$(ECO_DIR)/5_3_eco_global.odb: $(ECO_DIR)/eco_patch.tcl $(BASE_DIR)/6_final.odb flow/eco.tcl flow/settings.tcl flow/backend.tcl
 	@mkdir -p $(ECO_LOGS) && rm -f $@
 	set -o pipefail; $(ECO_ENV) $(ECO_ROAD) -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log
 	@test -f $@ || { echo "flow/eco.tcl wrote no $@"; exit 1; }
+
+# The router starts only with enough memory free, and fails otherwise
+eco-route: $(ECO_DIR)/5_3_post_route.odb
+
+$(ECO_DIR)/5_3_post_route.odb: $(ECO_DIR)/5_3_eco_global.odb flow/eco_route.tcl flow/extract.tcl
+	@rm -f $@
+	set -o pipefail; $(ECO_ENV) $(ECO_ROAD) -threads $(ECO_THREADS) flow/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/eco_route.log
+	@test -f $@ || { echo "flow/eco_route.tcl wrote no $@"; exit 1; }
 
 eco-finish: $(ECO_DIR)/6_final.odb
 

@@ -5,24 +5,12 @@
 # The patch (ECO_DIR/eco_patch.tcl) comes from scripts/eco_diff.py. Only new
 # cells and cells that timing repair adds or resizes are placed; every other
 # cell keeps its routed place, and only the nets whose pins changed lose
-# their wires. The result, refilled, is ECO_DIR/5_3_post_route.odb, which
-# finish.tcl takes as any build folder's.
-#
-# ECO_STEP=global stops after incremental global routing and writes
-# ECO_DIR/5_3_eco_global.odb.
+# their wires. eco_route.tcl routes them in a session of its own.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 set base_dir $::env(BASE_DIR)
-set eco_step ""
-if {[info exists ::env(ECO_STEP)]} {
-  set eco_step $::env(ECO_STEP)
-}
-
-# The detailed router needs about 33 GB on this block. It starts only with
-# this much memory free, so that it never runs beside another large session.
-set router_memory_gb 38
 
 read_db $base_dir/6_final.odb
 read_timing_views
@@ -159,36 +147,6 @@ foreach name $eco_dead_cells {
 }
 
 # ----------------------------------------------------------------------------
-# Room for the new cells
-# ----------------------------------------------------------------------------
-
-# Fillers are removed only around the new cells, so that the rest of the
-# die keeps its fill and fill names.
-set margin_x [expr {round(3.0 * $dbu)}]
-set margin_y [expr {round(0.6 * $dbu)}]
-set windows {}
-foreach inst $new_instances {
-  set box [$inst getBBox]
-  lappend windows [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
-                        [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
-}
-set fillers_removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach window $windows {
-    lassign $window x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      odb::dbInst_destroy $inst
-      incr fillers_removed
-      break
-    }
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Timing repair of the touched nets
 # ----------------------------------------------------------------------------
 
@@ -258,6 +216,104 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Room for the new cells
+# ----------------------------------------------------------------------------
+
+# A new cell placed between its neighbours, or a repair buffer placed at a
+# pin, can land on a macro or a placement blockage, where the legalizer's
+# search finds only fill. Such a cell is first moved just outside the
+# nearest edge.
+set obstacles {}
+set obstacle_margin [expr {round(1.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc move_off_obstacles {inst} {
+  global obstacles obstacle_margin
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set box [$inst getBBox]
+    set width  [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set moved 0
+    foreach obstacle $obstacles {
+      lassign $obstacle x0 y0 x1 y1
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+        continue
+      }
+      set choices [list \
+        [list [expr {$x0 - $width - $obstacle_margin}] [$box yMin]] \
+        [list [expr {$x1 + $obstacle_margin}] [$box yMin]] \
+        [list [$box xMin] [expr {$y0 - $height - $obstacle_margin}]] \
+        [list [$box xMin] [expr {$y1 + $obstacle_margin}]]]
+      set best ""
+      set best_distance 0
+      foreach choice $choices {
+        lassign $choice x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $choice
+          set best_distance $distance
+        }
+      }
+      $inst setLocation {*}$best
+      set moved 1
+      break
+    }
+    if {!$moved} {
+      return
+    }
+  }
+}
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $instances_before $name] ||
+      [lindex [dict get $instances_before $name] 0] ne [[$inst getMaster] getName]} {
+    move_off_obstacles $inst
+  }
+}
+
+# Fillers are removed only around the cells that the patch and the repair
+# added or resized, so that the rest of the die keeps its fill and fill
+# names.
+set margin_x [expr {round(3.0 * $dbu)}]
+set margin_y [expr {round(0.6 * $dbu)}]
+set windows {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $instances_before $name] &&
+      [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend windows [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+                        [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+}
+set fillers_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr fillers_removed
+      break
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Legalization of new and repaired cells
 # ----------------------------------------------------------------------------
 
@@ -273,7 +329,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    puts "unlocked [$inst getName] [[$inst getMaster] getName] [$inst getOrigin]"
+  }
+}
+if {[catch {detailed_placement} message]} {
+  write_db $build_dir/eco_debug.odb
+  error $message
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -355,65 +419,5 @@ foreach net $reroute {
   }
 }
 
-if {$eco_step eq "global"} {
-  write_db $build_dir/5_3_eco_global.odb
-  exit
-}
-
-# ----------------------------------------------------------------------------
-# Detailed routing of the touched nets
-# ----------------------------------------------------------------------------
-
-set available_gb 0
-foreach line [split [exec free -g] \n] {
-  if {[lindex $line 0] eq "Mem:"} {
-    set available_gb [lindex $line end]
-  }
-}
-if {$available_gb <= $router_memory_gb} {
-  write_db $build_dir/5_3_eco_global.odb
-  error "only $available_gb GB free, under the router's $router_memory_gb GB: stopped before\
-         detailed routing with 5_3_eco_global.odb written"
-}
-
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1
-set violations [drt::detailed_route_num_drvs]
-lappend lines "router violations     $violations"
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# The new fill takes a prefix of its own, so that no name of the base's fill
-# is taken again.
-set fill_cells {}
-foreach flavour $vt_flavours {
-  lappend fill_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
-}
-filler_placement -prefix ECO_FILLER_ $fill_cells
-check_placement -verbose
 global_connect
-write_db $build_dir/5_3_post_route.odb
-
-# ----------------------------------------------------------------------------
-# Timing on the routed patch
-# ----------------------------------------------------------------------------
-
-set spef $build_dir/eco_extracted.spef
-set ::env(EXTRACT_DB)   $build_dir/5_3_post_route.odb
-set ::env(EXTRACT_SPEF) $spef
-exec openroad -no_init -no_splash -threads 1 -exit \
-  [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-file delete $spef
-read_constraints
-
-puts "Routed patch:"
-report_scene_slack
-report_new_cell_paths $report_dir/eco_new_cells_routed.rpt
-write_report $report_dir/eco_changes.rpt $lines
+write_db $build_dir/5_3_eco_global.odb

@@ -6,7 +6,7 @@
 
     python3 scripts/eco_diff.py patch BASE_SYNTH PATCHED_SYNTH DATABASE_JSON \\
         --liberty FILE... --out DIR [--hold PORT=VALUE] [--inserted PATTERN]
-    python3 scripts/eco_diff.py check PATCHED_SYNTH DATABASE_JSON \\
+    python3 scripts/eco_diff.py check PATCHED_SYNTH DATABASE_JSON [--prove ECO_DIFF_JSON] \\
         --liberty FILE... --out DIR [--hold PORT=VALUE] [--inserted PATTERN]
 
 BASE_SYNTH and PATCHED_SYNTH are flat netlists from flow/synth.tcl, and
@@ -19,11 +19,13 @@ netlist with a database after the ECO, on vectors other than the patch's.
 import argparse
 import fnmatch
 import gzip
+import hashlib
 import json
 import math
 import pathlib
 import random
 import re
+import subprocess
 import sys
 
 # Each vector has segments in which every input is 1 with the probability
@@ -130,7 +132,9 @@ def compile_expression(text):
     source = parse_or()
     if index != len(tokens):
         raise EcoError(f"Liberty function '{text}' has trailing '{tokens[index]}'")
-    return eval(f"lambda v, mask: ({source}) & mask"), names
+    function = eval(f"lambda v, mask: ({source}) & mask")
+    function.source = source
+    return function, names
 
 
 class CellModel:
@@ -1127,6 +1131,146 @@ def check(arguments, models):
             print(line)
         raise EcoError(f"{len(set(failures))} endpoints differ between the patched netlist and the database")
     print("every endpoint of the patched netlist matches the database")
+    if arguments.prove:
+        with open(arguments.prove) as stream:
+            endpoints = json.load(stream)["changed_endpoints"]
+        prove(arguments, models, patched, database, endpoints)
+
+
+# ----------------------------------------------------------------------------
+# Proof of the changed endpoints
+# ----------------------------------------------------------------------------
+
+def cut_name(kind, key):
+    return f"{kind}_{hashlib.sha1(key.encode()).hexdigest()[:16]}"
+
+
+def verilog_expression(source, signals):
+    text = re.sub(r"v\['([^']+)'\]", lambda match: signals[match.group(1)], source)
+    text = re.sub(r"\bmask\b", "1'b1", text)
+    return re.sub(r"(?<![\w'])0(?![\w'])", "1'b0", text)
+
+
+def cone_module(name, design, simulation, endpoints, holds):
+    """The endpoints' logic as assignments, cut at registers, ports and
+    macro outputs, whose inputs are named alike in every design."""
+    models = simulation.models
+    signals = {}
+    inputs = set()
+    assigns = []
+
+    def register_variables(cell):
+        model = models[design.cells[cell][0]]
+        first, second, _, _, positive = model.state
+        state = cut_name("register", Design.key(cell))
+        inputs.add(state)
+        return {first: state if positive else f"(~{state})", second: f"(~{state})" if positive else state}
+
+    def signal(net):
+        if net.startswith("1'b"):
+            return net
+        if net in signals:
+            return signals[net]
+        pending = [net]
+        while pending:
+            current = pending[-1]
+            if current in signals:
+                pending.pop()
+                continue
+            driver = simulation.drivers.get(current)
+            wire = f"w{len(signals)}"
+            if driver is None:
+                signals[current] = "1'b0"
+                pending.pop()
+                continue
+            cell, pin = driver
+            if cell == "":
+                if pin in holds:
+                    signals[current] = f"1'b{holds[pin]}"
+                else:
+                    signals[current] = cut_name("port", pin)
+                    inputs.add(signals[current])
+                pending.pop()
+                continue
+            master, pins = design.cells[cell]
+            model = models[master]
+            if model.register:
+                function, _ = model.functions[pin]
+                assigns.append(f"  assign {wire} = {verilog_expression(function.source, register_variables(cell))};")
+                signals[current] = wire
+                pending.pop()
+                continue
+            if not model.combinational:
+                signals[current] = cut_name("pin", f"{Design.key(cell)}/{pin}")
+                inputs.add(signals[current])
+                pending.pop()
+                continue
+            waiting = [input_net for input_net in simulation.cell_inputs(cell) if input_net not in signals]
+            if waiting:
+                pending.extend(waiting)
+                continue
+            env = {input_pin: signal(input_net) for input_pin, input_net in pins.items()
+                   if model.direction(input_pin) == "input"}
+            function, names = model.functions[pin]
+            for missing in names - env.keys():
+                env[missing] = "1'b0"
+            assigns.append(f"  assign {wire} = {verilog_expression(function.source, env)};")
+            signals[current] = wire
+            pending.pop()
+        return signals[net]
+
+    cells = {Design.key(cell): cell for cell in design.cells}
+    outputs = []
+    for key in endpoints:
+        kind, _, item = key.partition(":")
+        port = cut_name("endpoint", key)
+        if kind == "register":
+            cell = cells[item]
+            master, pins = design.cells[cell]
+            _, _, next_state, names, positive = models[master].state
+            env = register_variables(cell)
+            for pin in names - env.keys():
+                env[pin] = signal(pins.get(pin, "1'b0"))
+            expression = verilog_expression(next_state.source, env)
+            outputs.append((port, expression if positive else f"(~{expression})"))
+        elif kind == "pin":
+            cell, _, pin = item.rpartition("/")
+            outputs.append((port, signal(design.cells[cells[cell]][1][pin])))
+        else:
+            outputs.append((port, signal(design.outputs[item])))
+    return inputs, assigns, outputs
+
+
+def write_cone(path, name, inputs, assigns, outputs):
+    ports = sorted(inputs) + [port for port, _ in outputs]
+    lines = [f"module {name} ({', '.join(ports)});"]
+    lines += [f"  input {port};" for port in sorted(inputs)]
+    lines += [f"  output {port};" for port, _ in outputs]
+    lines += [f"  wire w{index};" for index in range(len(assigns) + 1)]
+    lines += assigns
+    lines += [f"  assign {port} = {expression};" for port, expression in outputs]
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def prove(arguments, models, patched, database, endpoints):
+    holds = dict(arguments.hold)
+    gold = cone_module("gold", patched, Simulation(patched, models, "prove", holds), endpoints, holds)
+    gate = cone_module("gate", database, Simulation(database, models, "prove", holds), endpoints, holds)
+    inputs = gold[0] | gate[0]
+    write_cone(arguments.out / "eco_gold.v", "gold", inputs, gold[1], gold[2])
+    write_cone(arguments.out / "eco_gate.v", "gate", inputs, gate[1], gate[2])
+    script = (f"read_verilog {arguments.out / 'eco_gold.v'} {arguments.out / 'eco_gate.v'}; "
+              "miter -equiv -flatten -make_outputs gold gate miter; "
+              "hierarchy -top miter; sat -verify -prove trigger 0 miter")
+    log = arguments.out / "eco_prove.log"
+    result = subprocess.run(["yosys", "-q", "-l", str(log), "-p", script],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    print(f"proof of {len(endpoints)} changed endpoints over {len(inputs)} cut points: "
+          f"{len(gold[1])} gates in the patched netlist, {len(gate[1])} in the database")
+    if result.returncode != 0:
+        raise EcoError(f"the changed endpoints are not proved equal, see {log}")
+    print("the changed endpoints are proved equal")
 
 
 # ----------------------------------------------------------------------------
@@ -1149,6 +1293,8 @@ def main():
     parser.add_argument("--hold", action="append", type=hold_setting, default=[])
     parser.add_argument("--inserted", action="append", default=[])
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--prove", type=pathlib.Path,
+                        help="check: eco_diff.json, whose changed endpoints are proved with Yosys")
     arguments = parser.parse_args()
     try:
         models = read_liberty(arguments.liberty)

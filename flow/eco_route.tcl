@@ -1,0 +1,97 @@
+# ============================================================================
+# eco_route.tcl  Detailed routing, fill and timing of the ECO
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+# The detailed router needed about 33 GB on this block in the flow. It starts
+# only with this much memory free, so that it never runs beside another
+# large session.
+set router_memory_gb 38
+
+set available_gb 0
+foreach line [split [exec free -g] \n] {
+  if {[lindex $line 0] eq "Mem:"} {
+    set available_gb [lindex $line end]
+  }
+}
+if {$available_gb <= $router_memory_gb} {
+  error "only $available_gb GB free, not over the router's $router_memory_gb GB"
+}
+
+read_db $build_dir/5_3_eco_global.odb
+read_timing_views
+set_dont_use $dont_use_cells
+source $build_dir/eco_patch.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Detailed routing of the touched nets
+# ----------------------------------------------------------------------------
+
+# Only the touched nets lack wires; every other net keeps its wires as the
+# router's starting point.
+detailed_route \
+  -output_drc $report_dir/eco_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# The new fill takes a prefix of its own, so that no name of the base's fill
+# is taken again.
+set fill_cells {}
+foreach flavour $vt_flavours {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+filler_placement -prefix ECO_FILLER_ $fill_cells
+check_placement -verbose
+global_connect
+write_db $build_dir/5_3_post_route.odb
+
+# ----------------------------------------------------------------------------
+# Timing of the routed patch
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the wires in memory, so it runs
+# in a child session on the database as written.
+set spef $build_dir/eco_extracted.spef
+set ::env(EXTRACT_DB)   $build_dir/5_3_post_route.odb
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -no_init -no_splash -threads 1 -exit \
+  [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+set ::clock_tree_built 1
+read_constraints
+
+puts "Routed block:"
+report_scene_slack
+
+set names {}
+foreach cell $eco_new_cells {
+  lappend names [lindex $cell 0]
+}
+set pins [get_pins -of_objects [get_cells $names]]
+set file_name $report_dir/eco_new_cells_routed.rpt
+file delete $file_name
+foreach scene [get_scenes] {
+  foreach delay {max min} {
+    report_checks -scenes $scene -path_delay $delay -through $pins \
+      -format full_clock_expanded -fields {slew cap input_pins} >> $file_name
+  }
+  puts "Paths through new cells at $scene:"
+  report_checks -scenes $scene -path_delay min_max -through $pins -format slack_only
+}
+
+set channel [open $report_dir/eco_changes.rpt a]
+puts $channel "router violations     $violations"
+close $channel
+puts "router violations     $violations"
