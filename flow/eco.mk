@@ -103,4 +103,5 @@ eco-count: $(ECO_DIR)/6_final.odb
 
 eco-check: $(ECO_DIR)/6_final.odb
 	$(ECO_ROAD) -python scripts/eco_dump.py $< $(ECO_DIR)/eco_db.json
-	$(PYTHON) scripts/eco_diff.py check $(ECO_DIR)/1_synth.v $(ECO_DIR)/eco_db.json $(ECO_DIFF_ARGS) --out $(ECO_DIR)
+	$(PYTHON) scripts/eco_diff.py check $(ECO_DIR)/1_synth.v $(ECO_DIR)/eco_db.json $(ECO_DIFF_ARGS) \
+	    --prove $(ECO_DIR)/eco_diff.json --out $(ECO_DIR)

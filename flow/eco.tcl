@@ -329,15 +329,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    puts "unlocked [$inst getName] [[$inst getMaster] getName] [$inst getOrigin]"
-  }
-}
-if {[catch {detailed_placement} message]} {
-  write_db $build_dir/eco_debug.odb
-  error $message
-}
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
