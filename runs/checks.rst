@@ -38,6 +38,14 @@ check                      bad input                                   output
                                                                        ``7 passed, 4 failed``
 ``place.tcl``              an SDC port pattern that matches nothing    ``STA-0366 port 'drain_bogus*' not found``,
                                                                        exit 1
+``eco_diff.py patch``      a patched netlist whose ``launch_valid``    ``launch_valid_spare, driven by port
+                           port is renamed                             launch_valid_spare, has no net of the same
+                                                                       function in the database``, exit 1
+``eco_diff.py patch``      the patched netlist given as the base       ``the database does not implement the base
+                                                                       netlist (1 missing, 0 extra, 1 different)``,
+                                                                       exit 1
+``eco_diff.py`` proof      the base database against the patched       ``the changed endpoints are not proved
+                           netlist                                     equal``
 =========================  ==========================================  ===============================================
 
 3. A real fault

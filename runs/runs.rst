@@ -53,3 +53,5 @@ their RTL column gives the nearest earlier commit.
   through routing, GDS and the full sign-off.
 - ``rebuild.rst``: the rebuild F2 by ``make signoff`` from a clean checkout,
   and the ECO stage's trials E1 and E2 on the routed databases of F1 and F2.
+- ``eco_trial.rst``: the functional ECO stage's trial T1 on F2's final
+  database with a test change, through incremental global routing.
