@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 6
 
 export RANKS THREADS BUILD_DIR
 
-.PHONY: all ci function early floorplan-check model-check four-state scan-shift signoff clean
+.PHONY: all ci function early floorplan-check model-check four-state scan-shift clock-report signoff clean
 
 all: gds views
 
@@ -42,6 +42,11 @@ four-state:
 
 scan-shift: $(BUILD_DIR)/3_place.odb
 	$(PYTHON) scripts/scan_shift.py $(BUILD_DIR)/3_place.odb
+
+clock-report: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_fast.spef
+	CLOCK_DATABASE=$(BUILD_DIR)/6_final.odb \
+	CLOCK_SPEF="slow $(BUILD_DIR)/6_final_slow.spef fast $(BUILD_DIR)/6_final_fast.spef" \
+	openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -1,0 +1,105 @@
+==================================================
+Clock tree trials T1 to T3 on F2's placed database
+==================================================
+
+1. Setting
+==========
+
+Each trial ran ``flow/cts.tcl`` (or a variant of it) on a copy of F2's
+``3_place.odb`` with 5 threads. Figures are on placement estimates after the
+tree, at the slow corner unless stated. Clock pin slew at the typical corner
+comes from ``scripts/clock_report.tcl``, which loads a typical corner beside
+the flow's two. No trial was taken through global routing, and no slew was
+judged on global routes.
+
+2. Causes measured on F2
+========================
+
+F2's ``4_cts.odb`` was read as built. Its register arrivals spread over
+142.2 ps (410.1 to 552.3 ps). Three causes account for it.
+
+The 785 registers under no clock gate form a tree of their own, behind a
+chain of twelve BUFx16f delay cells that the tree builder adds to match the
+gated subtrees (CTS-0033, 96 delay cells in all). Within this tree arrivals
+spread by 104 ps, by region: 545 to 552 ps in the southeast (the drain's
+output registers, worst ``u_drain.out_overflow_q``), 448 to 470 ps in the
+north. The late path leaves the last tree buffer at 420 ps, passes a long
+wire buffer (``wire11422``, 10 loads) at 452 ps and reaches its leaf buffer
+111 um away at 551 ps: the tree stops splitting at 15 sinks a region, and
+the cluster buffers of one 44 by 62 um region hang on one net.
+
+The drain store gate clocks 768 registers spread over 170 by 95 um, and
+they spread by 104 ps among themselves (410 to 514 ps). One register sits
+directly on a trunk net at 410 ps.
+
+The status-slot gates stand within 9 um of their registers, and each gate's
+11 registers agree within 4 ps, but the gate inputs arrive between 386 and
+416 ps. The gates are the tree builder's macro sinks, which it clusters
+four at a time up to 168 um apart (CTS-0029). The rank-slice gates stand up
+to 47 um from their registers' centre, and the port 0 gate 35 um.
+
+Leaf nets longer than 40 um number 99, most of them the rank slices' leaves
+(62 to 85 um, 4 to 13 sinks). The automatic clustering chose 30 sinks
+within 50 um. With a flop clock pin of 0.46 fF, leaf wire of about 0.17 fF
+and 40 ohm a micron on M2 and M3, and a BUFx8 leaf buffer, such a leaf comes
+to about 31 fF and 2.3 kOhm, which is about 90 ps of slew at SS. Twenty
+flops within 25 um come to about 17 fF and 1.1 kOhm, about 40 ps.
+
+3. Trials
+=========
+
+The trials changed the script as listed below.
+
+=====  ===================================================================
+trial  change against F2's script
+=====  ===================================================================
+T1     gates moved to their registers' centre before the tree; sink
+       clusters of 20 within 25 um with a BUFx8 leaf; gate clusters of 6
+       within 20 um; the BUFx2 padding of gate inputs removed
+T2     T1 with ``-sink_clustering_levels 2``, which built the same tree
+T3     T1 with sink clusters of 6 within 15 um and a BUFx4 leaf
+=====  ===================================================================
+
+T1 stopped in its reports with STA-0341, because its script was edited
+while it ran. T2 built the same tree (same counts, same arrivals before
+repair) and ran to the end, so its figures stand for T1. T3 was stopped
+after the tree and the macro branches, since its arrivals were worse.
+
+The figures below compare the trials with F2. Slew is the worst clock pin
+with the count over 60 ps in parentheses. A figure marked n/m was not
+measured, and n/r was not reached because the run was stopped.
+
+==============================  ============  ============  ============
+figure                          F2            T1 / T2       T3
+==============================  ============  ============  ============
+insertion delay, SS (ps)        482.5         411.4         438.2
+register spread, SS (ps)        142.2         140.4         175.1
+ungated registers' spread (ps)  104.0         76.8          n/m
+drain store gate spread (ps)    104.3         50.3          n/m
+gate means, range (ps)          469 to 497    349 to 452    n/m
+port registers from mean (ps)   +69.9         +69.0         +94.3
+max clock pin slew, SS (ps)     165.5 (122)   118.7 (149)   n/m
+max clock pin slew, TT (ps)     160.8 (102)   94.2 (130)    n/m
+macro offsets, SS (ps)          -42.8..-10.2  -47.6..-28.3  -42.9..-16.8
+macro offsets, FF (ps)          -30.7..-5.1   -33.4..-13.7  -31.8..-3.0
+hold buffers at macro pins      87            93            n/r
+setup WNS after repair (ps)     -13.0         -42.4         n/r
+==============================  ============  ============  ============
+
+T1 shortened the ungated tree and the store gate's tree and took 71 ps of
+insertion delay out, but the tree builder left the gated subtrees' means
+over a 103 ps range once the BUFx2 padding was gone, so the spread did not
+move. The padding in F2 had held the gate means within 28 ps. Smaller
+clusters (T3) made the tree one level deeper and the spread worse. The
+slew count rose in T1, on the drain port gates' nets, which stay
+unclustered below the tree builder's clustering threshold, and on one
+macro branch.
+
+4. Outcome
+==========
+
+The flow's script is unchanged, since no trial beat F2 on every figure.
+The next trial is T1's tree with the gate means balanced again, in the tree
+builder or by the padding rounds measured legal, judged with
+``CLOCK_ROUTE=global`` in the clock report. Not run: global routing of any
+trial, sign-off of any trial, and the clock report on F2's final database.
