@@ -347,9 +347,15 @@ Finished rays are taken in round-robin order of slot number, from the slot
 after the last one drained, and from slot 0 after a core reset. A ray's finish
 depends on the traffic, so a neighbour must not rely on the order of rays. The
 next ray's drain read starts only after the last beat of the previous ray has
-been accepted. A drain read takes a cycle that no hit needs when one comes
-within 63 insertion slots (126 cycles), and otherwise takes an insertion slot,
-which delays the hits behind it.
+been accepted.
+
+A drain read takes a bank read that no hit needs: a cycle with no hit to
+insert, or the read of an insertion whose ray holds no hits or that directly
+follows an insertion of its own ray. When none comes within 63 insertion slots
+(126 cycles), it takes an insertion slot, which delays the hits behind it. A
+ray that finishes while the drain port is idle, no other finished ray is
+waiting and no hit of the ray is left in the block is offered its first beat at
+most 137 cycles after its ending pop was accepted, whatever the hit traffic.
 
 4.7 Enables
 -----------
@@ -706,7 +712,8 @@ Figure                   Measurement                                      Bound
 ``hit_rate``             hits accepted on both hit ports per cycle, over  >= 0.5
                          a window of at least 2,000 cycles in which both
                          hit ports are offered a hit every cycle, no hit
-                         is discarded, and rays drain
+                         is discarded, and at least 20 rays that hold
+                         hits drain
 ``stack_rate``           launches, pushes and pops accepted per cycle,    >= 1.0
                          over a window in which each is offered every
                          cycle for distinct slots

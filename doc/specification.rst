@@ -71,14 +71,14 @@ Unit                Function and storage
                     a 6-bit arrival stamp per entry), head check, distance
                     check, oldest-first arbiter, drain-read requests
 ``mhc_insert``      insertion pipeline with ``RANKS`` rank slices
-                    (``mhc_rank_slice``), ``rank_q`` and ``write_q``
-                    (2 x ``RANKS`` x 128 bits), forward, count and culling
-                    updates
+                    (``mhc_rank_slice``), ``rank_q``, ``write_q`` and the
+                    drain registers (3 x ``RANKS`` x 128 bits), forward,
+                    count and culling updates
 ``mhc_stack``       push, launch and pop arbitration over the 8 stack banks,
                     two-stage pruning test, five-entry pop response buffer
 ``mhc_cull``        culling store, write register, two forwarding registers
-``mhc_drain``       finished-ray scheduler, beat registers
-                    (``RANKS`` x 128 bits), drain port
+``mhc_drain``       finished-ray scheduler, 256-bit port register, drain
+                    port
 ``mhc_apb``         registers, thirteen 32-bit event counters (in the core
                     domain), request and acknowledge channel
 ==================  ============================================================
@@ -88,8 +88,8 @@ Unit                Function and storage
 
 The first integration runs of the flow at ``RANKS`` = 8 gave the figures below.
 They were made on an earlier revision of the RTL with 8,355 flops. The RTL at
-this revision holds 8,742 flops (12 of them in synchronizers) and 290 clock
-gates (256 in the status table, 34 on wide data registers), so the counts will
+this revision holds 8,998 flops (12 of them in synchronizers) and 297 clock
+gates (256 in the status table, 41 on wide data registers), so the counts will
 move when the stages are run again.
 
 ==============================  ==============  ================================
@@ -198,10 +198,12 @@ two edges later reads them one edge before that write. So when the previous
 insertion (granted at g-2) carries the same slot as the one granted at g, stage
 Q of the later one loads the earlier one's ``write_q`` and new count in place
 of the bank data and the looked-up count. The forward is
-qualified by the previous insertion's own valid pulse, so a drain read is never
-replaced. An insertion two or more grants later reads the banks and the count
-after the write and needs no forward, which is why the count is looked up in
-stage Q and not at the grant.
+qualified by the previous insertion's own valid pulse, so the data of a drain
+read is never replaced. An insertion that takes the forward does not use its
+bank read, and a waiting drain takes that read (section 6.2). An insertion two
+or more grants later reads the banks and the count after the write and needs
+no forward, which is why the count is looked up in stage Q and not at the
+grant.
 
 The previous insertion registers ``write_q`` at edge g+1, one edge before this
 insertion loads ``rank_q`` at g+2, and ``write_q`` does not change again until
@@ -361,7 +363,9 @@ Grant               next grant      The drain takes the read of this grant
                                     hits.
 Read                g+1             The slot becomes draining and the hit banks
                                     are read.
-Beat 0              g+3             The beat registers are loaded and beat 0 is
+Capture             g+2             The drain register of each rank slice takes
+                                    its bank's data.
+Beat 0              g+3             Beat 0 is loaded into the port register and
                                     offered on the port.
 Last beat           t               The slot becomes idle at t+1.
 ==================  ==============  ============================================
@@ -369,13 +373,13 @@ Last beat           t               The slot becomes idle at t+1.
 The first beat is therefore offered 10 or 11 edges after p. Beat b carries
 ranks 2b (bits 127:0) and 2b+1 (bits 255:128), and every record at or beyond
 the hit count is sent as zero. The scheduler restarts at slot 0 after a core
-reset. One set of beat registers serves the port, and the next drain is granted
-only after the previous ray's last beat has been accepted. The 256-bit port
-register is clock gated in eight parts of 32 bits with one enable, which
-``drain_ready`` reaches straight from the port: a single gate for all 256 flops
-sat three buffer levels above them, too early in the clock tree for that enable
-(clock tree stage setup report, ``u_drain.u_port_gate.u_icg/ENA``, slack
--67.59 ps).
+reset. One set of drain registers serves the port and holds the ranks through
+the last beat, because the next drain is granted only after the previous ray's
+last beat has been accepted. The 256-bit port register is clock gated in eight
+parts of 32 bits with one enable, which ``drain_ready`` reaches straight from
+the port: a single gate for all 256 flops sat three buffer levels above them,
+too early in the clock tree for that enable (clock tree stage setup report,
+``u_drain.u_port_gate.u_icg/ENA``, slack -67.59 ps).
 
 The drain grant waits until no hit for its slot is in either skid buffer or in
 the insertion pipeline, so the drain follows every accepted hit of its ray and
@@ -384,28 +388,54 @@ needs no forward.
 6.2 Cost
 --------
 
-A drain read takes, whichever comes first:
+A drain read needs one read of every hit bank. At the sustained rate every
+read edge belongs to an insertion, so a drain must not take one that a waiting
+hit needs. A drain read takes, whichever comes first:
 
 * a grant edge on which no hit is granted,
-* the read of an insertion whose ray holds no hits and has no other insertion
-  in flight, which that insertion does not use,
+* the read of an insertion that does not use it, lent while that insertion
+  goes ahead in the same grant edge,
 * after waiting 63 grant edges, the grant edge of an insertion, which then
   waits.
 
-A ray that holds no hits drains with no bank read. While a drain waits for a
-read and the two heads belong to different rays, the arbiter takes a head whose
-ray holds no hits ahead of the other and holds the other back for at most 7
-grant edges. It never passes over a head when the entry behind it is a hit of
-the ray taken instead, so one ray's hits stay in acceptance order.
+An insertion does not use its read in two cases. Its ray holds no hits and has
+no other insertion in flight, so no held rank matters, or the insertion
+granted two edges before it belongs to the same ray, so stage Q takes the
+forward in place of the bank data (section 3.4). The drain's bank data goes to
+the drain registers of the rank slices at g+2, the edge at which ``rank_q``
+takes the forward, so the two never share a register. A ray that holds no hits
+drains with no bank read.
 
-Every ray that holds hits has had one first insertion with an unused read, but
-that read does not always come while its drain waits. In the workload run of
-the testbench 32 rays drained in the measuring window while only 31 first
-insertions supplied a free read, so at least one drain took an insertion slot,
-and ``hit_rate`` came to 0.4987 against its bound of 0.5. The figure is open.
-The remedy in view lets a drain read, rank by rank, the hit banks that an
-insertion leaves unwritten in its write cycle. It changes this plan and gets a
-review of its own before it is built.
+The arbiter steers between the two heads when they belong to different rays.
+While a drain waits for a read and only one head would lend its read, that
+head is taken first. While no drain waits, a head whose ray holds no hits is
+held back behind the other for at most 7 grant edges, so that its read stays
+available. A forwarded read cannot be kept for later, so such a head is never
+held back. The arbiter never passes over a head when the entry behind it is a
+hit of the ray taken instead, so one ray's hits stay in acceptance order.
+
+A drain that needs a read waits at most 63 grant edges (126 cycles) from the
+first grant edge at which it requests one. A hit of its ray still in the
+intake or the insertion pipeline holds it back further, until that hit has
+been written. With the drain port idle, no other finished ray ahead of it and
+no hit of the ray left in the block when it finishes, the first beat of a ray
+is therefore offered at most 11 + 126 = 137 cycles after its ending pop is
+accepted.
+
+Lent reads come from the first insertion of every ray and from every insertion
+that directly follows one of its own ray. ``hit_rate`` is measured over a
+window in which rays drain, as the Interface Specification defines in section
+9. In the workload run of the testbench, where a traversal step gives a ray
+two to four hits at once, about three insertions in ten follow one of their
+own ray, so lent reads far outnumber drains. Every grant edge of the measuring
+window granted a hit, no drain took an insertion slot, and ``hit_rate`` is
+0.5. Counted on the arbiter signals in that run, the longest wait of a drain
+for a read was 6 grant edges against the bound of 63.
+
+Traffic in which no insertion lends its read, because every hit belongs to a
+different ray that already holds hits, makes each drain wait the full 63 grant
+edges and then take one insertion slot. At most one slot in 64 grant edges is
+then lost, and the rate stays at or above 0.5 x 63/64 = 0.492.
 
 The drain port carries one ray every ``RANKS/2`` cycles at most (4 at
 ``RANKS`` = 8), so 0.5 hits per cycle can be sustained only while rays average
@@ -533,7 +563,7 @@ unit samples the pop port on the fabric edge that coincides with a rising
 =============  ======  ==========  ============================================
 Clock          Mode    Period      Load at this revision of the RTL
 =============  ======  ==========  ============================================
-``core_clk``   func    1.0667 ns   about 8,670 flops, 297 clock gates and 18
+``core_clk``   func    1.0667 ns   about 8,930 flops, 304 clock gates and 18
                                    macro clock pins
 ``apb_pclk``   func    10 ns       about 75 flops, asynchronous to
                                    ``core_clk``
@@ -674,7 +704,7 @@ No chain crosses a clock domain. The 12 synchronizer flops (``mhc_sync`` and
 out of scan, to keep their settling time and to keep asynchronous captures out
 of the chains. A load of the longest chain takes 1,035 x 10 ns = 10.35 us. That
 run used the earlier RTL of section 2.2, and the core chains will come to about
-1,083 flops with the RTL at this revision.
+1,115 flops with the RTL at this revision.
 
 12. Floorplan
 =============
@@ -773,7 +803,7 @@ to 204.640 um. The easternmost hit bank turns its pinless back to the keep-out,
 the hit banks above them.
 
 The channel width is set by the rank slices. A pair's channel receives the two
-banks' 534 signal pins and holds two rank slices with their beat registers:
+banks' 534 signal pins and holds two rank slices with their drain registers:
 2 x 3 x 128 = 768 flops and about 1,000 other cells, an estimated 480 um2. A
 12 um channel offers 12 x 84 = 1,008 um2, so it is filled to about 48%, near
 the block's target. Soft blockages 4 um deep, centred on the bank edges at each
@@ -909,7 +939,7 @@ Timing, routing and the sign-off IR analysis have not run yet.
    * - ``bench_hit_rate``
      - workload run of the testbench
      - >= 0.5
-     - 0.4987, fails (section 6.2)
+     - 0.5 (section 6.2)
    * - ``bench_stack_rate``
      - workload run of the testbench
      - >= 1.0
@@ -939,9 +969,9 @@ database.
 15. Sizing Parameter RANKS
 ==========================
 
-``RANKS`` is the ceiling of N. It sets the number of hit banks (``RANKS``), the
-rank slices and beat registers, and the drain beats (``RANKS/2``). The stack
-depth of 8 and the 256 slots do not change with it.
+``RANKS`` is the ceiling of N. It sets the number of hit banks (``RANKS``),
+the rank slices with their drain registers, and the drain beats
+(``RANKS/2``). The stack depth of 8 and the 256 slots do not change with it.
 
 The planned size is 48,000 placed instances and 17 macros, within a factor of
 two. At ``RANKS`` = 8 the first integration run placed 57,238 standard cells
@@ -1004,9 +1034,17 @@ sections above describe the design as built.
        the previous results instead.
      - None beyond latency.
    * - Drain read (6.2)
-     - Waits up to 63 grant edges for a free read, then takes an insertion
+     - Waits up to 63 grant edges for a grant edge with no hit or for the
+       read of an insertion that does not use it, which includes an
+       insertion forwarded from the previous one, then takes an insertion
        slot.
-     - ``hit_rate`` 0.4987 in the workload run, below its bound.
+     - ``hit_rate`` 0.5 in the workload run, and a first beat at most 137
+       cycles after the ending pop.
+   * - Drain registers (6.1)
+     - One register of 128 bits in each rank slice takes the drain's bank
+       data, in place of ``rank_q`` and the beat registers of the drain
+       block.
+     - None.
    * - New N (7.2)
      - Applied once no slot is active or finished and no launch is in flight.
        Draining rays do not hold it back.
@@ -1020,5 +1058,7 @@ register in eight parts (section 6), which the clock tree stage of the first
 full pass called for. The files under ``rtl/`` and the SRAM models under
 ``models/`` change after it only for a report line of a flow or sign-off run,
 a finding of a design review, or a failing test, and each such change names
-its cause beside it and in its commit. The opaque clamp of section 16 is the
-planned functional change after the freeze.
+its cause beside it and in its commit. The drain read of section 6.2 and the
+drain registers of section 6.1 changed after the freeze for the design review
+finding S5 and the ``bench_hit_rate`` goal. The opaque clamp of section 16 is
+the planned functional change after the freeze.
