@@ -669,7 +669,7 @@ each is written before it is used.
    * - stack stage and result data, response buffer data, culling write and
        forwarding data
      - Data under valid bits.
-   * - drain candidate, pipeline, beat and port data
+   * - drain candidate, pipeline, drain register and port data
      - Data under the candidate and output valid bits.
    * - APB request payload (operation, counter index, N, enables)
      - Held across an APB reset, so that a core answering a dropped request

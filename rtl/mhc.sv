@@ -131,7 +131,6 @@ module mhc #(
   logic                    cull_insert_valid;
   logic [7:0]              cull_insert_slot;
   logic [31:0]             cull_insert_distance;
-  logic [RANKS-1:0][127:0] ranks;
 
   // Stack and culling store
   logic                    cull_read;
@@ -156,6 +155,8 @@ module mhc #(
   logic                    drain_needs_read;
   logic [7:0]              drain_request_slot;
   logic                    drain_grant;
+  logic                    drain_load_ranks;
+  logic [RANKS-1:0][127:0] drain_ranks;
 
   // Events
   logic                    event_launch;
@@ -327,7 +328,8 @@ module mhc #(
     .cull_valid          (cull_insert_valid),
     .cull_slot           (cull_insert_slot),
     .cull_distance       (cull_insert_distance),
-    .ranks               (ranks),
+    .drain_load          (drain_load_ranks),
+    .drain_ranks         (drain_ranks),
     .event_insert        (event_hit),
     .event_culled        (event_hit_culled)
   );
@@ -436,7 +438,8 @@ module mhc #(
     .needs_read      (drain_needs_read),
     .request_slot    (drain_request_slot),
     .grant           (drain_grant),
-    .ranks           (ranks),
+    .load_ranks      (drain_load_ranks),
+    .ranks           (drain_ranks),
     .event_drain     (event_drain)
   );
 

@@ -36,7 +36,8 @@ module mhc_drain #(
   output logic [7:0]              request_slot,
   input  logic                    grant,
 
-  // Ranks read from the hit banks
+  // Ranks read from the hit banks into the drain registers of the rank slices
+  output logic                    load_ranks,
   input  logic [RANKS-1:0][127:0] ranks,
 
   output logic                    event_drain
@@ -72,7 +73,7 @@ module mhc_drain #(
   logic                     pipe_overflow_q;
   logic                     busy;
 
-  // Beats, entry 0 is the first rank pair on its way in
+  // Beats
   logic [BEATS-1:0][255:0]  beat_data;
   logic                     out_valid_q;
   logic [2:0]               out_beat_q;
@@ -81,7 +82,6 @@ module mhc_drain #(
   logic [3:0]               out_count_q;
   logic                     out_overflow_q;
   logic                     accept;
-  logic                     store_clk;
   logic [2:0]               next_pair;
   logic [3:0]               next_count;
   logic                     keep_low;
@@ -164,7 +164,7 @@ module mhc_drain #(
   assign request_slot = candidate_slot_q;
 
   // --------------------------------------------------------------------------
-  // Read pipeline, beats load two edges after the bank read
+  // Read pipeline, the port register loads two edges after the bank read
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -187,31 +187,18 @@ module mhc_drain #(
   end
 
   // --------------------------------------------------------------------------
-  // Beat registers
+  // Beats
   // --------------------------------------------------------------------------
-  // Beat 0 is loaded into the port register with the ranks, the others are
-  // held until their turn. Records at or beyond the count are cleared on
-  // their way into the port register.
-  assign accept = out_valid_q && drain_ready;
+  // The drain registers of the rank slices hold the ranks until the last beat,
+  // because the next drain read waits for it. Records at or beyond the count
+  // are cleared on their way into the port register.
+  assign load_ranks = query_stage_q;
+  assign accept     = out_valid_q && drain_ready;
 
-  mhc_clock_gate u_store_gate (
-    .clk       (clk),
-    .enable    (capture_stage_q || !reset_n),
-    .scan_en   (scan_en),
-    .gated_clk (store_clk)
-  );
-
-  for (genvar beat = 1; beat < BEATS; beat++) begin : g_store
-    logic [255:0] store_q;
-
-    always_ff @(posedge store_clk) begin
-      store_q <= {ranks[2*beat+1], ranks[2*beat]};
-    end
-
-    assign beat_data[beat] = store_q;
+  for (genvar beat = 0; beat < BEATS; beat++) begin : g_beat
+    assign beat_data[beat] = {ranks[2*beat+1], ranks[2*beat]};
   end
 
-  assign beat_data[0] = {ranks[1], ranks[0]};
   assign next_pair  = capture_stage_q ? 3'd0 : out_beat_q + 3'd1;
   assign next_count = capture_stage_q ? pipe_count_q : out_count_q;
   assign keep_low   = {1'b0, next_pair, 1'b0} < 5'(next_count);

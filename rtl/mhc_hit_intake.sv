@@ -93,6 +93,7 @@ module mhc_hit_intake (
   logic [127:0]      pick_record;
   logic [1:0]        picked;
   logic [1:0]        port_discard;
+  logic [1:0]        port_empty;
   logic [1:0]        port_unused;
   logic [1:0]        port_insert;
   logic [1:0]        drop_bad;
@@ -259,15 +260,19 @@ module mhc_hit_intake (
   assign drain_forced  = drain_open && drain_needs_read && drain_urgent;
 
   for (genvar port = 0; port < 2; port++) begin : g_outcome
-    logic in_flight;
+    logic read_match;
+    logic write_match;
 
     // Idle and draining rays take no hits
     assign port_discard[port] = !collect_enable || !checked_open_q[port];
 
-    // A ray with no hits and no insertion in flight does not need its read
-    assign in_flight = (read_pending_valid && read_pending_slot == head_slot[port]) ||
-                       (write_pending_valid && write_pending_slot == head_slot[port]);
-    assign port_unused[port] = checked_empty_q[port] && !in_flight;
+    // A ray with no hits and no insertion in flight does not need its read.
+    // Nor does a ray whose previous insertion is in stage Q, because stage Q
+    // forwards that insertion's result in place of the bank data.
+    assign read_match        = read_pending_valid && read_pending_slot == head_slot[port];
+    assign write_match       = write_pending_valid && write_pending_slot == head_slot[port];
+    assign port_empty[port]  = checked_empty_q[port] && !read_match && !write_match;
+    assign port_unused[port] = port_empty[port] || read_match;
 
     // A forced drain takes the read unless the insertion does not need it
     assign port_insert[port] = !port_discard[port] && !(drain_forced && !port_unused[port]);
@@ -276,14 +281,17 @@ module mhc_hit_intake (
   assign usable     = checked_q & ~checked_bad_q;
   assign pick_valid = |usable;
 
-  // Hits of different rays may be taken in either order. When only one head
-  // would leave its read unused, it is taken while a drain waits for a read
-  // and held back otherwise, for a few grant edges at most, so that the read
-  // is not wasted. A head is not passed over when the entry behind it is an
-  // older hit of the ray that would go first.
-  assign steer_wanted = &usable && head_slot[0] != head_slot[1] && port_unused[0] != port_unused[1] &&
-                        (drain_open && drain_needs_read || defer_q != 3'd7);
-  assign steer_port1  = (drain_open && drain_needs_read) ? port_unused[1] : port_unused[0];
+  // Hits of different rays may be taken in either order. While a drain waits
+  // for a read and only one head would leave its read unused, that head is
+  // taken. Otherwise a head of a ray with no hits is held back, for a few
+  // grant edges at most, so that its read is not wasted. A forwarded read
+  // cannot be saved for later, so it is never held back. A head is not passed
+  // over when the entry behind it is an older hit of the ray that would go
+  // first.
+  assign steer_wanted = &usable && head_slot[0] != head_slot[1] &&
+                        ((drain_open && drain_needs_read) ? port_unused[0] != port_unused[1] :
+                                                            port_empty[0] != port_empty[1] && defer_q != 3'd7);
+  assign steer_port1  = (drain_open && drain_needs_read) ? port_unused[1] : port_empty[0];
   assign steer        = steer_wanted && !(steer_port1 ? behind_matches[0] : behind_matches[1]);
   assign pick_port1  = usable[1] && (!usable[0] || (steer ? steer_port1 : port1_older_q));
   assign picked      = {pick_port1, usable[0] && !pick_port1};
@@ -292,7 +300,7 @@ module mhc_hit_intake (
     if (!reset_n)
       defer_q <= 3'd0;
     else if (grant_edge && pick_valid) begin
-      if (|(picked & port_unused))
+      if (|(picked & port_empty))
         defer_q <= 3'd0;
       else if (steer)
         defer_q <= defer_q + 3'd1;

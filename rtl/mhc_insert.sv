@@ -40,7 +40,8 @@ module mhc_insert #(
   output logic [31:0]             cull_distance,
 
   // Drain
-  output logic [RANKS-1:0][127:0] ranks,
+  input  logic                    drain_load,
+  output logic [RANKS-1:0][127:0] drain_ranks,
 
   // Events
   output logic                    event_insert,
@@ -63,6 +64,7 @@ module mhc_insert #(
   logic                    compare_clk;
 
   // Stage C
+  logic [RANKS-1:0][127:0] ranks;
   logic                    compare_valid_q;
   logic [7:0]              compare_slot_q;
   logic [127:0]            compare_record_q;
@@ -188,7 +190,9 @@ module mhc_insert #(
       .lower_rank       (lower_rank[i]),
       .lower_farther    (lower_farther[i]),
       .farther          (farther[i]),
-      .rank             (ranks[i])
+      .rank             (ranks[i]),
+      .drain_load       (drain_load),
+      .drain_rank       (drain_ranks[i])
     );
   end
 

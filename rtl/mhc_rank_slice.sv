@@ -22,8 +22,12 @@ module mhc_rank_slice (
   input  logic         lower_farther,
   output logic         farther,
 
-  // Rank for the shift, the drain and the culling distance
-  output logic [127:0] rank
+  // Rank for the shift and the culling distance
+  output logic [127:0] rank,
+
+  // Drain read
+  input  logic         drain_load,
+  output logic [127:0] drain_rank
 );
 
   logic [127:0] rank_q;
@@ -39,6 +43,8 @@ module mhc_rank_slice (
   logic         take_new;
   logic         rank_clk;
   logic         write_clk;
+  logic [127:0] drain_q;
+  logic         drain_clk;
 
   // Compare and select, neighbouring slices form the thermometer code. The
   // selects are one-hot and written as AND-OR, which maps to one cell a bit.
@@ -78,6 +84,19 @@ module mhc_rank_slice (
     rank_q <= ({128{rank_forward}} & write_q) | ({128{!rank_forward}} & read_data);
   end
 
+  // A drain read may borrow the read of an insertion whose rank_q takes the
+  // forward at the same edge, so the drain keeps its own copy of the bank data
+  mhc_clock_gate u_drain_gate (
+    .clk       (clk),
+    .enable    (drain_load || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    drain_q <= read_data;
+  end
+
   // Bank controls
   always_ff @(posedge clk) begin
     if (read_load)
@@ -105,6 +124,7 @@ module mhc_rank_slice (
     .read_data    (read_data)
   );
 
-  assign rank = rank_q;
+  assign rank       = rank_q;
+  assign drain_rank = drain_q;
 
 endmodule
