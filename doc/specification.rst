@@ -1060,5 +1060,5 @@ full pass called for. The files under ``rtl/`` and the SRAM models under
 a finding of a design review, or a failing test, and each such change names
 its cause beside it and in its commit. The drain read of section 6.2 and the
 drain registers of section 6.1 changed after the freeze for the design review
-finding S5 and the ``bench_hit_rate`` goal. The opaque clamp of section 16 is
+finding D1 and the ``bench_hit_rate`` goal. The opaque clamp of section 16 is
 the planned functional change after the freeze.

@@ -47,7 +47,7 @@ result has been routed to the end and signed off.
 | global-route overflow | none in the channels between SRAM columns | none anywhere after timing repair | F2 |
 | detailed routing, SRAM pins reached | no violation, all | 0 router violations after 7 iterations, 1 h 22 min at 14 threads; 3,458 of 3,458 SRAM signal pins reached; sign-off's routing, DRC and LVS checks pass | F2 |
 | static IR drop | 2.5% per rail | 0.83% at 113.4 mW on the workload, TT | F2 |
-| hit rate | at least 0.5 insertions per cycle | 0.4987 (open) | bench, workload run |
+| hit rate | at least 0.5 insertions per cycle | 0.5 with rays draining (F2's RTL: 0.4987) | bench, workload run |
 | stack rate | at least 1.0 operations per cycle | 1.0 | bench, workload run |
 | culling latency | at most 8 cycles | 7 | bench, workload run |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, routing, IR, power, equiv, rtl, gatesim, crossings among them); slack (setup and hold) failed, as did record against F1's figures; clocks (port skew 98.6 ps against 53.3, clock slew 187.9 ps at TT against 60), electrical (441 slew pins at SS) and goals (hit rate) were open | F2 |
@@ -90,8 +90,9 @@ Open:
 - The SRAM clock pins come 5.1 to 30.6 ps before the registers at the fast
   corner and 10.0 to 42.6 ps at the slow one, not all within the plan's 30
   to 40 ps.
-- `hit_rate` is 0.4987 against 0.5 (`signoff/pending`). Drains take an
-  insertion slot when no ray's first insertion lends its unused read in time.
+- The drain change that brought `hit_rate` to 0.5 (review finding D1) came
+  after F2, so F2's database still has the earlier drain and no flow stage
+  has run on the change. It adds 256 flops and 7 clock gates.
 - Two mutants survive with written reasons and no test at the ports: the
   configuration-missing synchronizer's second stage clocked on the falling
   edge (only moves a latency that the specification leaves free), and the
