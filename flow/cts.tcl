@@ -42,15 +42,79 @@ dict for {name pins} $macro_clocks {
 puts "Macro clock pins taken off the tree: [llength [concat {*}[dict values $macro_clocks]]]"
 
 # ----------------------------------------------------------------------------
+# Clock gates beside their registers
+# ----------------------------------------------------------------------------
+
+# The placer leaves a gate where its enable logic pulls it, up to 47 um from
+# the registers that it clocks. The tree below a gate starts at the centre of
+# its registers, so a gate is moved there and the wire between the two is
+# saved.
+proc is_clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+set moved_gates 0
+set gate_moves {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst] || [$inst isFixed]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set box [$inst getBBox]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend gate_moves [expr {(abs($x - $center_x) + abs($y - $center_y)) / double($microns)}]
+  lassign [$inst getLocation] origin_x origin_y
+  $inst setLocation [expr {$origin_x + $x - $center_x}] [expr {$origin_y + $y - $center_y}]
+  incr moved_gates
+}
+detailed_placement
+puts [format "Clock gates moved to their registers: %d, at most %.1f um" \
+  $moved_gates [tcl::mathfunc::max 0.0 {*}$gate_moves]]
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
+# Leaf clusters are sized for the 60 ps clock pin slew at SS. A flop's clock
+# pin is 0.46 fF and a leaf wire on M2 or M3 about 0.17 fF and 40 ohm a
+# micron. Twenty flops within 25 um make about 9 fF of pins and 8 fF of
+# wire, which a BUFx8 drives with 35 ps of slew at SS; the 1.1 kOhm to the
+# far flop adds about 20 ps. The automatic choice of 30 flops within 50 um
+# comes to 31 fF and 2.3 kOhm, about 90 ps.
+#
+# Clock gates are the tree builder's macro sinks, clustered four at a time
+# up to 168 um apart unless told. Their clock pin is 2.1 fF, so six gates
+# within 20 um give a BUFx8 the same load as a register leaf.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable \
-  -balance_levels \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 25 \
+  -sink_clustering_buffer BUFx8_ASAP7_75t_L \
+  -macro_clustering_size 6 \
+  -macro_clustering_max_diameter 20 \
   -repair_clock_nets \
   -dont_use_dummy_load
 
@@ -161,10 +225,6 @@ set pad_threshold   8.0
 set pad_percentile  0.95
 set pad_stage_limit 6
 set pad_index       0
-
-proc is_clock_gate {inst} {
-  string match ICG* [[$inst getMaster] getName]
-}
 
 # Puts a chain of cells between a load pin and its net, beside the load.
 # Clock chains use the pad buffer; a data chain names its delay cell.
@@ -597,6 +657,11 @@ set hold_margin 15
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells */HB*]
+detailed_placement
+estimate_parasitics -placement
+
+# Legalizing the hold buffers stretches some nets past the slew limit
+repair_design
 detailed_placement
 estimate_parasitics -placement
 
