@@ -1767,7 +1767,6 @@
   // Review R5 and second review case 1: hit rate with rays draining
   task automatic case_r5_hit_rate(output real rate);
     int start;
-    longint beats_before;
     trace_case("case_r5_hit_rate");
     unit_on = 1'b1;
     unit_workload = 1'b1;
@@ -1784,15 +1783,24 @@
       if (cycle - start > 5000)
         fail("workload: hit ports never saturated");
     end
-    beats_before = n_beats;
     window_hits_lost = 0;
+    window_rays_drained = 0;
+    hit_window_open = cycle;
     hit_window = 1'b1;
     tick(2400);
     hit_window = 1'b0;
+
+    // Window conditions of the figure
+    if (hit_window_first < 0 || hit_window_last - hit_window_first < 2000)
+      fail($sformatf("workload: measuring window of %0d cycles, shorter than 2000",
+                     hit_window_first < 0 ? 0 : hit_window_last - hit_window_first));
     if (window_hits_lost != 0)
-      fail($sformatf("workload: %0d hits lost in the measuring window", window_hits_lost));
-    if (n_beats - beats_before < 20 * beats)
-      fail("workload: too few rays drained in the measuring window");
+      fail($sformatf("workload: %0d hits discarded in the measuring window", window_hits_lost));
+    if (window_rays_drained < 20)
+      fail($sformatf("workload: %0d rays that hold hits drained in the measuring window, fewer than 20",
+                     window_rays_drained));
+    $display("STATS hit window %0d cycles, %0d hits, %0d rays with hits drained", hit_window_last - hit_window_first,
+             hit_window_count, window_rays_drained);
     rate = real'(hit_window_count) / real'(hit_window_last - hit_window_first);
     unit_launches = 1'b0;
     start = cycle;

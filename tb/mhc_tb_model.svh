@@ -73,6 +73,7 @@
   int d_next     [SLOTS];
   bit d_swap     [SLOTS];
   int d_count    [SLOTS];
+  int drain_offered [SLOTS];
 
   // Pops in flight, in request order
   typedef struct {
@@ -190,6 +191,7 @@
       d_next[s] = 0;
       d_swap[s] = 1'b0;
       d_count[s] = 0;
+      drain_offered[s] = -1;
       last_drain_count[s] = -1;
       last_drain_ovf[s] = 1'b0;
       drains_done[s] = 0;
@@ -646,6 +648,7 @@
     if (m_state[slot] != ST_FINISHED)
       fail($sformatf("drain of slot %0d in state %0d, expected a finished ray", slot, m_state[slot]));
     set_state(slot, ST_DRAINING);
+    drain_offered[slot] = cycle - 1;
     d_open[slot] = 1'b1;
     d_next[slot] = 0;
     d_swap[slot] = 1'b0;

@@ -110,6 +110,8 @@
   int     stack_window_last = -1;
   longint stack_window_count = 0;
   longint window_hits_lost = 0;
+  int     hit_window_open = -1;
+  int     window_rays_drained = 0;
 
   // Previous cycle of the output channels, for the hold rule
   bit           prev_pop_hold = 1'b0;
@@ -379,6 +381,8 @@
                        drain_data, t_drain);
       if (t_drain)
         n_beats++;
+      if (t_drain && drain_last && hit_window && drain_count != 0 && drain_offered[int'(drain_slot)] > hit_window_open)
+        window_rays_drained++;
     end
 
     // Requests
