@@ -1061,45 +1061,133 @@
         fail("case_c1_empty_ray_drain: data of an empty ray is not zero");
   endtask
 
-  // A drain read that finds every insertion slot taken takes one after 63 of them
+  // Hit log for drain reads under full hit traffic
+  task automatic start_hit_log();
+    hit_log.delete();
+    hit_log_offered.delete();
+    hit_edge.delete();
+    hit_port.delete();
+    hit_log_first = cycle + 1;
+    hit_log_on = 1'b1;
+  endtask
+
+  function automatic int logged_hits(int first, int last);
+    int total = 0;
+    if (first < hit_log_first || last - hit_log_first >= hit_log.size())
+      fail("bench: hit log does not cover the span");
+    for (int c = first; c <= last; c++)
+      total += hit_log[c - hit_log_first];
+    return total;
+  endfunction
+
+  // Grant edges that no hit took over an even span that starts and ends with both skid buffers full
+  function automatic int slots_lost(int first, int last);
+    return (last - first + 1) / 2 - logged_hits(first, last);
+  endfunction
+
+  // Fewest hits accepted in any 128 cycles of a span in which both ports were offered every cycle
+  function automatic int fewest_per_64_grants(int first, int last, output int at);
+    int total = 0;
+    int fewest = 64;
+    at = -1;
+    if (last - first + 1 < 128)
+      fail("bench: hit log span shorter than 64 grant edges");
+    for (int c = first; c <= last; c++) begin
+      if (!hit_log_offered[c - hit_log_first])
+        fail($sformatf("bench: hit ports not both offered at cycle %0d of the measured span", c));
+      total += hit_log[c - hit_log_first];
+      if (c - first >= 128)
+        total -= hit_log[c - 128 - hit_log_first];
+      if (c - first >= 127 && total < fewest) begin
+        fewest = total;
+        at = c;
+      end
+    end
+    return fewest;
+  endfunction
+
+  // Hits of rays that hold hits, with no two grants in a row for one ray, so that no insertion lends its read
+  task automatic load_busy_hits(int busy[$], int count, int tag);
+    for (int i = 0; i < count; i++) begin
+      q_hit(0, busy[i % 2], make_hit(fp(200 + i), tag + i));
+      q_hit(1, busy[2 + i % 2], make_hit(fp(500 + i), tag + 1000 + i));
+    end
+  endtask
+
+  task automatic launch_with_hits(int slot, logic [31:0] distances[$], int tag);
+    launch(slot, F_INF);
+    foreach (distances[i])
+      q_hit(i % 2, slot, make_hit(distances[i], tag + i));
+  endtask
+
+  // Review D1: with no read to borrow, each drain waits 63 grant edges and then takes one insertion slot
   task automatic case_drain_patience();
     int busy[$] = '{192, 193, 194, 195};
-    int slot = 191;
-    int prior = drains_done[slot];
+    int ending[$] = '{191, 196, 197};
+    int prior[$];
     int ended;
+    int first;
+    int last;
+    int fewest;
+    int at;
     trace_case("case_drain_patience");
-    foreach (busy[i]) begin
-      launch(busy[i], F_INF);
-      q_hit(i % 2, busy[i], make_hit(fp(100 + i), i));
+    foreach (busy[i])
+      launch_with_hits(busy[i], '{fp(100 + i)}, i);
+    foreach (ending[i]) begin
+      launch_with_hits(ending[i], '{fp(3 + i)}, 9 + i);
+      prior.push_back(drains_done[ending[i]]);
     end
-    launch(slot, F_INF);
-    q_hit(0, slot, make_hit(fp(3), 9));
     settle(30);
 
-    // Root popped, so that the next pop ends the ray
-    pop_wait(slot);
+    // Roots popped, so that the next pop ends each ray
+    foreach (ending[i])
+      pop_wait(ending[i]);
 
-    // Both hit ports loaded with hits of rays that hold hits, so no insertion leaves its read unused
-    for (int i = 0; i < 120; i++) begin
-      q_hit(0, busy[i % 4], make_hit(fp(200 + i), 10 + i));
-      q_hit(1, busy[(i + 2) % 4], make_hit(fp(500 + i), 300 + i));
-    end
+    load_busy_hits(busy, 220, 10);
     tick(20);
-    pop_wait(slot);
-    if (!last_pop_empty[slot])
+    start_hit_log();
+    first = cycle + 1;
+    pop_wait(ending[0]);
+    if (!last_pop_empty[ending[0]])
       fail("bench: case_drain_patience ray did not end");
-    ended = last_pop_accept[slot];
+    ended = last_pop_accept[ending[0]];
+    pop_wait(ending[1]);
+    pop_wait(ending[2]);
 
-    // First beat at most 11 cycles after the ending pop, plus 63 insertion slots of two cycles and a margin
-    while (!(drain_valid && int'(drain_slot) == slot)) begin
+    // First beat at most 137 cycles after the ending pop (Interface Specification, section 4.6)
+    while (!(drain_valid && int'(drain_slot) == ending[0])) begin
       tick();
       if (hit_q[0].size() == 0 || hit_q[1].size() == 0)
         fail("bench: case_drain_patience ran out of hits");
-      if (cycle - ended > 11 + 2 * 63 + 4)
+      if (cycle - ended > 137)
         fail($sformatf("case_drain_patience: slot %0d not offered on the drain port %0d cycles after its ending pop, while every insertion slot was taken",
-                       slot, cycle - ended));
+                       ending[0], cycle - ended));
     end
-    wait_drain(slot, prior);
+    $display("STATS case_drain_patience first beat %0d cycles after the ending pop", cycle - ended);
+
+    // The later rays drain in turn, each after its own wait
+    foreach (ending[i]) begin
+      wait_drain(ending[i], prior[i]);
+      if (hit_q[0].size() == 0 || hit_q[1].size() == 0)
+        fail("bench: case_drain_patience ran out of hits");
+    end
+    tick(40);
+    last = first + 2 * ((cycle - first) / 2) - 1;
+    hit_log_on = 1'b0;
+
+    // At most one insertion slot in any 64 grant edges, and one for each drain
+    fewest = fewest_per_64_grants(first, last, at);
+    if (fewest < 63)
+      fail($sformatf("case_drain_patience: %0d hits accepted in the 128 cycles up to cycle %0d, so more than one insertion slot in 64 grant edges went to drains",
+                     fewest, at));
+    $display("STATS case_drain_patience %0d insertion slots lost in %0d grant edges, fewest hits in 64 grant edges %0d",
+             slots_lost(first, last), (last - first + 1) / 2, fewest);
+    if (slots_lost(first, last) > ending.size())
+      fail($sformatf("case_drain_patience: %0d insertion slots lost for %0d drains", slots_lost(first, last),
+                     ending.size()));
+    foreach (ending[i])
+      if (last_drain_count[ending[i]] != 1)
+        fail($sformatf("case_drain_patience: slot %0d drained %0d hits", ending[i], last_drain_count[ending[i]]));
     settle(20);
     end_and_drain(busy);
   endtask

@@ -113,6 +113,14 @@
   int     hit_window_open = -1;
   int     window_rays_drained = 0;
 
+  // Hits accepted per edge and the acceptance edge of each record, while logging
+  bit     hit_log_on = 1'b0;
+  int     hit_log_first = 0;
+  int     hit_log[$];
+  bit     hit_log_offered[$];
+  int     hit_edge[bit [127:0]];
+  int     hit_port[bit [127:0]];
+
   // Previous cycle of the output channels, for the hold rule
   bit           prev_pop_hold = 1'b0;
   logic [72:0]  prev_pop_payload;
@@ -430,6 +438,18 @@
       end
       n_hits += longint'(hits_now);
       last_hit_cycle = cycle;
+    end
+    if (hit_log_on) begin
+      hit_log.push_back(hits_now);
+      hit_log_offered.push_back(hit0_valid && hit1_valid);
+      if (t_hit0) begin
+        hit_edge[hit_cur[0].record] = cycle;
+        hit_port[hit_cur[0].record] = 0;
+      end
+      if (t_hit1) begin
+        hit_edge[hit_cur[1].record] = cycle;
+        hit_port[hit_cur[1].record] = 1;
+      end
     end
     if (t_launch || t_hit0 || t_hit1 || t_push || t_pop_req || t_pop || t_drain) begin
       n_any++;
