@@ -1061,6 +1061,114 @@
         fail("case_c1_empty_ray_drain: data of an empty ray is not zero");
   endtask
 
+  // Scripted hit offers
+  localparam int SCRIPT_PAIR  = 1;
+  localparam int SCRIPT_STEER = 2;
+
+  int           script_mode = 0;
+  int           script_step = 0;
+  int           script_count = 0;
+  logic [127:0] script_record[4];
+  int           script_slot[4];
+
+  function automatic hit_item_t case_hit(int slot, logic [127:0] record);
+    hit_item_t item;
+    item.slot = slot;
+    item.record = record;
+    item.owner = OWN_CASE;
+    item.generation = 0;
+    return item;
+  endfunction
+
+  // Offers of the scripted hits, decided at each edge before the port drivers
+  function automatic void hit_script_step(bit taken0, bit taken1);
+    case (script_mode)
+      SCRIPT_PAIR:
+        case (script_step)
+          0: begin
+            hold_hit_port[0] = 1'b1;
+            hold_hit_port[1] = 1'b1;
+            script_step = 1;
+          end
+          1:
+            if (!hit_busy[0] && !hit_busy[1]) begin
+              script_count = 0;
+              script_step = 2;
+            end
+          2: begin
+            // Three idle edges give both skid buffers room while they still hold hits
+            script_count++;
+            if (script_count == 3) begin
+              hit_q[0].push_front(case_hit(script_slot[0], script_record[0]));
+              hit_q[1].push_front(case_hit(script_slot[1], script_record[1]));
+              hold_hit_port[0] = 1'b0;
+              hold_hit_port[1] = 1'b0;
+              script_step = 3;
+            end
+          end
+          default: ;
+        endcase
+      // Port 1 runs dry, then port 0 takes X's first hit, port 1 Y's hit and an X hit, port 0 the last X hit
+      SCRIPT_STEER:
+        case (script_step)
+          0: begin
+            hold_hit_port[1] = 1'b1;
+            script_step = 1;
+          end
+          1:
+            if (!hit_busy[1]) begin
+              script_count = 0;
+              script_step = 2;
+            end
+          2: begin
+            script_count++;
+            if (script_count == 8) begin
+              hit_q[0].push_front(case_hit(script_slot[0], script_record[0]));
+              script_step = 3;
+            end
+          end
+          3:
+            if (taken0 && hit_cur[0].record == script_record[0]) begin
+              hit_q[1].push_front(case_hit(script_slot[2], script_record[2]));
+              hit_q[1].push_front(case_hit(script_slot[1], script_record[1]));
+              hold_hit_port[1] = 1'b0;
+              hold_hit_port[0] = 1'b1;
+              script_step = 4;
+            end
+          4:
+            if (taken1 && hit_cur[1].record == script_record[2]) begin
+              hit_q[0].push_front(case_hit(script_slot[3], script_record[3]));
+              hold_hit_port[0] = 1'b0;
+              script_step = 5;
+            end
+          default: ;
+        endcase
+      default: ;
+    endcase
+  endfunction
+
+  task automatic run_script(int mode, string name);
+    int start = cycle;
+    script_mode = mode;
+    script_step = 0;
+    hit_script_on = 1'b1;
+    while (script_step != (mode == SCRIPT_PAIR ? 3 : 5)) begin
+      tick();
+      if (cycle - start > 200)
+        fail($sformatf("bench: %s hit offers stalled at step %0d", name, script_step));
+    end
+    hit_script_on = 1'b0;
+    script_mode = 0;
+
+    // Every scripted hit accepted
+    for (int i = 0; i < (mode == SCRIPT_PAIR ? 2 : 4); i++)
+      while (!hit_edge.exists(script_record[i])) begin
+        tick();
+        if (cycle - start > 300)
+          fail($sformatf("bench: %s scripted hit %0d not accepted", name, i));
+      end
+  endtask
+
   // Hit log for drain reads under full hit traffic
   task automatic start_hit_log();
     hit_log.delete();
@@ -1192,12 +1300,151 @@
     end_and_drain(busy);
   endtask
 
+  // Review D1: a waiting drain takes the read of an insertion that takes the forward
+  task automatic case_borrowed_read();
+    int busy[$] = '{200, 201, 202, 203};
+    int forwarded = 204;
+    int ray = 205;
+    int prior = drains_done[ray];
+    int prior_forwarded = drains_done[forwarded];
+    logic [127:0] pair[2];
+    int ended;
+    int paired;
+    int first;
+    int last;
+    trace_case("case_borrowed_read");
+    foreach (busy[i])
+      launch_with_hits(busy[i], '{fp(100 + i)}, 20 + i);
+    launch_with_hits(forwarded, '{fp(10), fp(30)}, 30);
+    launch_with_hits(ray, '{fp(7), fp(4), fp(9)}, 40);
+    settle(30);
+    pop_wait(ray);
+
+    load_busy_hits(busy, 80, 2000);
+    tick(20);
+    start_hit_log();
+    first = cycle + 1;
+    pop_wait(ray);
+    if (!last_pop_empty[ray])
+      fail("bench: case_borrowed_read ray did not end");
+    ended = last_pop_accept[ray];
+
+    // Drain picked and waiting for a read
+    tick(16 - (cycle - ended));
+    if (m_state[ray] != ST_FINISHED)
+      fail($sformatf("case_borrowed_read: slot %0d drained before any insertion lent its read", ray));
+
+    // Two hits of a ray that holds hits, accepted at one edge, so the second takes the forward
+    pair[0] = make_hit(fp(20), 50);
+    pair[1] = make_hit(fp(5), 51);
+    script_record[0] = pair[0];
+    script_record[1] = pair[1];
+    script_slot[0] = forwarded;
+    script_slot[1] = forwarded;
+    run_script(SCRIPT_PAIR, "case_borrowed_read");
+    if (!hit_edge.exists(pair[0]) || !hit_edge.exists(pair[1]) || hit_edge[pair[0]] != hit_edge[pair[1]])
+      fail("bench: case_borrowed_read hits of the pair were not accepted at one edge");
+    paired = hit_edge[pair[0]];
+
+    // The lent read is granted 4 or more edges after the pair and beat 0 offered 3 edges later
+    wait_drain(ray, prior);
+    if (drain_offered[ray] < paired + 7 || drain_offered[ray] > paired + 40)
+      fail($sformatf("case_borrowed_read: slot %0d first offered %0d cycles after the pair was accepted, expected 7 to 40 with a lent read",
+                     ray, drain_offered[ray] - paired));
+    expect_drain(ray, prior, 3, '{fp(4), fp(7), fp(9)});
+    if (hit_q[0].size() == 0 || hit_q[1].size() == 0)
+      fail("bench: case_borrowed_read ran out of hits");
+    tick(40);
+    last = first + 2 * ((cycle - first) / 2) - 1;
+    hit_log_on = 1'b0;
+    if (slots_lost(first, last) != 0)
+      fail($sformatf("case_borrowed_read: %0d insertion slots lost while the drain borrowed a read",
+                     slots_lost(first, last)));
+
+    wait_ports();
+    settle(20);
+    end_ray(forwarded);
+    expect_drain(forwarded, prior_forwarded, 4, '{fp(5), fp(10), fp(20), fp(30)});
+    end_and_drain(busy);
+  endtask
+
+  // Review D1: steering toward a lending head never passes over a hit of the ray it would take
+  task automatic case_drain_steering();
+    int busy[$] = '{210, 211, 212, 213};
+    int ray_x = 214;
+    int ray_y = 215;
+    int ray = 216;
+    int prior = drains_done[ray];
+    logic [127:0] x_first;
+    logic [127:0] x_older;
+    logic [127:0] x_last;
+    logic [127:0] y_head;
+    int ended;
+    int first;
+    int last;
+    trace_case("case_drain_steering");
+    foreach (busy[i])
+      launch_with_hits(busy[i], '{fp(100 + i)}, 60 + i);
+    launch_with_hits(ray_x, '{fp(20)}, 70);
+    launch_with_hits(ray_y, '{fp(60)}, 71);
+    launch_with_hits(ray, '{fp(8), fp(2)}, 72);
+    settle(30);
+    pop_wait(ray);
+
+    load_busy_hits(busy, 80, 3000);
+    tick(20);
+    start_hit_log();
+    first = cycle + 1;
+    pop_wait(ray);
+    if (!last_pop_empty[ray])
+      fail("bench: case_drain_steering ray did not end");
+    ended = last_pop_accept[ray];
+
+    // Port 0 takes X's hit, then port 1 takes Y's hit with an X hit behind it, then port 0 another X hit. With
+    // equal distances any reordering of X's hits shows in its ranks.
+    x_first = make_hit(fp(50), 80);
+    y_head = make_hit(fp(70), 81);
+    x_older = make_hit(fp(50), 82);
+    x_last = make_hit(fp(50), 83);
+    script_record = '{x_first, y_head, x_older, x_last};
+    script_slot = '{ray_x, ray_y, ray_x, ray_x};
+    run_script(SCRIPT_STEER, "case_drain_steering");
+    if (m_state[ray] != ST_FINISHED && drain_offered[ray] <= hit_edge[x_last])
+      fail($sformatf("case_drain_steering: slot %0d drained before its read could be lent", ray));
+    if (!(hit_edge[x_first] < hit_edge[y_head] && hit_edge[y_head] < hit_edge[x_older]
+          && hit_edge[x_older] < hit_edge[x_last]) || hit_port[x_first] != 0 || hit_port[x_last] != 0
+        || hit_port[y_head] != 1 || hit_port[x_older] != 1)
+      fail($sformatf("bench: case_drain_steering hits accepted at %0d %0d %0d %0d", hit_edge[x_first],
+                     hit_edge[y_head], hit_edge[x_older], hit_edge[x_last]));
+
+    wait_drain(ray, prior);
+    if (drain_offered[ray] - ended > 137)
+      fail($sformatf("case_drain_steering: slot %0d first offered %0d cycles after its ending pop", ray,
+                     drain_offered[ray] - ended));
+    tick(40);
+    last = first + 2 * ((cycle - first) / 2) - 1;
+    hit_log_on = 1'b0;
+    if (slots_lost(first, last) != 0)
+      fail($sformatf("case_drain_steering: %0d insertion slots lost while the drain waited for a lent read",
+                     slots_lost(first, last)));
+
+    wait_ports();
+    settle(20);
+    end_and_drain('{ray_x, ray_y});
+    if (last_drain_rank[ray_x][1] != x_first || last_drain_rank[ray_x][2] != x_older
+        || last_drain_rank[ray_x][3] != x_last)
+      fail("case_drain_steering: hits of equal distance drained out of acceptance order");
+    end_and_drain(busy);
+  endtask
+
   task automatic run_states();
     case_idle_slots();
     case_finished_and_draining();
     case_r3_drain_after_hits();
     case_c1_empty_ray_drain();
     case_drain_patience();
+    case_borrowed_read();
+    case_drain_steering();
     case_r7_reset_quiet();
   endtask
 

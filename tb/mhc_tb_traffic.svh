@@ -58,6 +58,8 @@
   bit hold_hits   = 1'b0;
   bit hold_push   = 1'b0;
   bit hold_pop    = 1'b0;
+  bit hold_hit_port[2] = '{1'b0, 1'b0};
+  bit hit_script_on    = 1'b0;
   int gap_percent = 0;
   int pop_stall_percent   = 0;
   int drain_stall_percent = 0;
@@ -490,6 +492,8 @@
     // Traversal unit
     unit_step();
 
+    if (hit_script_on)
+      hit_script_step(t_hit0, t_hit1);
     offer_next();
   endfunction
 
@@ -500,7 +504,7 @@
       launch_busy = 1'b1;
     end
     for (int p = 0; p < 2; p++)
-      if (!hit_busy[p] && hit_q[p].size() > 0 && !hold_hits && !chance(gap_percent)) begin
+      if (!hit_busy[p] && hit_q[p].size() > 0 && !hold_hits && !hold_hit_port[p] && !chance(gap_percent)) begin
         hit_cur[p] = hit_q[p].pop_front();
         hit_busy[p] = 1'b1;
       end
