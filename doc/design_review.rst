@@ -209,13 +209,17 @@ bound, which sign-off's goals check judges.
        wait stays bounded at 63 grant edges, with the first beat at most
        137 cycles after the ending pop (Specification, sections 6.1 and 6.2).
      - ``test=workload``, ``case_r5_hit_rate``, with ``hit_rate`` at 0.5
-       and, counted on the arbiter, no drain taking an insertion slot and a
-       longest wait of 6 grant edges. ``test=states``,
-       ``case_drain_patience``, for the bound when no read is lent. The
-       scoreboard of every run checks the drained data, borrowed reads
-       included, and ``drain_borrowed_read`` fixes the outcome in the model.
-       Open: the review of the change, and its testbench cases, have not
-       been made yet.
+       in a window that the run holds to its stated conditions, and, counted
+       on the arbiter, no drain taking an insertion slot and a longest wait
+       of 6 grant edges. ``test=states``, ``case_drain_patience``, for the
+       137-cycle bound and at most one insertion slot in 64 grant edges when
+       no read is lent, ``case_borrowed_read``, for a drain that takes the
+       read of a forwarded insertion with no slot lost, and
+       ``case_drain_steering``, for the order of one ray's hits while the
+       arbiter steers. The scoreboard of every run checks the drained data,
+       borrowed reads included, and ``drain_borrowed_read`` fixes the
+       outcome in the model. Open: the review of the change has not been
+       made yet.
 
 The first review also found minor faults, which the plan corrected: the macro
 pin counts, -0.0 and negative entry distances, a push at depth 8, launches held
