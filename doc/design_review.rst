@@ -41,7 +41,11 @@ bound, which sign-off's goals check judges.
      - Fast-corner hold at sign-off, and the hold-buffer count at the SRAM
        pins in its run record. ``case_r1_sram_write_hold`` in
        ``test=ranks`` toggles every bank bit between writes, but it cannot
-       fail in a simulation without delays. Open: sign-off has not run yet.
+       fail in a simulation without delays. Run F2 was signed off with the
+       SRAM clock pins 10.0 to 42.6 ps early at SS and 5.1 to 30.6 ps at
+       FF, and 87 hold buffers at the SRAM inputs, one a pin at most. Open:
+       not every pin lies within 30 to 40 ps, and F2's hold miss lies
+       elsewhere (``runs/rebuild.rst``).
    * - R2
      - With N = 2, hits at 50 and then 60 for one ray, with another ray's
        hit between them, the second insertion took the count from stage A
