@@ -19,9 +19,10 @@ Interface Specification, section 10. The reference model follows it with
 ``tests/cases/clamp`` in that stepping.
 
 The frozen RTL and flow scripts stay as they are, so that make still rebuilds
-the base database. The RTL and testbench change will be a patch in this folder
-that make applies to a copy of the sources, and the ECO itself a script on the
-signed-off database. Macros, the clock tree and the power grid stay frozen, and
+the base database. The RTL change is ``rtl.patch`` in this folder, a unified
+diff against the repository root that is applied with ``patch -p1`` to a copy
+of the sources. The testbench change will be a patch beside it, and the ECO
+itself a script on the signed-off database. Macros, the clock tree and the power grid stay frozen, and
 at most 400 cells may be added or moved.
 
 2. Logic Change
@@ -114,6 +115,12 @@ Item                                       Cells  Cell types
 Logic total                                41
 =========================================  =====  ============================
 
+A trial synthesis of ``mhc_insert`` with the flow's synthesis script and the
+hierarchy kept gives 1,279 cells with the patch against 1,249 without, so the
+change maps to 30 cells, and the flop count is the same. A synthesis of the
+whole block moves about 250 cells either way through ABC's restructuring, so a
+resynthesized netlist is no measure of the ECO's size.
+
 No flop is added, against an allowance of four, so the clock leaves and the
 scan chains are not touched. The plan's figure of about 120 gates leaves the
 rest of the budget to timing repair on the paths below, and the 400-cell limit
@@ -145,6 +152,31 @@ The flag bits come from flop outputs at the start of stage C, so only
 eight rank slices in the bank channels follows the wires that already bring
 ``farther[i]`` to the N select, and the new cells are placed in the room kept
 beside the insertion control in the centre band (Specification, section 16).
+
+2.5 Checks
+----------
+
+The patched sources were checked as listed below.
+
+=========================================  ===================================
+Check                                      Result
+=========================================  ===================================
+Verilator lint, ``RANKS`` = 6, 8 and 10    no warning beyond the frozen RTL's
+Yosys ``read_slang``, same sizes           elaborates
+``mhc_insert`` with bit 88 of every        equal to the frozen RTL at every
+``rank_q`` and of ``compare_record_q``     flop input and output (Yosys miter
+held at 0                                  over the flops' next state)
+The same miter without that constraint     differs, so the check is not void
+Base testbench, all 11 runs                fail at the first ``ID`` read
+                                           (0x4D484302 against 0x4D484301)
+Base testbench, ``BLOCK_ID`` hunk left     10 runs fail where a pop shows an
+out                                        opaque hit's distance as its
+                                           culling distance, the run at N = 1
+                                           passes
+=========================================  ===================================
+
+The base testbench cannot pass on the clamp stepping, because its reference
+follows sections 1 to 9 while its records set the opaque bit.
 
 3. Testbench Change
 ===================
