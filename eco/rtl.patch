@@ -12,10 +12,10 @@ index d299e6f..3d8c80f 100644
    localparam int          COUNTERS = 13;
  
 diff --git a/rtl/mhc_insert.sv b/rtl/mhc_insert.sv
-index 5342c9d..03f4212 100644
+index 9884193..615dfe3 100644
 --- a/rtl/mhc_insert.sv
 +++ b/rtl/mhc_insert.sv
-@@ -78,7 +78,10 @@ module mhc_insert #(
+@@ -80,7 +80,10 @@ module mhc_insert #(
    logic                    farther_at_n;
    logic                    farther_below_n;
    logic [31:0]             distance_below_n;
@@ -26,7 +26,7 @@ index 5342c9d..03f4212 100644
    logic [3:0]              count_next;
    logic                    count_reaches_n;
    logic                    cull_next;
-@@ -221,22 +224,42 @@ module mhc_insert #(
+@@ -225,22 +228,42 @@ module mhc_insert #(
      end
    end
  
