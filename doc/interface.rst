@@ -714,8 +714,9 @@ Figure                   Measurement                                      Bound
 ``hit_rate``             hits accepted on both hit ports per cycle, over  >= 0.5
                          a window of at least 2,000 cycles in which both
                          hit ports are offered a hit every cycle, no hit
-                         is discarded, and at least 20 rays that hold
-                         hits drain
+                         is discarded, at least 20 rays that hold hits
+                         drain, and the insertions whose read a drain
+                         can take (section 4.6) at least match the drains
 ``stack_rate``           launches, pushes and pops accepted per cycle,    >= 1.0
                          over a window in which each is offered every
                          cycle for distinct slots

@@ -90,7 +90,8 @@ The first integration runs of the flow at ``RANKS`` = 8 gave the figures below.
 They were made on an earlier revision of the RTL with 8,355 flops. The RTL at
 this revision holds 8,998 flops (12 of them in synchronizers) and 297 clock
 gates (256 in the status table, 41 on wide data registers), so the counts will
-move when the stages are run again.
+move when the stages are run again. The drain port's gate is counted once here
+and as its eight gate cells in section 9.1.
 
 ==============================  ==============  ================================
 Figure                          Value           Run
@@ -442,9 +443,16 @@ different ray that already holds hits, makes each drain wait the full 63 grant
 edges and then take one insertion slot. At most one slot in 64 grant edges is
 then lost, and the rate stays at or above 0.5 x 63/64 = 0.492.
 
-The drain port carries one ray every ``RANKS/2`` cycles at most (4 at
-``RANKS`` = 8), so 0.5 hits per cycle can be sustained only while rays average
-at least ``RANKS/4`` hits (2 at ``RANKS`` = 8).
+The rate of 0.5 therefore holds while lent reads keep up with drains, as in
+the workload, and the floor of 0.492 holds for any traffic. The Interface
+Specification states the window that the bound of 0.5 applies to.
+
+A drain granted at edge g is read at g+1 and captured at g+2, and its beats
+are offered from g+3 and accepted at g+4 to g+3+``RANKS/2`` at the earliest.
+The next drain is granted on the first grant edge after its last beat, so the
+drain port carries one ray every 8 cycles at most at ``RANKS`` = 8 (``RANKS/2``
++ 3 cycles, rounded up to a grant edge), and 0.5 hits per cycle can be
+sustained only while rays average at least 4 hits.
 
 7. Registers and Clock-Domain Crossing
 ======================================
@@ -568,8 +576,8 @@ unit samples the pop port on the fabric edge that coincides with a rising
 =============  ======  ==========  ============================================
 Clock          Mode    Period      Load at this revision of the RTL
 =============  ======  ==========  ============================================
-``core_clk``   func    1.0667 ns   about 8,930 flops, 304 clock gates and 18
-                                   macro clock pins
+``core_clk``   func    1.0667 ns   about 8,930 flops, 304 clock gate cells
+                                   and 18 macro clock pins
 ``apb_pclk``   func    10 ns       about 75 flops, asynchronous to
                                    ``core_clk``
 both           shift   10 ns       ``scan_en`` = 1
@@ -778,8 +786,8 @@ Centre band       y 56.0 to 76.9              hit arbiter, insertion and stack
                                               control, part of the status
                                               table
 Hit row           y 76.9 to 160.9,            8 hit banks in four facing
-                  x 13.8 to 204.6             pairs, rank slices and beat
-                                              registers in each channel
+                  x 13.8 to 204.6             pairs, rank slices with their
+                                              drain registers in each channel
 North strip       y 160.9 to 175.0,           APB block, counters, scan ports
                   x 0 to 208.9
 West strip        x 0 to 13.8                 hit and push skid buffers
@@ -1067,7 +1075,32 @@ register in eight parts (section 6), which the clock tree stage of the first
 full pass called for. The files under ``rtl/`` and the SRAM models under
 ``models/`` change after it only for a report line of a flow or sign-off run,
 a finding of a design review, or a failing test, and each such change names
-its cause beside it and in its commit. The drain read of section 6.2 and the
-drain registers of section 6.1 changed after the freeze for the design review
-finding D1 and the ``bench_hit_rate`` goal. The opaque clamp of section 16 is
-the planned functional change after the freeze.
+its cause in its commit and in the table below. The RTL of run F3 is that of
+commit ``ce4dfc8``.
+
+The changes after the freeze are listed below with their causes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Change
+     - Cause
+   * - The distance compare of each rank slice moves to stage Q and is
+       registered as ``distance_farther_q`` (section 3.3).
+     - Run F2's sign-off: 720 of 970 failing setup paths started at
+       ``rank_q``.
+   * - Each slice keeps its own ``bank_address_q``, and synthesis may not
+       merge them.
+     - Run F2: synthesis had merged the eight into one register that drove
+       every bank along the row.
+   * - ``push_head_pointer_q`` and ``lookup_phase_q`` copy the push read
+       pointer and the insertion phase for the lookups that they start.
+     - Run F2's worst path, ``u_stack.push_read_pointer_q`` to
+       ``u_stack.push_stage_depth_q[2]``, and the paths from
+       ``u_insert.phase_q`` to the count lookup.
+   * - The drain read of section 6.2 and the drain registers of section 6.1.
+     - Design review finding D1 and the ``bench_hit_rate`` goal.
+
+The opaque clamp of section 16 is the planned functional change after the
+freeze.
