@@ -218,8 +218,59 @@ bound, which sign-off's goals check judges.
        ``case_drain_patience``, for the bound when no read is lent. The
        scoreboard of every run checks the drained data, borrowed reads
        included, and ``drain_borrowed_read`` fixes the outcome in the model.
-       Open: the review of the change, and its testbench cases, have not
-       been made yet.
+       The change had its own independent review, whose findings follow
+       as D1-1 to D1-5.
+   * - D1-1
+     - Both ports offered every cycle with hits that rotate over four rays
+       that already hold hits, while 20 other rays finish one after
+       another. No insertion follows one of its own ray or finds its ray
+       empty, so each drain waits 63 grant edges and takes an insertion
+       slot, and ``hit_rate`` over a window of about 2,800 cycles is
+       0.4929, a window that the Interface Specification's definition
+       allowed.
+     - medium
+     - The bound of 0.5 is stated for windows in which the insertions whose
+       read a drain can take at least match the drains, and the floor of
+       0.5 x 63/64 = 0.492 for any traffic (Interface Specification,
+       section 9; Specification, section 6.2). The traffic itself is not
+       changed.
+     - ``test=states``, ``case_drain_patience``, for the floor. Open: the
+       design does not reach 0.5 on such traffic.
+   * - D1-2
+     - The drain port was said to carry a ray every ``RANKS/2`` cycles; a
+       drain granted at g is read at g+1, captured at g+2 and accepted to
+       g+7, so the next grant comes at g+8 at the earliest.
+     - low
+     - The period and the hits per ray that 0.5 needs are restated
+       (Specification, section 6.2).
+     - Document change only.
+   * - D1-3
+     - The hit row's region table still named beat registers.
+     - low
+     - Renamed to drain registers (Specification, section 12.3).
+     - Document change only.
+   * - D1-4
+     - The block's clock gates were counted as 297 in one section and 304
+       on ``core_clk`` in another.
+     - low
+     - The drain port gate counts once in section 2.2 and as eight cells in
+       section 9.1, and both sections say so.
+     - Document change only.
+   * - D1-5
+     - The RTL changed after the freeze without its cause beside it.
+     - low
+     - Section 18 of the Specification lists each change after the freeze
+       with its cause.
+     - Document change only.
+
+The review also set out cases that the change's description leaves to the
+RTL, to be covered by testbench cases: the forward compares the insertion's
+own slot when its read is lent (U1), a discarded hit does not count as an
+insertion to forward from (U2), the drain register captures before the
+earlier insertion's write changes the bank output (U3), the fallback forces
+the drain on the 64th grant edge (U4), the last hit of a finished ray is seen
+by the drain's count lookup (U5), and the drain register does not reload
+while ``drain_ready`` holds beats back (U6).
 
 The first review also found minor faults, which the plan corrected: the macro
 pin counts, -0.0 and negative entry distances, a push at depth 8, launches held
