@@ -444,9 +444,27 @@ for {set round 1} {$round <= 4} {incr round} {
     set worst [expr {max($worst, [offset_error $arrival [dict get $targets [dict get $branch clock]]])}]
   }
   puts [format "Macro clock round %d: worst weighted offset error %.1f ps" $round $worst]
+  if {![info exists best_worst] || $worst < $best_worst} {
+    set best_worst $worst
+    set best_taps [dict map {name branch} $branches {dict get $branch tap}]
+  }
   if {!$changed} {
     break
   }
+}
+
+# A round can leave the worst branch further off than an earlier one, since
+# each round's taps load the nets that the next round measured, so the best
+# round's taps are kept.
+if {$worst > $best_worst} {
+  dict for {name net} $best_taps {
+    set input [[dict get $branches $name buffer] findITerm A]
+    $input disconnect
+    $input connect $net
+    dict set branches $name tap $net
+  }
+  estimate_parasitics -placement
+  puts [format "Macro clock taps of the best round kept: worst weighted offset error %.1f ps" $best_worst]
 }
 
 # The buffer size then trims what the tap left over. Every size is tried on
@@ -477,14 +495,73 @@ trim_branch_buffers $targets
 
 # The gates are balanced once every branch hangs on the tree, since the
 # branches load the nets that they tap.
-# Registers of core_clk by the gate above them
+# Registers of core_clk by the clock pin that a chain delays: the clock input
+# of the buffer or gate that drives their net. The subtrees below the large
+# gates spread by up to 90 ps among themselves, registers under no gate hung
+# on the tree's upper nets beside its buffers came 120 ps before the mean,
+# and leaves with four or five registers 50 ps before it, so every leaf is
+# balanced and not only every gate.
 set gate_groups {}
+set leaf_groups {}
 foreach pin [register_clock_pins [get_clocks core_clk]] {
-  set gate [gate_above [sta::sta_to_db_pin $pin]]
-  if {$gate ne ""} {
-    dict lappend gate_groups $gate $pin
-  }
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend leaf_groups [[$iterm getNet] getName] $pin
 }
+
+# Registers that share a net with tree buffers get a leaf buffer of their
+# own at their centre, so that they can be delayed apart from the branches.
+set leaf_index 0
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+dict for {name pins} $leaf_groups {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  if {[is_clock_gate $driver_inst]} {
+    set input [$driver_inst findITerm CLK]
+  } elseif {[is_buffer_inst $driver_inst]} {
+    set input [$driver_inst findITerm A]
+  } else {
+    continue
+  }
+  set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == [llength $iterms]} {
+    dict set gate_groups $input $pins
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set buffer [odb::dbInst_create $block $leaf_master clkleaf_$leaf_index]
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set leaf_net [odb::dbNet_create $block clkleafnet_$leaf_index]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  dict set gate_groups [$buffer findITerm A] $pins
+  incr leaf_index
+}
+detailed_placement
+estimate_parasitics -placement
+puts "Leaf groups: [dict size $gate_groups], of which $leaf_index on new leaf buffers beside tree buffers"
 
 # Gate means and the targets, which lie near the latest registers since a
 # gate can only be delayed: {gate {scene mean ...}} and {scene target ...}
@@ -516,22 +593,25 @@ foreach scene $scenes {
   dict set pad_targets $scene [register_percentile $scene $pad_percentile]
 }
 
-# A stage's delay by scene, refined from what each round measured. A gate
-# that a round left late by more than the threshold loses stages again.
-set stage_delays {slow 12.0 fast 8.0}
+# A stage's delay by scene, refined from what each round measured. A group
+# that a round left late by more than the threshold loses stages again. The
+# threshold is at least 0.6 of a stage, since a stage of 18 ps against a
+# threshold of 8 ps moved a thousand leaves back and forth between rounds.
+set stage_delays {slow 18.0 fast 10.0}
 set means [gate_means]
 for {set round 1} {$round <= 5} {incr round} {
   set padded {}
   set trimmed 0
+  set stage [dict get $stage_delays slow]
+  set threshold [expr {max($pad_threshold, 0.6 * $stage)}]
   dict for {gate mean} $means {
     set offset [expr {[dict get $mean slow] - [dict get $pad_targets slow]}]
-    set stage [dict get $stage_delays slow]
-    if {$offset < -$pad_threshold} {
-      set stages [expr {min($pad_stage_limit, max(1, int(-$offset / $stage + 0.3)))}]
-      pad_chain [$gate findITerm CLK] $stages
+    if {$offset < -$threshold} {
+      set stages [expr {min($pad_stage_limit, max(1, int(-$offset / $stage + 0.4)))}]
+      pad_chain $gate $stages
       dict set padded $gate $stages
-    } elseif {$offset > $pad_threshold} {
-      incr trimmed [unpad_chain [$gate findITerm CLK] [expr {max(1, int($offset / $stage + 0.3))}]]
+    } elseif {$offset > $threshold} {
+      incr trimmed [unpad_chain $gate [expr {max(1, int($offset / $stage + 0.4))}]]
     }
   }
   # Legalizing can carry a new buffer tens of microns from its gate in the
@@ -553,7 +633,7 @@ for {set round 1} {$round <= 5} {incr round} {
       dict set stage_delays $scene [expr {max(3.0, [percentile [dict get $delays $scene] 0.5])}]
     }
   }
-  puts [format "Gate balance round %d: %d gates padded, %d stages removed, a stage %.1f ps slow and %.1f ps fast, gate offsets %.1f to %.1f ps" \
+  puts [format "Gate balance round %d: %d groups padded, %d stages removed, a stage %.1f ps slow and %.1f ps fast, group offsets %.1f to %.1f ps" \
     $round [dict size $padded] $trimmed [dict get $stage_delays slow] [dict get $stage_delays fast] $early $late]
   if {![dict size $padded] && !$trimmed} {
     break
