@@ -1,0 +1,175 @@
+===============================================================
+Correlation K1: wire estimates against the routed block of F2
+===============================================================
+
+1. Setting
+==========
+
+Run F2 read -9.3 ps of setup slack after placement, -14.63 ps after the
+clock tree, -90.9 ps in the global-route stage's own setup repair, -403.1 ps
+once that stage had finished, and -309.6 ps signed off. K1 finds where
+the 300 ps between placement and sign-off come from. It times F2's routed
+database three ways with ``scripts/correlation.tcl``, on one netlist and one
+placement, so that only the wire model changes:
+
+- placement estimates, the flow's setting after the tree (signal wires at
+  32.3 ohm/um and 0.173 fF/um on a Steiner tree, clock wires on M4);
+- global-route estimates, from the routing guides kept in the database
+  (the same guides and the same -403.1 ps in ``5_1_grt.odb`` and
+  ``6_final.odb``);
+- extraction of the routed wires at the slow corner, the finish stage's
+  SPEF, which gives sign-off's -309.6 ps. For F1 the finish stage's SPEF and
+  sign-off's were the same byte for byte.
+
+The script takes the worst 50 failing endpoints at SS under extraction
+and times the same pins again under each estimate. For every net on those
+paths it reads the wire delay on the path, the wire capacitance, the
+routed length per layer and the vias from the wire, and the Steiner length
+that the estimator builds.
+
+2. Results
+==========
+
+The worst and total setup slack of the whole block at SS, on one placement:
+
+==================================  =========  ==========
+parasitics                          WNS (ps)   TNS (ps)
+==================================  =========  ==========
+placement estimate                  -54.6      -1,493
+global-route estimate               -403.1     -60,352
+extracted (sign-off)                -309.6     -57,166
+==================================  =========  ==========
+
+The ten nets with the largest extracted wire delay on those paths follow.
+Delay is the wire's share of the path at SS in ps, capacitance is wire
+capacitance in fF, lengths are in um and the layer columns give the share of
+routed length in percent::
+
+    net        fan   delay plc   grt   ext   cap plc   grt   ext   routed steiner ratio  M2 M3 M4 M5 M6 M7  vias
+    net8127      9       91.5 320.8 224.4      31.5  60.7  53.6    299.5   180.7  1.66  11 16 35 37  1  0   141
+    net6988      8       45.5 254.1 218.2      18.1  48.0  46.6    256.5   101.2  2.53  13 33 15 20 12  7   178
+    net5369      6       54.2 155.5 149.2      24.9  45.7  50.2    251.6   142.9  1.76   9 10 10 32 22 17   119
+    net5201      2       43.3  96.6 103.5      23.3  46.3  49.9    274.0   134.3  2.04   1  5 11 18 36 29    68
+    net18626     1       62.9 113.0  93.1      29.3  38.5  38.8    210.2   169.3  1.24  19 16 22  9 26  8    61
+    net6342      6       40.8  60.1  62.1      18.7  23.6  23.3    139.6   102.3  1.36   5 34 43  0  2 15    70
+    net5381      1       13.9  35.6  44.3      12.4  24.2  26.2    135.8    71.5  1.90   5  5 34 39 14  3    56
+    net5380      1       27.8  46.1  42.5      17.8  26.6  25.0    154.1   102.7  1.50   4 17  0 27 51  0    20
+    net5368     36       21.0  27.5  40.4      12.6  13.2  14.7     78.7    42.1  1.87  24 62 14  0  0  0   175
+    net5193      1       22.6  39.1  39.4      17.0  28.2  28.0    159.6    98.2  1.62   1  6  1 30 59  3    42
+
+Over the 50 nets the placement estimate gives 763 ps of wire delay, the
+global routes 1,566 ps and extraction 1,492 ps. Wire capacitance is 547,
+790 and 830 fF.
+
+The worst two paths under each source are shown below, with the launch
+clock arrival and the data path's wire and cell delay in ps::
+
+    path  endpoint                            slack plc    grt    ext   clock plc   grt   ext   wire plc   grt   ext   cell plc   grt   ext
+    0     u_stack.push_stage_depth_q[2]_reg/D      3.2 -403.1 -309.6       615.7 614.9 585.1      202.2 500.1 442.1      634.5 740.7 712.9
+    1     u_stack.push_stage_active_q_reg/D       39.5 -336.3 -295.6       617.5 616.8 586.9      134.4 398.0 374.3      677.3 793.4 782.6
+
+On the 50 paths the placement estimate is 221 ps optimistic on average
+(189 to 349 ps), and the global-route estimate is 36 ps pessimistic
+(14 to 151 ps, 8 paths within 30 ps).
+
+3. Causes
+=========
+
+On the worst path the extracted slack is 312.8 ps below the placement
+estimate. The wires take 239.9 ps of it and the cells 78.4 ps more, through
+the slower slews that the longer wires give. The clock makes up 5.5 ps
+(launch 30.6 ps earlier, capture 25.1 ps earlier). The causes, largest
+first:
+
+- Detours in the global routes. The 50 nets are routed 1.46 times their
+  Steiner length (4,407 against 3,011 um), the worst 2.53 times. Over the
+  block the ratio is 1.36 (831,269 um routed, 611,485 um of Steiner
+  trees). Capacitance per routed um is 0.188 fF, close to the estimate's
+  0.173, so the missing capacitance is all length. The detailed router
+  follows the guides, whose capacitance is already 95% of the extracted.
+  The stored guides are the stage's first route with three incremental
+  reroutes on top (after design repair, setup repair, and hold repair with
+  legalization). A fresh route of the same netlist with the same layer
+  adjustments read -231.8 ps against -403.1 ps.
+- Layer assignment. A fresh route that is timing-driven and
+  resistance-aware (``-critical_nets_percentage 10 -resistance_aware``)
+  read -57.6 ps and -2,363 ps of TNS, with no overflow and 950,695 um of
+  wire. It put the five worst nets on M6 and M7, within 1.00 to 1.20 times
+  their Steiner length (``net8127`` 188.7 um against 299.5 um routed). On
+  that route the global-route and placement estimates agree: WNS -57.6
+  against -54.6 ps, and 44 of the 50 paths within 30 ps (mean 11 ps).
+- Hold delay cells from the global-route stage on setup paths. 748 of the
+  970 failing endpoints at sign-off run through one HB4xp67 cell that hold
+  repair added at global routing, mostly ``hold20432``, ``hold19601`` and
+  ``hold19679`` on the rank registers' outputs. On the detoured wires each
+  costs 107 to 286 ps at SS (``hold19601`` 237.5 ps, behind a 223 ps slew),
+  and every one of the 748 endpoints would pass without it. They hold
+  48,579 ps of the 57,166 ps of TNS. With those three cells removed from
+  ``5_1_grt.odb``, TNS on the stored routes went from -60,352 to
+  -41,636 ps, WNS stayed at -403.1 ps, and hold at their loads stayed met
+  by 29.7 ps or more at FF.
+- One signal figure for every net. Only 23% of the 50 nets' routed length
+  is on M2 and M3 (37% over the block), so their wire resistance is
+  21.5 ohm per routed um, below the estimate's 32.3. Their 2,305 vias add
+  36.4 kohm at the kit's cut resistance, or 8.3 ohm per routed um. Per um
+  of Steiner length they come to 43.5 ohm and 0.276 fF, 1.35 and 1.59 times
+  the estimate. With those figures for every signal net the same 50 paths
+  came within 7 ps of extraction on average (26 within 30 ps), but the
+  block read -389.4 ps and -325,117 ps of TNS, nearly six times the
+  extracted. A detour factor in one figure for every net cannot fit both
+  the detoured nets and the rest.
+- Global-route estimates against extraction. On the same wires they read
+  36 ps worse on average (14 to 151 ps, 8 of 50 paths within 30 ps). About
+  30 ps of launch clock comes from estimating clock wires on M4, and the
+  capture side moves by nearly the same amount.
+- Legalization after hold repair. It moved 2,803 existing cells by 955 um
+  in all, 2.2 um at most. On the 50 paths it moved 8 of 264 cells by
+  0.7 um at most, which is negligible.
+
+4. Trials and fix
+=================
+
+The trials on F2's databases are summarized below, each at SS over the
+whole block.
+
+==========================================================  =========  ==========
+trial                                                       WNS (ps)   TNS (ps)
+==========================================================  =========  ==========
+stored global routes                                        -403.1     -60,352
+stored routes, three hold cells removed                     -403.1     -41,636
+fresh global route, same settings                           -231.8     -64,065
+fresh global route, timing-driven and resistance-aware      -57.6      -2,363
+placement estimate, flow setting                            -54.6      -1,493
+placement estimate, 43.5 ohm and 0.276 fF per um            -389.4     -325,117
+placement estimate, 29.8 ohm and 0.188 fF per um            -63.1      -4,664
+extracted, routed F2                                        -309.6     -57,166
+==========================================================  =========  ==========
+
+The fix has two parts, in the order of their gain. Global routing is run
+timing-driven and resistance-aware once timing is known, so that critical
+nets take M6 and M7, and the routes are redone from scratch after the
+stage's repairs rather than only rerouted incrementally. Hold repair at
+global routing keeps a setup margin, and cells that it leaves on paths
+without setup slack are removed and repaired again.
+
+The placement estimate stays as it is. On the timing-driven route the
+flow's figure (32.3 ohm and 0.173 fF per um) and the global routes differ
+by 11 ps on average over the 50 paths (44 within 30 ps). With the routed
+wires' own figures (29.8 ohm and 0.188 fF per um, vias included) the
+difference grows to 30 ps (42 within 30 ps), and neither figure brings the
+stored, detoured routes within 168 ps of their extraction.
+
+The next run (K2) times the same paths after a flow run with these
+changes, through detailed routing and extraction.
+
+5. Not run
+==========
+
+No detailed routing was run, so the fresh global routes were judged on
+their own estimates and were not extracted. The fresh route with the
+stage's settings improved WNS but not TNS (-64,065 ps), which was not
+pursued. The hold cells were removed on global routes only, with hold
+judged on global-route estimates, and no hold repair followed. The
+placement estimate was compared on the final placement and netlist, not on
+``3_place.odb``, whose netlist lacks the tree and the repairs. Only the
+slow corner was compared.
