@@ -9,7 +9,8 @@
 # wires and the global-route guides. CORRELATION_SPEF names the extracted
 # parasitics (default 6_final_slow.spef beside it). CORRELATION_ESTIMATES
 # may name a Tcl file sourced after the flow's estimate settings, to time
-# the same paths under another estimate.
+# the same paths under another estimate or a new global route. The router
+# skips nets that already have wires, so a new route needs 5_1_grt.odb.
 
 source flow/settings.tcl
 source flow/backend.tcl
