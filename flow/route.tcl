@@ -52,7 +52,14 @@ if {[lsearch -exact $steps global] >= 0} {
   pin_access
   set congestion_file $report_dir/5_1_congestion.rpt
   file delete $congestion_file
-  global_route -congestion_report_file $congestion_file -allow_congestion -verbose
+  # Critical nets are routed first and on the low-resistance layers. On F2's
+  # netlist a fresh route read -231.8 ps WNS plain and -57.6 ps so, with no
+  # overflow, where placement estimates read -54.6 ps (runs/correlation.rst).
+  proc route_timing_driven {congestion_file} {
+    global_route -congestion_report_file $congestion_file -allow_congestion -verbose \
+      -critical_nets_percentage 10 -resistance_aware
+  }
+  route_timing_driven $congestion_file
 
   # ----------------------------------------------------------------------------
   # Overflow in the macro channels
@@ -169,6 +176,10 @@ if {[lsearch -exact $steps global] >= 0} {
   route_changes repair_setup
 
   set hold_margin 20
+  set existing {}
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
   # The kit's delay cells (HB*) stand behind its *xp* dont-use list, which
   # is there for congestion. One of them replaces two or three BUFx2 on a
   # hold path, so they are freed for hold repair alone.
@@ -176,12 +187,44 @@ if {[lsearch -exact $steps global] >= 0} {
   # A hold miss whose path has no setup slack to give is retried without
   # end: after the first clock tree, one such endpoint held a run for over
   # 3,000 iterations at the same total, so the repair is bounded.
-  repair_timing -hold -hold_margin $hold_margin -max_passes 10 -max_iterations 2000 -verbose
-  set_dont_use [get_lib_cells */HB*]
-  route_changes repair_hold
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_passes 10 -max_iterations 2000 -verbose
 
-  # What legalization and new routes took back is repaired once more. The
-  # setup repair may not remove buffers, since those are now hold buffers.
+  # A hold cell on a branch that a setup path shares cost F2 107 to 286 ps
+  # at SS on 748 of its 970 failing endpoints. New hold cells that sit on a
+  # path without setup slack are taken out and hold is repaired again. An
+  # empty list would strip every buffer, so it is checked first.
+  set costly {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match hold* $name] && ![dict exists $existing $name] &&
+        [get_property [get_pins $name/Y] slack_max] < 0} {
+      lappend costly $name
+    }
+  }
+  puts "Hold cells on paths without setup slack, taken out: [llength $costly]"
+  if {[llength $costly]} {
+    remove_buffers {*}$costly
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_passes 10 -max_iterations 2000
+  }
+  set_dont_use [get_lib_cells */HB*]
+  detailed_placement
+
+  # Incremental routes of the repaired nets detoured: a fresh route of F2's
+  # final netlist read -231.8 ps against -403.1 ps on its stored routes. The
+  # block is therefore routed afresh once the hold cells stand.
+  grt::clear_route_guides
+  estimate_parasitics -placement
+  read_constraints
+  route_timing_driven $report_dir/5_1_congestion_repair_hold.rpt
+  estimate_parasitics -global_routing
+  read_constraints
+  puts "After the fresh route:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+
+  # What legalization and the new routes took back is repaired once more.
+  # The setup repair may not remove buffers, since those are now hold cells.
   repair_design
   repair_timing -setup -skip_buffer_removal -max_iterations 200 -verbose
   route_changes repair_final
