@@ -1,6 +1,6 @@
-==================================================
-Clock tree trials T1 to T3 on F2's placed database
-==================================================
+===========================================================
+Clock tree trials T1 to T6 and the tree of run F3
+===========================================================
 
 1. Setting
 ==========
@@ -95,11 +95,71 @@ slew count rose in T1, on the drain port gates' nets, which stay
 unclustered below the tree builder's clustering threshold, and on one
 macro branch.
 
-4. Outcome
-==========
+4. Trials T4 to T6 on P7
+========================
 
-The flow's script is unchanged, since no trial beat F2 on every figure.
-The next trial is T1's tree with the gate means balanced again, in the tree
-builder or by the padding rounds measured legal, judged with
-``CLOCK_ROUTE=global`` in the clock report. Not run: global routing of any
-trial, sign-off of any trial, and the clock report on F2's final database.
+P7 is the placement of the RTL with the register changes of run F3 but
+before the drain change (``make place`` at 4 threads). T4 is F2's script
+with T1's gate moves and clusters and the BUFx2 padding of the gates kept.
+Its registers still spread by 173.3 ps before repair. Grouped by the gate
+or net that clocks them, the gates' means lay within 443 to 462 ps, and the
+spread came from three places:
+
+- registers under no gate that hung on the tree's upper nets beside its
+  buffers (``clknet_2_2_0_core_clk_regs``, 14 loads, three of them
+  ``u_intake.checked_*`` registers at 326 ps),
+- leaves of four or five registers at 384 to 405 ps, against a mean of 452 ps,
+- the subtrees below the two large gates, the drain store (401 to 494 ps)
+  and the stack's test stage (411 to 500 ps).
+
+T5 gave registers under no gate a delay point of their own. T6 then
+balanced every register net, gated or not: its delay point is the clock
+input of the buffer or gate that drives it, or a new BUFx4 leaf where
+registers share a net with tree buffers, and it is padded in rounds toward
+the 95th percentile of the register arrivals. The table compares the
+trials before repair at SS.
+
+==============================  ============  ============  ============
+figure                          T4            T5            T6
+==============================  ============  ============  ============
+register spread (ps)            173.3         98.7          47.5
+port registers' spread (ps)     85.6          44.0          46.6
+macro offsets (ps)              -45.0..+44.0  -48.2..+47.0  -49.8..+47.3
+==============================  ============  ============  ============
+
+T6 ended with 7,207 hold buffers (415 at SRAM pins, since four hit banks
+came 22 to 47 ps late) and setup at +12.1 ps after repair. Its rounds moved
+about a thousand leaves back and forth, with a pad threshold of 8 ps against
+a stage of about 18 ps, and the macro tap rounds ended on a worse round
+(93.4 ps of weighted error) than their best (49.9 ps). The committed script
+therefore sets the pad threshold to at least 0.6 of the measured stage and
+keeps the best macro tap round.
+
+5. The tree of run F3
+=====================
+
+F3 ran the committed script on its own placement. The macro rounds kept
+their best round (29.8 ps against 67.4 ps in the last round), 1,202 register
+nets were balanced in five rounds, and the tree read as below on placement
+estimates, at SS and FF, before and after timing repair.
+
+================================  ============  ============  ============
+figure                            F2            F3 before     F3 after
+                                                repair        repair
+================================  ============  ============  ============
+register spread, SS (ps)          142.2         58.5          86.4
+port registers' spread, SS (ps)   87.8          55.2          86.4
+register spread, FF (ps)          114.4         62.9          72.4
+macro offsets, SS (ps)            -42.8..-10.2  -50.8..-25.1  -55.5..-21.7
+hold buffers (at SRAM pins)       6,629 (87)    n/a           6,511 (0)
+setup WNS after repair (ps)       -14.63        n/a           +8.07
+================================  ============  ============  ============
+
+One group stays 44.5 ps late through every round: the drain's control
+registers on ``clknet_leaf_37_core_clk_regs`` (21 sinks, 496 ps), which a
+chain cannot make earlier. Timing repair then took about 40 ps off some
+status-slot and intake subtrees (410 ps after repair against about 452 ps
+before it), which the rounds had balanced. The cause of that shift was not
+found before global routing started, so it stays open, together with the
+late drain leaf. Not run: the clock report on global routes, and the tree
+of T6 or F3 through sign-off.
