@@ -1,22 +1,22 @@
 {
   "top": "mhc",
   "files": [
-    "build/eco/src/rtl/mhc_clock_gate.sv",
-    "build/eco/src/rtl/mhc_sync.sv",
-    "build/eco/src/rtl/mhc_reset_sync.sv",
-    "build/eco/src/rtl/mhc_ram_hit.sv",
-    "build/eco/src/rtl/mhc_ram_stack.sv",
-    "build/eco/src/rtl/mhc_rf_cull.sv",
-    "build/eco/src/rtl/mhc_status.sv",
-    "build/eco/src/rtl/mhc_launch.sv",
-    "build/eco/src/rtl/mhc_hit_intake.sv",
-    "build/eco/src/rtl/mhc_rank_slice.sv",
-    "build/eco/src/rtl/mhc_insert.sv",
-    "build/eco/src/rtl/mhc_stack.sv",
-    "build/eco/src/rtl/mhc_cull.sv",
-    "build/eco/src/rtl/mhc_drain.sv",
-    "build/eco/src/rtl/mhc_apb.sv",
-    "build/eco/src/rtl/mhc.sv"
+    "build/mhc_eco/source/rtl/mhc_clock_gate.sv",
+    "build/mhc_eco/source/rtl/mhc_sync.sv",
+    "build/mhc_eco/source/rtl/mhc_reset_sync.sv",
+    "build/mhc_eco/source/rtl/mhc_ram_hit.sv",
+    "build/mhc_eco/source/rtl/mhc_ram_stack.sv",
+    "build/mhc_eco/source/rtl/mhc_rf_cull.sv",
+    "build/mhc_eco/source/rtl/mhc_status.sv",
+    "build/mhc_eco/source/rtl/mhc_launch.sv",
+    "build/mhc_eco/source/rtl/mhc_hit_intake.sv",
+    "build/mhc_eco/source/rtl/mhc_rank_slice.sv",
+    "build/mhc_eco/source/rtl/mhc_insert.sv",
+    "build/mhc_eco/source/rtl/mhc_stack.sv",
+    "build/mhc_eco/source/rtl/mhc_cull.sv",
+    "build/mhc_eco/source/rtl/mhc_drain.sv",
+    "build/mhc_eco/source/rtl/mhc_apb.sv",
+    "build/mhc_eco/source/rtl/mhc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -46,10 +46,10 @@
   "bench": {
     "top": "mhc_tb",
     "files": [
-      "build/eco/src/tb/mhc_tb.sv"
+      "build/mhc_eco/source/tb/mhc_tb.sv"
     ],
     "inc": [
-      "build/eco/src/tb"
+      "build/mhc_eco/source/tb"
     ],
     "data": [],
     "seconds": 40,

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # BASE_DIR is a finished build folder, which is only read. ECO_DIR takes a
-# copy of the RTL with eco/*.patch applied, its synthesis, the patch and the
-# ECO database.
+# copy of the RTL and testbench with eco/*.patch applied, its synthesis, the
+# patch and the ECO database.
 
 BASE_DIR    ?= build/mhc
 ECO_DIR     ?= build/mhc_eco
@@ -13,6 +13,7 @@ PYTHON      ?= python3
 
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCE  := $(ECO_DIR)/source
+ECO_BENCH   := $(wildcard tb/*)
 ECO_LOGS    := $(ECO_DIR)/logs
 ECO_ENV     := BASE_DIR=$(abspath $(BASE_DIR)) BUILD_DIR=$(abspath $(ECO_DIR)) RANKS=$(RANKS)
 ECO_ROAD    := openroad -no_init -no_splash -exit
@@ -39,11 +40,13 @@ eco: eco-count eco-check
 
 eco-rtl: $(ECO_SOURCE)/.patched
 
-$(ECO_SOURCE)/.patched: $(ECO_PATCHES) $(RTL_FILES) $(DESIGN_JSON)
+# The patches apply without fuzz, so that a hunk whose context has moved
+# stops the copy instead of landing on the wrong lines.
+$(ECO_SOURCE)/.patched: $(ECO_PATCHES) $(RTL_FILES) $(ECO_BENCH) $(DESIGN_JSON)
 	@test -n "$(ECO_PATCHES)" || { echo "eco/ holds no patch"; exit 1; }
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl $(DESIGN_JSON) $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	cp -r rtl tb $(DESIGN_JSON) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
 	touch $@
 
 eco-synth: $(ECO_DIR)/1_synth.v
