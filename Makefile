@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 6
 
 export RANKS THREADS BUILD_DIR
 
-.PHONY: all ci function early floorplan-check model-check model-check-eco four-state scan-shift clock-report signoff clean
+.PHONY: all ci function eco-function early floorplan-check model-check model-check-eco four-state scan-shift clock-report signoff clean
 
 all: gds views
 
@@ -22,6 +22,7 @@ all: gds views
 
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -57,6 +58,10 @@ clock-report: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_slow.spef $(BUILD_DI
 
 function:
 	$(SIGNOFF) run signoff/mhc.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The clamp stepping's bench on its patched RTL, before any ECO layout exists
+eco-function: eco-rtl
+	$(SIGNOFF) run signoff/mhc_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
 
 early: $(BUILD_DIR)/3_place.odb
 	$(SIGNOFF) run signoff/mhc.toml -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/3_place.odb --out build/signoff/early
