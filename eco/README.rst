@@ -21,7 +21,7 @@ Interface Specification, section 10. The reference model follows it with
 The frozen RTL and flow scripts stay as they are, so that make still rebuilds
 the base database. The RTL change is ``rtl.patch`` in this folder, a unified
 diff against the repository root that is applied with ``patch -p1`` to a copy
-of the sources. The testbench change will be a patch beside it, and the ECO
+of the sources. The testbench change is ``tb.patch`` beside it, and the ECO
 itself a script on the signed-off database. Macros, the clock tree and the power grid stay frozen, and
 at most 400 cells may be added or moved.
 
@@ -189,3 +189,38 @@ of ``tests/cases/clamp`` at cycle level, in particular an opaque hit followed
 by a hit of the same ray in the next insertion slot, a same-edge pair on both
 ports, and the latency from an opaque hit to the first pop that prunes with its
 distance.
+
+3.1 Functional sign-off
+-----------------------
+
+``tb.patch`` applies to the frozen testbench with no fuzz or offset. ``make
+eco-rtl`` copies ``rtl/``, ``tb/`` and ``design.json`` into
+``build/mhc_eco/source`` and applies both patches there, and the stepping's
+design file names that copy. ``make eco-function`` then runs the lock, design,
+bench, coverage and mutants checks of ``signoff/mhc_eco.toml``. The other
+checks need the ECO database and have not been run.
+
+The patch also adds ``case_clamp_lent_read`` to the opaque run. On each port,
+an opaque first hit of a ray that holds no hits must lend its read to a waiting
+drain, so that no insertion slot is lost. The patched workload's traffic no
+longer starves a hit port when ``port_empty`` of the hit intake is stuck at 0,
+and this case catches that mutant instead.
+
+The results of ``make eco-function`` on the patched RTL are listed below. Every
+run is in the clamp stepping, as the design file lists no ``+stepping=base``
+run.
+
+=========================================  ===================================
+Check                                      Result
+=========================================  ===================================
+Bench, 12 runs                             all pass
+``hit_rate``, ``stack_rate``               0.5, 1.0
+``cull_latency_cycles``, clamp latency     7, 7
+Line and branch coverage                   626 of 626, 297 of 297
+Mutants, all                               29 of 30 caught
+Mutants, control                           19 of 20 caught
+=========================================  ===================================
+
+The two survivors are those of the base stepping: the configuration-missing
+synchronizer's second stage clocked on the falling edge, and the default of
+``farther_at_n``.
