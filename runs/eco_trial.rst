@@ -1,5 +1,5 @@
 =====================================
-Functional ECO trial T1 on F2
+Functional ECO trial X1 on F2
 =====================================
 
 1. Purpose

@@ -11,7 +11,9 @@ uncertainty, with ideal clocks before the clock tree and propagated clocks
 after it. Hold is the worse of the slow and fast corners, and is not judged
 before the clock tree. Rows C1 to C4 and F1 are the clock tree and routing
 runs of ``route.rst``, and F2 (the rebuild from a clean checkout) and E2 and E3 (the
-repair stage after detailed routing, on F2's routed database) are those of ``rebuild.rst``; their slack is read at the stage named, on that
+repair stage after detailed routing, on F2's routed database) are those of ``rebuild.rst``;
+P7 and T6 are a placement and a clock tree trial of ``clock_tree.rst``, and F3
+is the closure run of ``closure.rst``; their slack is read at the stage named, on that
 stage's parasitics (placement estimates after the tree, global routes at
 global routing, extraction at sign-off).
 
@@ -37,6 +39,11 @@ F2     global route, repaired        cafccec     -403.1     -60,445     -18.3   
 F2     sign-off                      cafccec     -309.6     -57,160     -27.4       n/a       0      26,391
 E2     ECO repair on F2, unrouted    cafccec     -59.6      n/r         -9.7        n/a       n/r    n/r
 E3     ECO stage on F2, stopped      cafccec     n/r        n/r         n/r         n/a       3,436  n/r
+P7     placement, repaired           5e64150     -4.7       -37.8       not run     not run   n/r    n/m
+T6     clock tree on P7, repaired    5e64150     +12.10     n/m         n/m         not run   n/r    26,278
+F3     placement, repaired           ce4dfc8     -11.8      -24.9       not run     not run   n/r    24,783
+F3     clock tree, repaired          ce4dfc8     +8.07      n/m         n/m         not run   n/r    26,393
+F3     global route, setup repaired  ce4dfc8     +0.31      0.0         -14.93      0         n/r    n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and
@@ -53,6 +60,10 @@ their RTL column gives the nearest earlier commit.
 - ``checks.rst``: each project check seen failing on a bad input.
 - ``route.rst``: the clock tree trials C1 to C4 and the first full pass F1,
   through routing, GDS and the full sign-off.
+- ``correlation.rst``: F2's estimates against its extraction, and the causes.
+- ``clock_tree.rst``: the clock tree trials T1 to T6 and F3's tree.
+- ``closure.rst``: run F3, with the RTL and flow changes after F2.
+- ``eco_trial.rst``: the functional ECO's scripts on a toy change (X1).
 - ``rebuild.rst``: the rebuild F2 by ``make signoff`` from a clean checkout,
   and the ECO stage's trials E1 and E2 on the routed databases of F1 and F2.
 - ``eco_trial.rst``: the functional ECO stage's trial T1 on F2's final
