@@ -69,8 +69,30 @@ after the clock tree (estimates)  -14.63        +8.07
 global routes, before repair      -290.67       -94.87
 after design repair               n/m           -97.98
 after setup repair                -90.86        +0.31
+after hold repair and new routes  -403.14       -126.91
+after the last repair             n/a           -12.84
+hold at the stage's end           -18.28        -14.51
+TNS at the stage's end            -60,445       -21.8
 ================================  ============  ============
 
 The gap between the tree's estimates and the first global routes fell from
 276 ps to 103 ps. Register arrivals on the global routes spread by 70.8 ps
 (F2: 159.9 ps), and the port registers by 70.8 ps (F2: 101.1 ps).
+
+Hold repair added 381 hold cells, and none of them sat on a path without
+setup slack, so the removal step took none out. The fresh route after it
+took 10 min 57 s with no overflow, and read -126.91 ps, 127 ps below the
+routes that it replaced. How much of that step comes from the new routes and
+how much from the hold cells was not separated. The last design and setup repair brought the stage to
+-12.84 ps at SS (``u_stack.pop_read_pointer_q`` to the push stage's clock
+gate enable) and -14.51 ps of hold (``u_status.g_slot[51].state_q[1]`` to
+``u_status.g_slot[66].depth_q[1]``), on 1,010,242 um of global routes with
+no overflow. The whole stage took about 75 minutes, against 34 in F2.
+
+5. Not yet run
+==============
+
+Detailed routing, the post-route repair, the finish stage, the views and
+sign-off of F3 had not run when this record was written, so F3 has no
+extracted figures, and the correlation study's after-table (placed and
+global-route slack against extraction on the same paths) is still open.
