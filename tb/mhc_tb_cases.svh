@@ -1064,10 +1064,12 @@
   // Scripted hit offers
   localparam int SCRIPT_PAIR  = 1;
   localparam int SCRIPT_STEER = 2;
+  localparam int SCRIPT_LAST  = 3;
 
   int           script_mode = 0;
   int           script_step = 0;
   int           script_count = 0;
+  int           script_delay = 0;
   logic [127:0] script_record[4];
   int           script_slot[4];
 
@@ -1143,8 +1145,30 @@
             end
           default: ;
         endcase
+      // The ray's last hit on port 0, then its ending pop offered a set number of edges after that hit is taken
+      SCRIPT_LAST: begin
+        if (script_step == 0 && taken0 && hit_cur[0].record == script_record[0]) begin
+          script_count = 0;
+          script_step = 1;
+        end
+        if (script_step == 1) begin
+          if (script_count == script_delay) begin
+            pop_q.push_front('{script_slot[0], OWN_CASE, 0});
+            script_step = 2;
+          end
+          script_count++;
+        end
+      end
       default: ;
     endcase
+  endfunction
+
+  function automatic int script_end(int mode);
+    return mode == SCRIPT_PAIR ? 3 : mode == SCRIPT_STEER ? 5 : 2;
+  endfunction
+
+  function automatic int script_hits(int mode);
+    return mode == SCRIPT_PAIR ? 2 : mode == SCRIPT_STEER ? 4 : 1;
   endfunction
 
   task automatic run_script(int mode, string name);
@@ -1152,7 +1176,7 @@
     script_mode = mode;
     script_step = 0;
     hit_script_on = 1'b1;
-    while (script_step != (mode == SCRIPT_PAIR ? 3 : 5)) begin
+    while (script_step != script_end(mode)) begin
       tick();
       if (cycle - start > 200)
         fail($sformatf("bench: %s hit offers stalled at step %0d", name, script_step));
@@ -1161,7 +1185,7 @@
     script_mode = 0;
 
     // Every scripted hit accepted
-    for (int i = 0; i < (mode == SCRIPT_PAIR ? 2 : 4); i++)
+    for (int i = 0; i < script_hits(mode); i++)
       while (!hit_edge.exists(script_record[i])) begin
         tick();
         if (cycle - start > 300)
@@ -1437,6 +1461,418 @@
     end_and_drain(busy);
   endtask
 
+  // Finish a ray under hit traffic that lends no read, then offer hits of which one lends its read. With two
+  // lender hits they are taken at one edge and granted back to back, so the second takes the forward. With
+  // one, it is the first hit of a ray that holds none.
+  task automatic drain_on_lent_read(int busy[$], int ray, int lender, logic [127:0] records[$], int tag,
+                                    string name);
+    int ended;
+    int taken;
+    int first;
+    int last;
+    load_busy_hits(busy, 60, tag);
+    tick(20);
+    start_hit_log();
+    first = cycle + 1;
+    pop_wait(ray);
+    if (!last_pop_empty[ray])
+      fail($sformatf("bench: %s ray did not end", name));
+    ended = last_pop_accept[ray];
+    tick(16 - (cycle - ended));
+    if (m_state[ray] != ST_FINISHED)
+      fail($sformatf("%s: slot %0d drained before any insertion lent its read", name, ray));
+
+    if (records.size() == 2) begin
+      script_record[0] = records[0];
+      script_record[1] = records[1];
+      script_slot[0] = lender;
+      script_slot[1] = lender;
+      run_script(SCRIPT_PAIR, name);
+      if (hit_edge[records[0]] != hit_edge[records[1]])
+        fail($sformatf("bench: %s lender hits were not taken at one edge", name));
+    end else begin
+      hit_q[0].push_front(case_hit(lender, records[0]));
+      while (!hit_edge.exists(records[0])) begin
+        tick();
+        if (cycle - ended > 100)
+          fail($sformatf("bench: %s lender hit not taken", name));
+      end
+    end
+    taken = hit_edge[records[0]];
+
+    // Granted at most four grant edges after it is taken, and beat 0 offered three edges after the lent read
+    wait_drain(ray, drains_done[ray]);
+    if (drain_offered[ray] < taken + 7 || drain_offered[ray] > taken + 20)
+      fail($sformatf("%s: slot %0d first offered %0d cycles after the lending hit was taken, expected 7 to 20",
+                     name, ray, drain_offered[ray] - taken));
+    if (hit_q[0].size() == 0 || hit_q[1].size() == 0)
+      fail($sformatf("bench: %s ran out of hits", name));
+    tick(20);
+    last = first + 2 * ((cycle - first) / 2) - 1;
+    hit_log_on = 1'b0;
+    if (slots_lost(first, last) != 0)
+      fail($sformatf("%s: %0d insertion slots lost while the drain took a lent read", name,
+                     slots_lost(first, last)));
+    hit_q[0].delete();
+    hit_q[1].delete();
+    settle(20);
+  endtask
+
+  // Review D1, U1: an insertion that lends its read takes the forward and count of its own slot, whatever the
+  // bank read address
+  task automatic case_u1_forward_own_slot();
+    int busy[$] = '{20, 21, 22, 23};
+    trace_case("case_u1_forward_own_slot");
+    foreach (busy[i])
+      launch_with_hits(busy[i], '{fp(100 + i)}, 4000 + i);
+    for (int trial = 0; trial < 2; trial++) begin
+      int ray_s = 24 + 2 * trial;
+      int ray_d = 25 + 2 * trial;
+      int prior_s = drains_done[ray_s];
+      int prior_d = drains_done[ray_d];
+      logic [31:0] s_held[$];
+      logic [31:0] d_held[$];
+      logic [31:0] pair[$];
+      logic [31:0] s_want[$];
+
+      // Counts differ between the rays, and the pair lands ahead of and between the held hits
+      if (trial == 0) begin
+        s_held = '{fp(10), fp(30)};
+        d_held = '{fp(1), fp(2), fp(3), fp(4), fp(6)};
+        pair = '{fp(20), fp(5)};
+        s_want = '{fp(5), fp(10), fp(20), fp(30)};
+      end else begin
+        s_held = '{fp(12), fp(14), fp(16)};
+        d_held = '{fp(3)};
+        pair = '{fp(18), fp(15)};
+        s_want = '{fp(12), fp(14), fp(15), fp(16), fp(18)};
+      end
+      launch_with_hits(ray_s, s_held, 4100 + 20 * trial);
+      launch_with_hits(ray_d, d_held, 4110 + 20 * trial);
+      settle(30);
+      pop_wait(ray_d);
+      drain_on_lent_read(busy, ray_d, ray_s, '{make_hit(pair[0], 4200 + trial), make_hit(pair[1], 4210 + trial)},
+                         4300 + 200 * trial, "case_u1_forward_own_slot");
+      expect_drain(ray_d, prior_d, d_held.size(), d_held);
+      end_ray(ray_s);
+      expect_drain(ray_s, prior_s, s_want.size(), s_want);
+    end
+    end_and_drain(busy);
+  endtask
+
+  // Review D1, U3: a lent read is captured before the write of the insertion granted two edges earlier changes
+  // the bank output, so every rank of the drained ray is its own
+  task automatic case_u3_capture_before_write();
+    int busy[$] = '{28, 29, 30, 31};
+    int ray_s = 32;
+    int ray_e = 33;
+    int rays[2] = '{34, 35};
+    logic [31:0] s_held[$];
+    logic [31:0] want[2][$];
+    logic [31:0] s_want[$];
+    trace_case("case_u3_capture_before_write");
+    foreach (busy[i])
+      launch_with_hits(busy[i], '{fp(300 + 9 * i), fp(301 + 9 * i), fp(302 + 9 * i), fp(303 + 9 * i),
+                                  fp(304 + 9 * i), fp(305 + 9 * i), fp(306 + 9 * i), fp(307 + 9 * i)},
+                       5000 + 10 * i);
+    for (int r = 0; r < ranks; r++) begin
+      s_held.push_back(fp(40 + 2 * r));
+      want[0].push_back(fp(1 + r));
+      want[1].push_back(fp(21 + r));
+    end
+    launch_with_hits(ray_s, s_held, 5100);
+    launch(ray_e, F_INF);
+
+    // The forwarded pair, whose first insertion writes at the capture edge of the lent read
+    for (int trial = 0; trial < 2; trial++) begin
+      int prior = drains_done[rays[trial]];
+      launch_with_hits(rays[trial], want[trial], 5200 + 20 * trial);
+      settle(30);
+      pop_wait(rays[trial]);
+      if (trial == 0)
+        drain_on_lent_read(busy, rays[trial], ray_s, '{make_hit(fp(41), 5300), make_hit(fp(43), 5301)}, 5400,
+                           "case_u3_capture_before_write");
+      else
+        drain_on_lent_read(busy, rays[trial], ray_e, '{make_hit(fp(9), 5302)}, 5600,
+                           "case_u3_capture_before_write");
+      expect_drain(rays[trial], prior, ranks, want[trial]);
+      for (int r = 0; r < ranks; r++)
+        if (last_drain_rank[rays[trial]][r] != make_hit(want[trial][r], 5200 + 20 * trial + r))
+          fail($sformatf("case_u3_capture_before_write: slot %0d rank %0d record %032h is not its own",
+                         rays[trial], r, last_drain_rank[rays[trial]][r]));
+    end
+    s_want = s_held;
+    s_want.push_back(fp(41));
+    s_want.push_back(fp(43));
+    s_want.sort();
+    while (s_want.size() > ranks)
+      void'(s_want.pop_back());
+    begin
+      int prior = drains_done[ray_s];
+      end_ray(ray_s);
+      expect_drain(ray_s, prior, ranks, s_want);
+    end
+    end_and_drain('{ray_e});
+    end_and_drain(busy);
+  endtask
+
+  // Review D1, U2: a hit discarded while collect is disabled is no insertion to forward from, so the next hit of
+  // its ray uses its own bank read. Collect is turned on again under a stream of identical hits of ray S, and
+  // the ending pop of the waiting ray D is swept across the edge at which the core applies it. The stream ends
+  // a few grant edges after that edge, so the ranks of S that a wrong forward would fill from D's read are not
+  // pushed out by later hits of S.
+  task automatic case_u2_discard_no_forward();
+    int busy[$] = '{36, 37, 38, 39};
+    int trials = 13;
+    trace_case("case_u2_discard_no_forward");
+    foreach (busy[i])
+      launch_with_hits(busy[i], '{fp(300 + i)}, 6000 + i);
+    for (int trial = 0; trial < trials; trial++) begin
+      int ray_s = 230 + trial;
+      int ray_d = 217 + trial;
+      int prior_s = drains_done[ray_s];
+      int prior_d = drains_done[ray_d];
+      logic [31:0] s_held[$];
+      logic [31:0] d_held[$];
+      logic [31:0] s_want[$];
+      logic [127:0] stream_hit = make_hit(fp(50), 6100 + trial);
+      logic [31:0] value;
+      longint stream_discards;
+      longint moved;
+      int collected;
+      bit error;
+      int waits;
+      s_held.push_back(fp(1));
+      for (int r = 0; r < ranks; r++) begin
+        if (r > 0)
+          s_held.push_back(fp(100 + r));
+        d_held.push_back(fp(20 + r));
+      end
+      launch_with_hits(ray_s, s_held, 6200 + 20 * trial);
+      launch_with_hits(ray_d, d_held, 6210 + 20 * trial);
+      settle(20);
+      pop_wait(ray_d);
+
+      // Collect off, then one record for S on both ports, landing at rank 1
+      apb_align();
+      reg_write_check(A_ENABLE, 32'h6, 1'b0);
+      wait_config();
+      core_collect = 1'b0;
+      stream_discards = cnt_hi[C_HIT_DISCARD];
+      for (int i = 0; i < 24; i++) begin
+        q_hit(0, ray_s, stream_hit);
+        q_hit(1, ray_s, stream_hit);
+      end
+      tick(6);
+
+      // Collect on. The stream of S gives way to hits that lend no read 20 cycles after the write starts.
+      fork
+        begin
+          apb_align();
+          reg_write_check(A_ENABLE, 32'h7, 1'b0);
+        end
+        begin
+          wait (apb_psel);
+          fork
+            begin
+              tick(6 + trial);
+              pop_wait(ray_d);
+              if (!last_pop_empty[ray_d])
+                fail("bench: case_u2_discard_no_forward ray did not end");
+            end
+            begin
+              tick(20);
+              hit_q[0].delete();
+              hit_q[1].delete();
+              core_collect = 1'b1;
+              load_busy_hits(busy, 24, 6500 + 100 * trial);
+            end
+          join
+        end
+      join
+      expect_drain(ray_d, prior_d, ranks, d_held);
+      wait_ports();
+      wait_config();
+      settle(10);
+
+      // The model took the stream as discarded, and the hits that the core collected are moved over
+      apb_align();
+      apb_read(A_COUNTERS + 12'(4 * C_HIT_DISCARD), value, error, waits);
+      if (error)
+        fail("case_u2_discard_no_forward: read of CNT_HIT_DISCARD ended with pslverr");
+      moved = cnt_hi[C_HIT_DISCARD] - longint'(value);
+      if (moved < 0 || moved >= cnt_hi[C_HIT_DISCARD] - stream_discards)
+        fail($sformatf("bench: case_u2_discard_no_forward trial %0d collected %0d of %0d hits of the stream",
+                       trial, moved, cnt_hi[C_HIT_DISCARD] - stream_discards));
+      cnt_lo[C_HIT_DISCARD] -= moved;
+      cnt_hi[C_HIT_DISCARD] -= moved;
+      for (int i = 0; i < moved; i++)
+        insert_one(ray_s, stream_hit);
+
+      // Hits of the stream taken after the model's own switch are already in its ranks
+      collected = 0;
+      foreach (m_rec[ray_s][i])
+        if (m_rec[ray_s][i] == stream_hit)
+          collected++;
+      if (collected < 1 || collected > ranks - 2)
+        fail($sformatf("bench: case_u2_discard_no_forward trial %0d collected %0d hits of the stream", trial,
+                       collected));
+      s_want = '{fp(1)};
+      for (int i = 0; i < collected; i++)
+        s_want.push_back(fp(50));
+      for (int r = 1; s_want.size() < ranks; r++)
+        s_want.push_back(fp(100 + r));
+      end_ray(ray_s);
+      expect_drain(ray_s, prior_s, ranks, s_want);
+    end
+    end_and_drain(busy);
+    check_counters("case_u2_discard_no_forward");
+  endtask
+
+  // Review D1, U4: with no read lent, the drain is forced on its 64th grant edge for an ending pop of either
+  // phase
+  task automatic case_u4_fallback_phases();
+    int busy[$] = '{80, 81, 82, 83};
+    bit seen[2] = '{1'b0, 1'b0};
+    trace_case("case_u4_fallback_phases");
+    foreach (busy[i])
+      launch_with_hits(busy[i], '{fp(100 + i)}, 8000 + i);
+    for (int trial = 0; trial < 4 && !(seen[0] && seen[1]); trial++) begin
+      int ray = 84 + trial;
+      int parity = seen[0] ? 1 : 0;
+      int prior = drains_done[ray];
+      int ended;
+      launch_with_hits(ray, '{fp(7), fp(5)}, 8100 + 10 * trial);
+      settle(30);
+      pop_wait(ray);
+      load_busy_hits(busy, 100, 8200 + 300 * trial);
+      tick(20);
+      while (cycle % 2 != parity)
+        tick();
+      pop_wait(ray);
+      if (!last_pop_empty[ray])
+        fail("bench: case_u4_fallback_phases ray did not end");
+      ended = last_pop_accept[ray];
+      while (!(drain_valid && int'(drain_slot) == ray)) begin
+        tick();
+        if (hit_q[0].size() == 0 || hit_q[1].size() == 0)
+          fail("bench: case_u4_fallback_phases ran out of hits");
+        if (cycle - ended > 137)
+          fail($sformatf("case_u4_fallback_phases: slot %0d not offered on the drain port %0d cycles after its ending pop at cycle %0d, while every insertion slot was taken",
+                         ray, cycle - ended, ended));
+      end
+      if (cycle - ended < 130)
+        fail($sformatf("case_u4_fallback_phases: slot %0d offered %0d cycles after its ending pop, before its 64th grant edge, although no insertion lent its read",
+                       ray, cycle - ended));
+      $display("STATS case_u4_fallback_phases ending pop at cycle %0d, first beat %0d cycles later", ended,
+               cycle - ended);
+      seen[ended % 2] = 1'b1;
+      hit_q[0].delete();
+      hit_q[1].delete();
+      expect_drain(ray, prior, 2, '{fp(5), fp(7)});
+      settle(20);
+    end
+    if (!(seen[0] && seen[1]))
+      fail("bench: case_u4_fallback_phases did not end rays on both phases");
+    end_and_drain(busy);
+  endtask
+
+  // Review D1, U5: the drain's count lookup and bank read see the last hit of its ray, whose write can fall at
+  // the lookup. The hits ahead of it in the intake, the delay of the ending pop and its phase are swept.
+  task automatic case_u5_last_hit_seen();
+    int ray_x = 72;
+    int ray_y = 73;
+    int index = 0;
+    trace_case("case_u5_last_hit_seen");
+    launch(ray_x, F_INF);
+    launch(ray_y, F_INF);
+    for (int ahead = 0; ahead < 4; ahead++)
+      for (int delay = 0; delay < 4; delay++)
+        for (int phase = 0; phase < 2; phase++) begin
+          int ray = 40 + index;
+          int prior = drains_done[ray];
+          int pops = pops_done[ray];
+          int start;
+          logic [127:0] last_hit = make_hit(fp(1), 9000 + index);
+          launch_with_hits(ray, '{fp(5), fp(6), fp(7)}, 9100 + 10 * index);
+          settle(10);
+          pop_wait(ray);
+          while (cycle % 2 != phase)
+            tick();
+          for (int i = 0; i < ahead; i++) begin
+            q_hit(0, ray_x, make_hit(fp(50 + i), 9500 + 10 * index + i));
+            q_hit(1, ray_y, make_hit(fp(60 + i), 9800 + 10 * index + i));
+          end
+          q_hit(0, ray, last_hit);
+          script_record[0] = last_hit;
+          script_slot[0] = ray;
+          script_delay = delay;
+          start_hit_log();
+          run_script(SCRIPT_LAST, "case_u5_last_hit_seen");
+          pops = pops_done[ray];
+          start = cycle;
+          while (pops_done[ray] == pops) begin
+            tick();
+            if (cycle - start > 100)
+              fail("timeout: case_u5_last_hit_seen ending pop got no response");
+          end
+          hit_log_on = 1'b0;
+          if (!last_pop_empty[ray] || last_pop_accept[ray] != hit_edge[last_hit] + delay + 1)
+            fail($sformatf("bench: case_u5_last_hit_seen ending pop taken at cycle %0d, last hit at %0d",
+                           last_pop_accept[ray], hit_edge[last_hit]));
+          expect_drain(ray, prior, 4, '{fp(1), fp(5), fp(6), fp(7)});
+          index++;
+        end
+    settle(20);
+    end_and_drain('{ray_x, ray_y});
+  endtask
+
+  // Review D1, U6: the drain registers keep their ray while drain_ready holds its beats back and another finished
+  // ray waits for its read
+  task automatic case_u6_drain_held();
+    int ray_a = 90;
+    int ray_b = 91;
+    int prior_a = drains_done[ray_a];
+    int prior_b = drains_done[ray_b];
+    int start;
+    logic [31:0] want_a[$];
+    logic [31:0] want_b[$];
+    trace_case("case_u6_drain_held");
+    for (int r = 0; r < ranks; r++) begin
+      want_a.push_back(fp(10 + r));
+      want_b.push_back(fp(30 + r));
+    end
+    launch_with_hits(ray_a, want_a, 9900);
+    launch_with_hits(ray_b, want_b, 9950);
+    settle(30);
+    drain_ready_force = 0;
+    end_ray(ray_a);
+    start = cycle;
+    while (!(drain_valid && int'(drain_slot) == ray_a)) begin
+      tick();
+      if (cycle - start > 100)
+        fail("case_u6_drain_held: first ray not offered on the drain port");
+    end
+    end_ray(ray_b);
+    tick(20);
+
+    // One beat at a time, with drain_ready low for longer after each
+    for (int b = 0; b < beats; b++) begin
+      if (!drain_valid || int'(drain_slot) != ray_a || int'(drain_beat) != b)
+        fail($sformatf("case_u6_drain_held: drain port shows valid %0d slot %0d beat %0d, expected slot %0d beat %0d",
+                       drain_valid, drain_slot, drain_beat, ray_a, b));
+      drain_ready_force = 1;
+      tick();
+      drain_ready_force = 0;
+      tick(12 + 6 * b);
+    end
+    if (drains_done[ray_a] == prior_a)
+      fail("case_u6_drain_held: first ray not drained after its last beat");
+    drain_ready_force = 1;
+    expect_drain(ray_a, prior_a, ranks, want_a);
+    expect_drain(ray_b, prior_b, ranks, want_b);
+  endtask
+
   task automatic run_states();
     case_idle_slots();
     case_finished_and_draining();
@@ -1445,6 +1881,12 @@
     case_drain_patience();
     case_borrowed_read();
     case_drain_steering();
+    case_u1_forward_own_slot();
+    case_u2_discard_no_forward();
+    case_u3_capture_before_write();
+    case_u4_fallback_phases();
+    case_u5_last_hit_seen();
+    case_u6_drain_held();
     case_r7_reset_quiet();
   endtask
 
