@@ -221,10 +221,14 @@ bound, which sign-off's goals check judges.
        no read is lent, ``case_borrowed_read``, for a drain that takes the
        read of a forwarded insertion with no slot lost, and
        ``case_drain_steering``, for the order of one ray's hits while the
-       arbiter steers. The scoreboard of every run checks the drained data,
-       borrowed reads included, and ``drain_borrowed_read`` fixes the
-       outcome in the model. The change had its own independent review,
-       whose findings follow as D1-1 to D1-5.
+       arbiter steers. The review's cases U1 to U6 below are covered in
+       ``test=states`` by ``case_u1_forward_own_slot``,
+       ``case_u2_discard_no_forward``, ``case_u3_capture_before_write``,
+       ``case_u4_fallback_phases``, ``case_u5_last_hit_seen`` and
+       ``case_u6_drain_held``. The scoreboard of every run checks the
+       drained data, borrowed reads included, and ``drain_borrowed_read``
+       fixes the outcome in the model. The change had its own independent
+       review, whose findings follow as D1-1 to D1-5.
    * - D1-1
      - Both ports offered every cycle with hits that rotate over four rays
        that already hold hits, while 20 other rays finish one after
@@ -269,13 +273,61 @@ bound, which sign-off's goals check judges.
      - Document change only.
 
 The review also set out cases that the change's description leaves to the
-RTL, to be covered by testbench cases: the forward compares the insertion's
-own slot when its read is lent (U1), a discarded hit does not count as an
-insertion to forward from (U2), the drain register captures before the
-earlier insertion's write changes the bank output (U3), the fallback forces
-the drain on the 64th grant edge (U4), the last hit of a finished ray is seen
-by the drain's count lookup (U5), and the drain register does not reload
-while ``drain_ready`` holds beats back (U6).
+RTL, and ``test=states`` covers each with a case of its own, listed below.
+Every one of them passes at this revision. Each was also run against a copy
+of the RTL with the fault that it targets, and failed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - ID
+     - Case
+     - Test
+     - Checked
+   * - U1
+     - An insertion whose read is lent to a drain takes the forward and the
+       count of its own slot, not of the bank read address.
+     - ``case_u1_forward_own_slot``: two hits of ray S taken at one edge and
+       granted back to back while drain D waits, in two trials with
+       different counts for S and D.
+     - S's ranks and count, D's beats, the lent read taken 7 to 20 cycles
+       after the pair with no insertion slot lost.
+   * - U2
+     - A hit discarded with collect disabled is no insertion to forward
+       from.
+     - ``case_u2_discard_no_forward``: identical hits of ray S on both
+       ports while an ``ENABLE`` write turns collect on again, with the
+       ending pop of D swept over 13 cycles against the start of the write.
+       The stream of S ends a few grant edges after collect is on, so later
+       hits of S do not push a wrong forward's ranks out.
+     - S's ranks and D's beats in each of the 13 trials, and in each trial
+       that collect changed within the stream of S.
+   * - U3
+     - A lent read is captured before the write of the insertion granted two
+       edges earlier changes the bank output.
+     - ``case_u3_capture_before_write``: D holds ``RANKS`` hits and drains
+       on the read of a forwarded insertion, then on the first insertion of
+       a ray without hits that follows another ray's insertion.
+     - Every record of D in both trials, and the ranks of the lending rays.
+   * - U4
+     - With no read lent, the drain is forced on its 64th grant edge.
+     - ``case_u4_fallback_phases``: ending pops on both parities of edge
+       under hit traffic that lends no read.
+     - First beat at most 137 and at least 130 cycles after the ending pop,
+       on both parities.
+   * - U5
+     - The drain's count lookup sees the last hit of its ray when that
+       hit's write falls at the lookup.
+     - ``case_u5_last_hit_seen``: the last hit behind 0 to 3 hits of other
+       rays, the ending pop 1 to 4 edges after it, on both parities.
+     - Count and every record of each of the 32 rays.
+   * - U6
+     - The drain registers do not reload while ``drain_ready`` holds beats
+       back.
+     - ``case_u6_drain_held``: each beat of a full ray taken alone after 12
+       to 30 cycles with ``drain_ready`` low, while a second ray waits.
+     - Every beat of both rays, in order and unchanged while held.
 
 The first review also found minor faults, which the plan corrected: the macro
 pin counts, -0.0 and negative entry distances, a push at depth 8, launches held
@@ -286,5 +338,5 @@ band, and the definition of utilization that the 52% target uses.
 
 The RTL departs from the reviewed plan in the points that the Specification
 lists in section 17. The change recorded as D1 alters the plan's drain
-arbitration, so it gets a review of the same kind, whose cases will be listed
-here.
+arbitration, so it had a review of the same kind, whose findings are D1-1 to
+D1-5 and whose cases are U1 to U6.
