@@ -291,8 +291,8 @@ of the RTL with the fault that it targets, and failed there.
      - ``case_u1_forward_own_slot``: two hits of ray S taken at one edge and
        granted back to back while drain D waits, in two trials with
        different counts for S and D.
-     - S's ranks and count, D's beats, the lent read taken 7 to 20 cycles
-       after the pair with no insertion slot lost.
+     - S's ranks and count, D's beats, and D's first beat 7 to 20 cycles
+       after the pair is taken, with no insertion slot lost.
    * - U2
      - A hit discarded with collect disabled is no insertion to forward
        from.
