@@ -56,7 +56,7 @@ detail or signed off.
 Closed: the specification (`doc/`), the reference model with its directed
 cases (base and clamp stepping), the full RTL at `RANKS` = 8 with the changes
 after the freeze listed in the Specification, section 18, the self-checking
-testbench (eleven runs, all passing), line and branch coverage of 100% in CI,
+testbench (eleven runs, all passing, with the drain change's cases), line and branch coverage of 100% in CI,
 mutant analysis within its bars (29 of 30 and 19 of 20 caught), the
 constraints for both modes with every clock-domain crossing listed, and the
 flow from synthesis to GDS and hand-off views (GDS, LEF with the keep-out,
@@ -95,8 +95,9 @@ Open:
   not yet build it.
 - `hit_rate` is 0.5 only while insertions whose read a drain can take keep
   up with drains; on traffic where none does, it is 0.492 (review finding
-  D1-1). Review cases U1 to U6 have no testbench cases yet, and the base
-  bench has no direct case for a ray without hits lending its read.
+  D1-1). The review's cases U1 to U6 are testbench cases of the states
+  run; U2 depends on the configuration transfer's latency and is fragile
+  (`doc/design_review.rst`).
 - Two mutants survive with written reasons and no test at the ports: the
   configuration-missing synchronizer's second stage clocked on the falling
   edge (only moves a latency that the specification leaves free), and the
