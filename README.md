@@ -139,5 +139,5 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records and the layout picture |
