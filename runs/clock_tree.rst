@@ -159,7 +159,15 @@ One group stays 44.5 ps late through every round: the drain's control
 registers on ``clknet_leaf_37_core_clk_regs`` (21 sinks, 496 ps), which a
 chain cannot make earlier. Timing repair then took about 40 ps off some
 status-slot and intake subtrees (410 ps after repair against about 452 ps
-before it), which the rounds had balanced. The cause of that shift was not
-found before global routing started, so it stays open, together with the
-late drain leaf. Not run: the clock report on global routes, and the tree
-of T6 or F3 through sign-off.
+before it), which the rounds had balanced. Tracing the earliest registers up
+the tree in F3's database showed the cause: repair had swapped tree buffers
+above them to SLVT (``clkbuf_3_6_0_core_clk``, ``clkbuf_2_3_0_core_clk`` and
+``delaybuf_55_core_clk`` are BUFx12f and BUFx16f of the SLVT flavour). The
+script now keeps every buffer that drives a clock net from repair before the
+repair starts. Clock gates stay free: with them kept too, the trial T7 on
+F3's placement stopped in design repair, because a kept gate's enable input
+could not be buffered (RSZ-3006). With the gates left free, T7 passed design
+and setup repair and was in hold repair when this record was written, so
+its figures after repair are not yet known. The late drain leaf stays open. Not run:
+the clock report on global routes, and the tree of T6 or F3 through
+sign-off.

@@ -89,10 +89,19 @@ gate enable) and -14.51 ps of hold (``u_status.g_slot[51].state_q[1]`` to
 ``u_status.g_slot[66].depth_q[1]``), on 1,010,242 um of global routes with
 no overflow. The whole stage took about 75 minutes, against 34 in F2.
 
-5. Not yet run
+5. Detailed routing
+===================
+
+``make post-route`` in F3's folder routed the block in detail at 14 threads:
+26,637 violations after the first pass, 4,860 after the second, 199 after
+the fourth and 0 after the fifth, in 1 h 37 min (peak 33.6 GB), with
+865,311 um of wire and no SRAM pin unreached. The post-route repair started
+after it.
+
+6. Not yet run
 ==============
 
-Detailed routing, the post-route repair, the finish stage, the views and
-sign-off of F3 had not run when this record was written, so F3 has no
-extracted figures, and the correlation study's after-table (placed and
-global-route slack against extraction on the same paths) is still open.
+The post-route repair, the finish stage, the views and sign-off of F3 had
+not completed when this record was written, so F3 has no extracted figures,
+and the correlation study's after-table (placed and global-route slack
+against extraction on the same paths) is still open.

@@ -44,6 +44,7 @@ T6     clock tree on P7, repaired    5e64150     +12.10     n/m         n/m     
 F3     placement, repaired           ce4dfc8     -11.8      -24.9       not run     not run   n/r    24,783
 F3     clock tree, repaired          ce4dfc8     +8.07      n/m         n/m         not run   n/r    26,393
 F3     global route, repaired        ce4dfc8     -12.84     -21.8       -14.51      0         n/r    26,719
+F3     detailed route                ce4dfc8     n/r        n/r         n/r         n/a       0      26,719
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and

@@ -25,9 +25,9 @@ Two runs give the figures. F2 is `make signoff` from a clean checkout of
 commit `2bde642` (RTL `cafccec`) to its verdict (`runs/rebuild.rst`), whose
 misses stand in `signoff/pending` and whose figures `runs/signoff.csv`
 records. F3 (`runs/closure.rst`) carries the RTL and flow changes made since,
-at commit `ce4dfc8` for the RTL and `56c1aff` for the flow scripts, and had reached
-global routing when these figures were taken; it has not been routed in
-detail or signed off.
+at commit `ce4dfc8` for the RTL and `56c1aff` for the flow scripts, and had been routed
+in detail when these figures were taken; it has not been extracted or
+signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -76,15 +76,17 @@ Open:
   F3 carries the fixes found since (RTL changes at the paths' causes,
   timing-driven global routes, hold cells kept off setup paths, a clock
   tree balanced by leaf) and ends global routing at -12.84 ps setup and
-  -14.51 ps hold with no overflow, but it has not been routed in detail,
-  repaired after routing or signed off. The correlation study (`runs/correlation.rst`) showed F2's
+  -14.51 ps hold with no overflow, and its detailed routing ended with no
+  violation and every SRAM pin reached, but it has not been repaired after
+  routing, extracted or signed off. The correlation study (`runs/correlation.rst`) showed F2's
   estimates 221 ps optimistic against extraction on its worst paths,
   mostly from detoured global routes and hold cells on setup paths; the
   after-table waits for F3's extraction.
 - Clock tree. F3's registers spread by 58.5 ps before timing repair and by
-  86.4 ps after it, because repair moved some status-slot and intake
-  subtrees about 40 ps earlier for a reason not yet found, and one drain
-  leaf stays 44.5 ps late. Sign-off's port skew limit is 53.3 ps. Clock
+  86.4 ps after it, because timing repair swapped tree buffers above some
+  status-slot and intake subtrees to SLVT (the tree stage now keeps clock
+  buffers from repair, not yet run to the end), and one drain leaf stays
+  44.5 ps late. Sign-off's port skew limit is 53.3 ps. Clock
   slew on routed leaf nets has not been measured since F2 (187.9 ps at TT).
 - Post-route repair (`flow/post_route.tcl`, the renamed stage after
   detailed routing) has not run to completion on any design: E3 was
