@@ -721,31 +721,6 @@ report_scene_slack
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Timing repair swapped tree buffers to SLVT (clkbuf_3_6_0_core_clk and the
-# delay cells above the status slots in run F3), which took about 40 ps off
-# subtrees that the rounds had balanced. Every cell that drives a clock net
-# is therefore kept from repair here and in the later stages, which read
-# the flag from the database. Clock gates stay free, since a kept gate's
-# enable input could not be buffered (RSZ-3006).
-set clock_cells 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      $inst setDoNotTouch 1
-      incr clock_cells
-      break
-    }
-  }
-}
-puts "Clock cells kept from repair: $clock_cells"
-
 # Repair gives up after this many iterations, about an hour here. A setup
 # miss that outlasts it goes back to synthesis.
 repair_design

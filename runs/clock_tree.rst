@@ -162,12 +162,20 @@ status-slot and intake subtrees (410 ps after repair against about 452 ps
 before it), which the rounds had balanced. Tracing the earliest registers up
 the tree in F3's database showed the cause: repair had swapped tree buffers
 above them to SLVT (``clkbuf_3_6_0_core_clk``, ``clkbuf_2_3_0_core_clk`` and
-``delaybuf_55_core_clk`` are BUFx12f and BUFx16f of the SLVT flavour). The
-script now keeps every buffer that drives a clock net from repair before the
-repair starts. Clock gates stay free: with them kept too, the trial T7 on
-F3's placement stopped in design repair, because a kept gate's enable input
-could not be buffered (RSZ-3006). With the gates left free, T7 passed design
-and setup repair and was in hold repair when this record was written, so
-its figures after repair are not yet known. The late drain leaf stays open. Not run:
-the clock report on global routes, and the tree of T6 or F3 through
-sign-off.
+``delaybuf_55_core_clk`` are BUFx12f and BUFx16f of the SLVT flavour).
+
+Trial T7 ran F3's placement with every buffer that drives a clock net kept
+from repair (clock gates left free: with them kept too, design repair
+stopped, because a kept gate's enable input could not be buffered,
+RSZ-3006). Its spread before repair equalled F3's (58.5 ps, port registers
+55.2 ps), but setup repair then ended at -84.9 ps on 16 endpoints (F3:
++8.07 ps), the worst at clock-gate enables such as
+``clone_1_u_intake.g_port[0].g_entry[1].u_gate.u_icg/ENA`` (-97.7 ps before
+repair), and hold repair from 7,289 endpoints gained about one ps per ten
+buffers, so the trial was stopped in hold repair. The swapped tree buffers
+had served those gating checks, whose enables launch at full insertion
+delay and must arrive before the gate's earlier clock. The rule was taken
+out again, so the committed script is F3's. A tree that balances the status
+and intake subtrees and keeps the gating checks needs the gates' enables
+retimed or the gates clocked later, which no trial has built. The late drain
+leaf stays open. Not run: the clock report on global routes.
