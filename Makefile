@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 6
 
 export RANKS THREADS BUILD_DIR
 
-.PHONY: all ci function eco-function early floorplan-check model-check model-check-eco four-state scan-shift clock-report signoff clean
+.PHONY: all ci function eco-function early floorplan-check model-check model-check-eco four-state scan-shift clock-report signoff signoff-mhc signoff-eco clean
 
 all: gds views
 
@@ -66,12 +66,27 @@ eco-function: eco-rtl
 early: $(BUILD_DIR)/3_place.odb
 	$(SIGNOFF) run signoff/mhc.toml -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/3_place.odb --out build/signoff/early
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
+# Both revisions: the base, then the clamp stepping's ECO on the base's
+# final database. The ECO goes on whatever the base's verdict, and the
+# target fails if either verdict is not a pass or an open item list.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
-signoff: gds views four-state floorplan-check
+signoff:
+	status=0; \
+	$(MAKE) signoff-mhc || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-mhc: gds views four-state floorplan-check
 	$(PYTHON) scripts/scan_shift.py $(BUILD_DIR)/6_final.odb
 	openroad -no_init -no_splash -exit -python scripts/check_vt.py $(BUILD_DIR)/6_final.odb
 	$(SIGNOFF) run signoff/mhc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-eco: eco-count eco-check eco-gds eco-views
+	$(PYTHON) scripts/four_state.py --root $(ECO_SOURCE) --out build/checks/four_state_eco
+	$(PYTHON) scripts/scan_shift.py $(ECO_DIR)/6_final.odb --out build/checks/scan_shift_eco
+	openroad -no_init -no_splash -exit -python scripts/check_vt.py $(ECO_DIR)/6_final.odb
+	$(SIGNOFF) run signoff/mhc_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -9,6 +9,9 @@
 BASE_DIR    ?= build/mhc
 ECO_DIR     ?= build/mhc_eco
 ECO_THREADS ?= 4
+# The ECO's detailed routing runs alone on the machine, like the flow's,
+# with a thread count of its own, fixed so that it repeats.
+ECO_ROUTE_THREADS ?= 14
 PYTHON      ?= python3
 
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -30,7 +33,7 @@ ECO_LIBERTY := $(foreach flavour,LVT RVT SLVT,\
 # the RTL but driven by the chains in the database.
 ECO_DIFF_ARGS := --liberty $(ECO_LIBERTY) --hold scan_en=0 --inserted 'scan_out*'
 
-.PHONY: eco eco-rtl eco-synth eco-diff eco-apply eco-route eco-finish eco-count eco-check
+.PHONY: eco eco-rtl eco-synth eco-diff eco-apply eco-route eco-finish eco-gds eco-count eco-check
 
 eco: eco-count eco-check
 
@@ -87,7 +90,7 @@ eco-route: $(ECO_DIR)/5_3_post_route.odb
 
 $(ECO_DIR)/5_3_post_route.odb: $(ECO_DIR)/5_3_eco_global.odb flow/eco_route.tcl flow/extract.tcl
 	@rm -f $@
-	set -o pipefail; $(ECO_ENV) $(ECO_ROAD) -threads $(ECO_THREADS) flow/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/eco_route.log
+	set -o pipefail; $(ECO_ENV) $(ECO_ROAD) -threads $(ECO_ROUTE_THREADS) flow/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/eco_route.log
 	@test -f $@ || { echo "flow/eco_route.tcl wrote no $@"; exit 1; }
 
 eco-finish: $(ECO_DIR)/6_final.odb
@@ -96,6 +99,22 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/5_3_post_route.odb flow/finish.tcl
 	@rm -f $@
 	set -o pipefail; $(ECO_ENV) $(ECO_ROAD) -threads $(ECO_THREADS) flow/finish.tcl 2>&1 | tee $(ECO_LOGS)/6_finish.log
 	@test -f $@ || { echo "flow/finish.tcl wrote no $@"; exit 1; }
+
+ECO_FINAL_VIEWS := $(addprefix $(ECO_DIR)/,6_final.v 6_final.def 6_final_slow.spef 6_final_fast.spef)
+$(ECO_FINAL_VIEWS): $(ECO_DIR)/6_final.odb
+	@test -f $@ || { echo "flow/finish.tcl wrote no $@"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout stream and hand-off views of the ECO revision
+# ----------------------------------------------------------------------------
+
+eco-gds: $(ECO_DIR)/6_final.gds
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/gds.py
+	@mkdir -p $(ECO_LOGS) && rm -f $@
+	set -o pipefail; BUILD_DIR=$(ECO_DIR) $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(ECO_LOGS)/6_gds.log
+
+$(eval $(call hand_off_views,eco-views,$(ECO_DIR)))
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -32,11 +32,47 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # Only the touched nets lack wires; every other net keeps its wires as the
-# router's starting point.
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1
+# router's starting point. As in post_route.tcl, a stop on a pin without an
+# access point (DRT-1231) on an untouched net removes that net's wires too,
+# and the router runs again, at most three times.
+proc blocked_pin_nets {message} {
+  global block
+  set nets {}
+  foreach {match inst_name pin_name} [regexp -all -inline {No access point for ([^/ ]+)/([^ ]+) } $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getNet] getName] 1
+    }
+  }
+  dict keys $nets
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route \
+      -output_drc $report_dir/eco_drc.rpt \
+      -drc_report_iter_step 10 \
+      -verbose 1
+  } message]
+  if {!$failed} {
+    break
+  }
+  set blocked [blocked_pin_nets $message]
+  if {$attempt >= 3 || ![llength $blocked]} {
+    error $message
+  }
+  puts "Detailed routing stopped on [llength $blocked] nets without pin access, rerouted with them: $blocked"
+  foreach name $blocked {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set violations [drt::detailed_route_num_drvs]
 
 # ----------------------------------------------------------------------------
