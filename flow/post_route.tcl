@@ -74,12 +74,21 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 # What the repair may change
 # ----------------------------------------------------------------------------
 
-# Each instance's master and origin, and each net's pins, before repair
+# The kit's Vt flavours of a cell share one footprint and one set of pin
+# shapes (their LEF macros differ only in the implant layers of the
+# obstructions), so a swap between flavours moves no pin and needs no new
+# wire. A cell's footprint is its master's name without the flavour.
+proc footprint {master_name} {
+  regsub {_(L|R|SL)$} $master_name {} name
+  return $name
+}
+
+# Each instance's footprint and origin, and each net's pins, before repair
 proc instance_state {} {
   global block
   set state {}
   foreach inst [$block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+    dict set state [$inst getName] [list [footprint [[$inst getMaster] getName]] {*}[$inst getOrigin] [$inst getOrient]]
   }
   return $state
 }
@@ -107,6 +116,31 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
+# The repair keeps registers at their size and high-fanout nets as they
+# are. A resized register, or a buffered or resized driver of a net like
+# scan enable, would send a net of thousands of pins to the router, whose
+# pin access in this incremental mode covers only the pins of changed
+# cells: in the first tries of this stage on F3 the router stopped on scan
+# flops' SE pins (DRT-1231) once the scan enable net had been taken up.
+# Registers keep their drive strength through the dont-use list (a Vt swap
+# keeps the footprint); instances cannot be kept with dont-touch, since
+# hold repair must buffer their inputs (ODB-0370). High-fanout nets are
+# kept from buffering, and a driver of one that the repair resized to
+# another footprint is put back after the repair.
+set high_fanout_pins 50
+set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_* */DFFHQNx2_* */DFFHQNx3_*}]
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+    continue
+  }
+  if {[llength [$net getITerms]] > $high_fanout_pins} {
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+}
+puts "Kept from buffering: [llength $kept_nets] nets over $high_fanout_pins pins"
+
 repair_design
 repair_timing -setup -max_iterations 400 -verbose
 # The kit's delay cells serve hold repair alone, as at global routing
@@ -114,8 +148,28 @@ unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_passes 10 -max_iterations 2000 -verbose
 set_dont_use [get_lib_cells */HB*]
 
-# Only cells that the repair added, resized or moved are legalized: the rest
-# keep their routed places.
+set restored 0
+foreach net $kept_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $instances_before $name]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set before [lindex [dict get $instances_before $name] 0]
+    if {[footprint $master] ne $before} {
+      set flavour [regsub {^.*(_(L|R|SL))$} $master {\1}]
+      $inst swapMaster [[ord::get_db] findMaster $before$flavour]
+      incr restored
+    }
+  }
+  $net setDoNotTouch 0
+}
+puts "Cells on high-fanout nets put back to their footprint: $restored"
+
+# Only cells that the repair added or resized to another footprint are
+# legalized: the rest, Vt swaps included, keep their routed places.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -123,7 +177,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[dict exists $instances_before $name] &&
-      [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]} {
+      [lindex [dict get $instances_before $name] 0] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -135,7 +189,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # A net is rerouted when its pins changed, or when one of its cells is new,
-# resized or moved.
+# moved or resized to another footprint. The first try of this stage on F3
+# also rerouted every net of a cell that was only swapped to another Vt
+# flavour, scan enable and resets among them.
 set changed_instances {}
 set instances_after [instance_state]
 dict for {name state} $instances_after {
@@ -162,6 +218,13 @@ foreach net [$block getNets] {
     lappend changed_nets $name
   }
 }
+set large_nets {}
+foreach name $changed_nets {
+  set pins [llength [[$block findNet $name] getITerms]]
+  if {$pins > $high_fanout_pins} {
+    lappend large_nets "$name ($pins pins)"
+  }
+}
 set added 0
 dict for {name state} $instances_after {
   if {![dict exists $instances_before $name]} {
@@ -171,7 +234,8 @@ dict for {name state} $instances_after {
 set lines [list \
   "instances added       $added" \
   "instances changed     [expr {[dict size $changed_instances] - $added}]" \
-  "nets rerouted         [llength $changed_nets]"]
+  "nets rerouted         [llength $changed_nets]" \
+  "of them over $high_fanout_pins pins  [llength $large_nets] $large_nets"]
 write_report $report_dir/5_3_post_route_changes.rpt $lines
 
 puts "Repaired block, changed nets on placement estimates:"
@@ -221,16 +285,21 @@ if {$repair_step eq "repair"} {
 # The router can stop on a pin that has no access point left (DRT-1231),
 # on a net that the repair did not touch but whose wires now block a moved
 # neighbour. The wires of the nets named are then removed as well and the
-# router runs again, at most three times.
-proc blocked_pin_nets {message} {
+# router runs again, at most three times. The router names the pin only in
+# its log ("Pin INSTANCE/PIN does not have access point"), so its output is
+# kept in a string while it runs; the error itself reads only "DRT-1231".
+proc blocked_pin_nets {log} {
   global block
   set nets {}
-  foreach {match inst_name pin_name} [regexp -all -inline {No access point for ([^/ ]+)/([^ ]+) } $message] {
-    set inst [$block findInst $inst_name]
+  foreach {match pin_path} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+    # The log gives the database's name, brackets escaped as stored
+    set slash [string last / $pin_path]
+    set inst [$block findInst [string range $pin_path 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
+      puts "Detailed routing: no instance for blocked pin $pin_path"
       continue
     }
-    set iterm [$inst findITerm $pin_name]
+    set iterm [$inst findITerm [string range $pin_path [expr {$slash + 1}] end]]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       dict set nets [[$iterm getNet] getName] 1
     }
@@ -239,16 +308,25 @@ proc blocked_pin_nets {message} {
 }
 
 for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
   set failed [catch {
     detailed_route \
       -output_drc $report_dir/5_3_post_route_drc.rpt \
       -drc_report_iter_step 10 \
       -verbose 1
   } message]
+  set router_log [utl::teeStringEnd]
   if {!$failed} {
     break
   }
-  set blocked [blocked_pin_nets $message]
+  set blocked {}
+  foreach name [blocked_pin_nets $router_log] {
+    if {[[$block findNet $name] getWire] ne "NULL"} {
+      lappend blocked $name
+    } else {
+      puts "Detailed routing: blocked pin on $name, whose wires were already removed"
+    }
+  }
   if {$attempt >= 3 || ![llength $blocked]} {
     error $message
   }

@@ -179,3 +179,42 @@ out again, so the committed script is F3's. A tree that balances the status
 and intake subtrees and keeps the gating checks needs the gates' enables
 retimed or the gates clocked later, which no trial has built. The late drain
 leaf stays open. Not run: the clock report on global routes.
+
+F3's routed tree
+================
+
+``scripts/clock_report.tcl`` on F3's detailed-routed database
+(``5_route.odb``, before the post-route repair) with its own extraction
+read, at each corner:
+
+=========  ===========  =========  ===================  =============  =======================
+corner     mean (ps)    spread     worst port register  macro offsets  clock pins over 60 ps,
+                        (ps)       from the mean (ps)   (ps)           worst (ps)
+=========  ===========  =========  ===================  =============  =======================
+SS         415.9        86.7       -45.2                -58.0..-20.3   264, 158.8
+FF         247.4        69.0       +41.0                -38.8..-14.5   193, 145.8
+TT         307.3        76.9       +41.7                -45.5..-18.1   209, 149.8
+=========  ===========  =========  ===================  =============  =======================
+
+Every port register lies within 53.3 ps of the mean at every corner (F2
+signed off 98.6 ps). Clock pin slew at TT still fails: 209 pins over 60 ps
+(F2: 181, worst 187.9 ps). They sit on about 40 leaf nets of gated
+subtrees (the push stage's, the push entries', the compare stage's and
+ranks 4 to 7 of the insertion), and the worst of them show the cause: the
+tree builder's own leaf buffer of a gated clock stands at its tap point,
+not among its sinks. ``clknet_4_6_0_u_stack.push_stage_clk`` is driven by a
+BUFx12f with 20 ps of output slew whose seven registers lie 100 to 150 um
+away, on the signal layers, and the far ones see 150 ps.
+
+Trial T8 split such nets on F3's extracted routed block, in the
+post-route stage's repair-only mode, at a bound of 55 ps at SS. Two forms
+were tried: a buffer at the centre of the sink group farther from the
+driver, and a copy of the driver there, on the driver's input net. Neither
+serves: the sinks that stay behind are as far from the driver as the ones
+moved (the driver is far from all of them), so after two or three rounds
+28 to 37 nets remained over the bound, with up to 116 buffers added, and
+the second form's estimates stopped timing repair (EST-0104). The remedy in
+view is to move each leaf buffer of a gated subtree to the centre of its
+sinks in the tree stage, before legalization, and judge it by the clock
+report on global routes. It was not built; F3 and its post-route repair
+keep the tree as built.

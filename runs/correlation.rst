@@ -1,6 +1,6 @@
-===============================================================
-Correlation K1: wire estimates against the routed block of F2
-===============================================================
+=========================================================================
+Correlations K1 and K2: wire estimates against the routed blocks of F2, F3
+=========================================================================
 
 1. Setting
 ==========
@@ -173,3 +173,56 @@ judged on global-route estimates, and no hold repair followed. The
 placement estimate was compared on the final placement and netlist, not on
 ``3_place.odb``, whose netlist lacks the tree and the repairs. Only the
 slow corner was compared.
+
+6. Correlation K2: the routed block of F3
+=========================================
+
+K2 times run F3's detailed-routed database (``5_route.odb``, before the
+post-route repair) the same three ways with ``scripts/correlation.tcl``:
+the flow's placement estimate, the global routes stored in the database
+(F3's fresh timing-driven route after the stage's repairs), and an
+extraction of the routed wires by ``flow/extract.tcl`` (the rules and the
+top-layer resistance of the finish stage). It took the 45 endpoints that
+fail at SS under extraction.
+
+==================================  ====================  ====================
+whole block at SS                   F2 (K1)               F3 (K2)
+==================================  ====================  ====================
+placement estimate, WNS / TNS (ps)  -54.6 / -1,493        -101.6 / -1,544
+global-route estimate               -403.1 / -60,352      -13.2 / -22.1
+extracted, routed                   -309.6 / -57,166      -47.7 / -715.0
+==================================  ====================  ====================
+
+==========================================================  ===============  ===============
+same paths, estimate less extraction (ps)                   F2 (50 paths)    F3 (45 paths)
+==========================================================  ===============  ===============
+placement: mean (range), paths within 30 ps                 +221 (189..349)  +48.6 (-96.7..143.0), 12
+global routes: mean (range), paths within 30 ps             -36 (-151..-14)  +32.2 (-2.7..76.6), 21
+routed length against Steiner length, worst 50 nets         1.46             1.49
+share of those nets' routed length on M2 and M3             23%              21%
+wire delay on the path, placement / global / extracted      763 / 1,566 /    1,324 / 1,660 /
+(sum over the 50 nets, ps)                                  1,492            2,000
+wire capacitance, placement / global / extracted (fF)       547 / 790 / 830  832 / 1,111 /
+                                                                             1,226
+==========================================================  ===============  ===============
+
+The fix of section 4 took the global-route estimate from 36 ps pessimistic
+with 151 ps at worst to 32 ps optimistic with 77 ps at worst, and the
+block's extracted WNS from -309.6 to -47.7 ps. The item's bar, global-route
+WNS within about 30 ps of extraction on the same paths, is nearly met: the
+block's WNS differs by 34.5 ps, the mean path by 32.2 ps, and 21 of the 45
+paths lie within 30 ps. The remaining gap is one-sided. On the 50 nets the
+extracted capacitance is 10% above the global routes' (1,226 against
+1,111 fF), the coupling capacitance that layer figures leave out, and the
+wire delay 20% above it; the cells then see slower slews (the worst path's
+cell delay is 811 ps extracted against 750 ps on global routes). The
+launch clock is 10 to 20 ps earlier extracted than estimated, which the
+capture clock mostly returns. The post-route repair of F3 closes this gap
+on the extracted block (closure.rst). For the next run the global-route
+stage's setup repair can take a margin of about 30 ps, or the layer
+capacitance there can be raised by 10%; neither was tried.
+
+The placement estimate is now optimistic by 49 ps on average and
+pessimistic on the drain's port-data paths (``u_drain.port_data_q[170]``
+reads -101.6 ps on placement and -4.9 ps extracted), since those nets are
+long and the global router gives them M5 to M7.

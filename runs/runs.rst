@@ -12,7 +12,7 @@ after it. Hold is the worse of the slow and fast corners, and is not judged
 before the clock tree. Rows C1 to C4 and F1 are the clock tree and routing
 runs of ``route.rst``, and F2 (the rebuild from a clean checkout) and E2 and E3 (the
 repair stage after detailed routing, on F2's routed database) are those of ``rebuild.rst``;
-P7, T6 and T7 are a placement and clock tree trials of ``clock_tree.rst``, and F3
+P7, T6, T7 and T8 are a placement and clock tree trials of ``clock_tree.rst``, and F3
 is the closure run of ``closure.rst``; their slack is read at the stage named, on that
 stage's parasitics (placement estimates after the tree, global routes at
 global routing, extraction at sign-off).
@@ -42,6 +42,7 @@ E3     ECO stage on F2, stopped      cafccec     n/r        n/r         n/r     
 P7     placement, repaired           5e64150     -4.7       -37.8       not run     not run   n/r    n/m
 T6     clock tree on P7, repaired    5e64150     +12.10     n/m         n/m         not run   n/r    26,278
 T7     clock tree on F3, stopped     ce4dfc8     -84.9      -139,996    -83.5       not run   n/r    n/m
+T8     clock slew split, F3 routed   ce4dfc8     n/m        n/m         n/m         n/a       n/r    n/m
 F3     placement, repaired           ce4dfc8     -11.8      -24.9       not run     not run   n/r    24,783
 F3     clock tree, repaired          ce4dfc8     +8.07      n/m         n/m         not run   n/r    26,393
 F3     global route, repaired        ce4dfc8     -12.84     -21.8       -14.51      0         n/r    26,719
@@ -64,7 +65,7 @@ their RTL column gives the nearest earlier commit.
 - ``route.rst``: the clock tree trials C1 to C4 and the first full pass F1,
   through routing, GDS and the full sign-off.
 - ``correlation.rst``: F2's estimates against its extraction, and the causes.
-- ``clock_tree.rst``: the clock tree trials T1 to T7 and F3's tree.
+- ``clock_tree.rst``: the clock tree trials T1 to T8 and F3's tree.
 - ``closure.rst``: run F3, with the RTL and flow changes after F2.
 - ``eco_trial.rst``: the functional ECO's scripts on a toy change (X1).
 - ``rebuild.rst``: the rebuild F2 by ``make signoff`` from a clean checkout,
