@@ -33,17 +33,21 @@ set block [ord::get_db_block]
 
 # Only the touched nets lack wires; every other net keeps its wires as the
 # router's starting point. As in post_route.tcl, a stop on a pin without an
-# access point (DRT-1231) on an untouched net removes that net's wires too,
-# and the router runs again, at most three times.
-proc blocked_pin_nets {message} {
+# access point (DRT-1231) removes the wires of that pin's net too, and the
+# router runs again, at most five times. The router names the pin only in
+# its log, which is kept in a string while it runs.
+proc blocked_pin_nets {log} {
   global block
   set nets {}
-  foreach {match inst_name pin_name} [regexp -all -inline {No access point for ([^/ ]+)/([^ ]+) } $message] {
-    set inst [$block findInst $inst_name]
+  foreach {match pin_path} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+    # The log gives the database's name, brackets escaped as stored
+    set slash [string last / $pin_path]
+    set inst [$block findInst [string range $pin_path 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
+      puts "Detailed routing: no instance for blocked pin $pin_path"
       continue
     }
-    set iterm [$inst findITerm $pin_name]
+    set iterm [$inst findITerm [string range $pin_path [expr {$slash + 1}] end]]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       dict set nets [[$iterm getNet] getName] 1
     }
@@ -52,25 +56,32 @@ proc blocked_pin_nets {message} {
 }
 
 for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
   set failed [catch {
     detailed_route \
       -output_drc $report_dir/eco_drc.rpt \
       -drc_report_iter_step 10 \
       -verbose 1
   } message]
+  set router_log [utl::teeStringEnd]
   if {!$failed} {
     break
   }
-  set blocked [blocked_pin_nets $message]
-  if {$attempt >= 3 || ![llength $blocked]} {
+  set blocked {}
+  foreach name [blocked_pin_nets $router_log] {
+    if {[[$block findNet $name] getWire] ne "NULL"} {
+      lappend blocked $name
+    } else {
+      puts "Detailed routing: blocked pin on $name, whose wires were already removed"
+    }
+  }
+  if {$attempt >= 5 || ![llength $blocked]} {
     error $message
   }
   puts "Detailed routing stopped on [llength $blocked] nets without pin access, rerouted with them: $blocked"
   foreach name $blocked {
     set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    odb::dbWire_destroy [$net getWire]
   }
 }
 set violations [drt::detailed_route_num_drvs]

@@ -273,6 +273,30 @@ foreach name $changed_nets {
   }
 }
 
+# In F3 the incremental router stopped three times on scan flops' SE pins
+# (DRT-1231, u_status.g_slot[186].count_q[1], g_slot[111].overflow_q and
+# g_slot[74].count_q[2]), each on a scan enable net that no repair had
+# touched, and each time a router run later in the pass. Every net that
+# reaches an SE pin is therefore routed afresh, about 450 nets of some 27
+# pins, so that the router takes new access points for all of them.
+set scan_enable_nets {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  if {$net ne "NULL"} {
+    dict set scan_enable_nets [$net getName] $net
+  }
+}
+foreach net [dict values $scan_enable_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+lappend lines "scan enable nets rerouted [dict size $scan_enable_nets]"
+write_report $report_dir/5_3_post_route_changes.rpt $lines
+
 if {$repair_step eq "repair"} {
   write_db $build_dir/5_3_post_route_repair.odb
   exit
@@ -285,7 +309,7 @@ if {$repair_step eq "repair"} {
 # The router can stop on a pin that has no access point left (DRT-1231),
 # on a net that the repair did not touch but whose wires now block a moved
 # neighbour. The wires of the nets named are then removed as well and the
-# router runs again, at most three times. The router names the pin only in
+# router runs again, at most four times. The router names the pin only in
 # its log ("Pin INSTANCE/PIN does not have access point"), so its output is
 # kept in a string while it runs; the error itself reads only "DRT-1231".
 proc blocked_pin_nets {log} {
@@ -327,7 +351,7 @@ for {set attempt 1} {1} {incr attempt} {
       puts "Detailed routing: blocked pin on $name, whose wires were already removed"
     }
   }
-  if {$attempt >= 3 || ![llength $blocked]} {
+  if {$attempt >= 4 || ![llength $blocked]} {
     error $message
   }
   puts "Detailed routing stopped on [llength $blocked] nets without pin access, rerouted with them: $blocked"

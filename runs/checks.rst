@@ -46,6 +46,9 @@ check                      bad input                                   output
                                                                        exit 1
 ``eco_diff.py`` proof      the base database against the patched       ``the changed endpoints are not proved
                            netlist                                     equal``
+``eco_diff.py patch``      the clock tree's copy of                    ``(0 missing, 0 extra, 0 different, 1 gate
+                           ``u_insert.u_hit_gate`` given another       copies apart)``, ``copy differs from
+                           gate's enable in F3's database dump         pin:u_insert.u_hit_gate.u_icg/ENA``, exit 1
 =========================  ==========================================  ===============================================
 
 3. A real fault

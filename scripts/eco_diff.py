@@ -579,6 +579,28 @@ class Simulation:
         return result
 
 
+# The clock tree stage copies some clock gates next to their registers
+# (clone_N_NAME). A copy must see what its original sees, and then stands
+# for it; one that does not is reported under the original's name.
+GATE_COPY = re.compile(r"^pin:clone_\d+_(.+)$")
+
+
+def fold_gate_copies(endpoints):
+    folded = {}
+    problems = []
+    for key, value in endpoints.items():
+        match = GATE_COPY.match(key)
+        if not match:
+            folded[key] = value
+            continue
+        original = "pin:" + match.group(1)
+        if original not in endpoints:
+            problems.append(f"copy without its original: {key}")
+        elif endpoints[original] != value:
+            problems.append(f"copy differs from {original}: {key}")
+    return folded, problems
+
+
 def balanced(value, bits):
     ones = bin(value).count("1")
     return BALANCE_BITS <= ones <= bits - BALANCE_BITS
@@ -617,18 +639,20 @@ class Patch:
     def compare_endpoints(self):
         base = self.base_simulation.endpoints(self.inserted)
         patched = self.patched_simulation.endpoints(self.inserted)
-        database = self.database_simulation.endpoints(self.inserted)
+        database, copies = fold_gate_copies(self.database_simulation.endpoints(self.inserted))
 
         # The database must still be the base netlist, scan aside
         missing = sorted(set(base) - set(database))
         extra = sorted(set(database) - set(base))
         different = sorted(key for key in set(base) & set(database) if base[key] != database[key])
-        if missing or extra or different:
-            lines = [f"  missing in the database: {key}" for key in missing[:10]]
+        if missing or extra or different or copies:
+            lines = [f"  clock gate copy:         {line}" for line in copies[:10]]
+            lines += [f"  missing in the database: {key}" for key in missing[:10]]
             lines += [f"  only in the database:    {key}" for key in extra[:10]]
             lines += [f"  differs:                 {key}" for key in different[:10]]
             raise EcoError("the database does not implement the base netlist "
-                           f"({len(missing)} missing, {len(extra)} extra, {len(different)} different):\n"
+                           f"({len(missing)} missing, {len(extra)} extra, {len(different)} different, "
+                           f"{len(copies)} gate copies apart):\n"
                            + "\n".join(lines))
 
         self.changed = sorted(key for key in patched if key not in base or patched[key] != base[key])
@@ -1115,7 +1139,8 @@ def check(arguments, models):
     failures = []
     for salt in ("check-a", "check-b"):
         expected = Simulation(patched, models, salt, holds).endpoints(arguments.inserted)
-        seen = Simulation(database, models, salt, holds).endpoints(arguments.inserted)
+        seen, copies = fold_gate_copies(Simulation(database, models, salt, holds).endpoints(arguments.inserted))
+        failures += [f"gate copy {line}" for line in copies]
         missing = sorted(set(expected) - set(seen))
         extra = sorted(set(seen) - set(expected))
         different = sorted(key for key in set(expected) & set(seen) if expected[key] != seen[key])
