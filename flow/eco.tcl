@@ -153,9 +153,10 @@ foreach name $eco_dead_cells {
 # Untouched nets keep the base's extracted parasitics, and the touched ones
 # are estimated from placement. Repair may change only new cells, cells
 # whose pins the patch moved, and touched nets, so that the rest of the
-# block stays as routed. Setup is not repaired here: the base's own misses
-# would send the repair through the whole block. Paths through the new
-# cells are reported instead.
+# block stays as routed. The patch takes the cells' sizes from synthesis,
+# so setup repair sizes them for their routed loads: on F3's routed
+# database an INVx1 of the patch drove 11 fF with 158 ps of slew, and the
+# path to u_cull.match_write_q missed by 8.6 ps before this step.
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $base_dir/6_final_$corner.spef
@@ -203,6 +204,7 @@ foreach net [$block getNets] {
   }
 }
 repair_design
+repair_timing -setup -max_iterations 200 -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_passes 4 -max_iterations 100 -verbose
 set_dont_use [get_lib_cells */HB*]
