@@ -64,9 +64,16 @@ set core_margin        1.08
 set height_step 2.16
 set width_step  0.432
 
+# The outline was sized this way at RTL freeze and is frozen since (die
+# 278.208 x 174.960 um). Sized again from run F3's larger netlist it grew
+# to 279.936 um, over the specification's die area, so the frozen core is
+# used and the sized one is only reported.
 set core_area   [expr {($cell_area + $macro_area) / ($target_utilization * (1.0 - $keepout_share))}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $height_step]
-set core_width  [snap [expr {$core_area / $core_height}] $width_step]
+set sized_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $height_step]
+set sized_width  [snap [expr {$core_area / $sized_height}] $width_step]
+set core_height 172.800
+set core_width  276.048
+puts "core sized from the netlist $sized_width x $sized_height um, frozen $core_width x $core_height um"
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

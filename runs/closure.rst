@@ -98,10 +98,97 @@ the fourth and 0 after the fifth, in 1 h 37 min (peak 33.6 GB), with
 865,311 um of wire and no SRAM pin unreached. The post-route repair started
 after it.
 
-6. Not yet run
-==============
+6. Post-route repair
+====================
 
-The post-route repair, the finish stage, the views and sign-off of F3 had
-not completed when this record was written, so F3 has no extracted figures,
-and the correlation study's after-table (placed and global-route slack
-against extraction on the same paths) is still open.
+The extracted routed block read -47.71 ps of setup at SS on 45 endpoints
+(TNS -715 ps) and -14.68 ps of hold at FF, against -12.84 and -14.51 ps on
+global routes (correlation K2 in ``correlation.rst``). Design, setup and
+hold repair on those parasitics took it to +0.54 ps and +10.04 ps, with 43
+to 49 cells added. Four tries were needed before the stage's router ran
+through:
+
+==========  ==============================================  ==========================================
+try         stage as run                                    outcome
+==========  ==============================================  ==========================================
+1           377 nets rerouted, Vt swaps included            DRT-1231 at
+                                                            ``u_status.g_slot[186].count_q[1]_reg/SE``;
+                                                            the retry found no pin in the message
+2           retry reads the router's log                    second router run killed for memory
+                                                            beside another session
+3           152 nets (footprint changes only), registers    three router runs, each stopped at
+            kept at their size, nets over 50 pins kept      another SE pin (g_slot[186], [111],
+            from buffering                                  [74]), the third in the second pass
+4           as 3, and every scan enable net (451) routed    see below
+            afresh
+==========  ==============================================  ==========================================
+
+In a repair-only run of the stage, neither of the first two blocked cells
+nor any neighbour within 0.4 um had changed. Each stop was on a scan enable
+net of about 27 pins that the repair had not touched, and the pin was
+routed once its net's wires were removed, so the stage now routes all of
+them afresh before the router starts.
+
+The fourth try's router ran six passes (6,754, then 1,946, 50, 14, 14 and
+0 violations) in about 78 minutes at 14 threads, peak 36 GB. Extracted
+again, the block read -31.17 ps at SS and +14.48 ps of hold.
+
+7. Sign-off of F3
+=================
+
+``make signoff`` in F3's folder then finished the block, streamed the GDS,
+wrote the views, passed the project's checks (scan shift 11 of 11 with all
+9,053 scan flops traced, four-state, SLVT 1.9%, floorplan) and ran
+sign-off. Its verdict was SIGNOFF FAIL. The table compares it with F2.
+
+==========================  ==============================  ==============================
+item                        F2                              F3
+==========================  ==============================  ==============================
+setup at SS                 -309.6 ps, 970 endpoints        -31.2 ps, 13 endpoints, TNS
+                                                            -165 ps
+setup at TT                 -90.3 ps                        +134.5 ps
+hold, worst corner          -27.4 ps at FF                  +7.3 ps at FF (met)
+port skew at SS             98.6 ps (limit 53.3)            45.2 ps (met)
+clock pin slew at TT        187.9 ps, 181 pins              149.8 ps, 201 pins
+slew pins at SS             441                             5, worst 340.6 ps at
+                                                            ``_47136_/C1``
+routing, LVS, parasitics    pass                            fail: 49 open nets
+die area                    48,675 um2                      48,978 um2 (goal 48,700)
+power, IR drop              113.4 mW, 0.83%                 113.8 mW, 0.82%
+DRC                         pass                            pass
+==========================  ==============================  ==============================
+
+The worst setup path runs from ``u_stack.result_slot_q[1]`` to the clock
+gate enable ``u_status.g_slot[134].u_gate.u_icg/ENA``, one of the gating
+checks of trial T7. Sign-off's lines for the new failures read::
+
+    routing fail opens | 49 of 71456 signal nets open: net20799 (hold20808/Y on M1
+      at 54.605 75.024 um does not reach _44574_/A), net20786 (rebuffer20794/A ...
+    goals fail die_area_um2 | 48978 (at most 48700)
+
+The 49 open nets match the 49 cells that the post-route repair added
+(``hold*``, ``rebuffer*``, ``load_slew*``, ``wire*``), although the router
+reported no violation. Their cause was not found in this run. The die grew
+because the floorplan sized the core from the netlist again, and F3's
+netlist is larger than the frozen RTL's. The floorplan now uses the
+frozen core (276.048 x 172.800 um, die 278.208 x 174.960 um, 52.33% by the
+plan's definition), which no routed run has used yet.
+
+8. The clamp ECO on F3
+======================
+
+The ECO stage ran on F3's final database within the same ``make
+signoff``. The patch added 254 cells and removed 252, rewired 41 pins and
+sent 639 nets to the router. Paths through the new cells read +7.86 ps of
+setup at SS and +10.44 ps of hold at FF on placement estimates after the
+patch's setup and hold repair. Its detailed route had 9,808 violations
+after the first pass and was still running when this record was written,
+so the ECO has no routed result or sign-off yet.
+
+9. Not run
+==========
+
+The routed ECO, its views and the sign-off of ``mhc_eco`` did not complete.
+Sign-off's record check failed because ``runs/signoff.csv`` still holds
+F2's figures; F3 was not recorded with ``--record``, since its verdict has
+failures outside the pending list.

@@ -8,16 +8,24 @@ traversal stack in eight 256x64 banks and prunes entries beyond the culling
 distance, and sends each finished ray to the SM in four 256-bit beats. It is
 one flat block in ASAP7 at 937.5 MHz with 17 SRAM macros.
 
-![Routed block of run F2, cells coloured by unit, clock tree cells in white](runs/mhc_route.png)
+![Routed block of run F3, cells coloured by unit, clock tree cells in white](runs/mhc_route.png)
 
-The picture is the final database of run F2 (`runs/rebuild.rst`),
+The picture is the final database of run F3 (`runs/closure.rst`),
 drawn by `scripts/layout_picture.py`: hit banks above, stack banks below, the culling
 store at the east end of the stack row, the northeast keep-out in dark
 green, and the clock tree's buffers in white. `runs/mhc_place.png` shows
 run F3 after its clock tree.
 
-The design is not signed off. No run has reached SIGNOFF PASS, and the
-functional ECO has not been applied to a routed base.
+The design is not signed off. Run F3 (commit `c79c6cf` for the flow, RTL
+`ce4dfc8`) reached SIGNOFF FAIL: setup -31.2 ps at SS on 13 endpoints, hold
+met (+7.3 ps), port skew met (45.2 ps), clock pin slew 149.8 ps at TT on
+201 pins, 5 slew pins, 49 open nets on the post-route repair's new cells and
+a die of 48,978 um2 over the 48,700 goal (`runs/closure.rst`, sections 6 to
+9). The clamp ECO was applied to F3's final database and was in detailed
+routing when these figures were written; `mhc_eco` has no layout verdict.
+The table below still gives F2's signed-off figures beside F3's earlier
+stages; `runs/closure.rst` is the record of F3's sign-off. Release 1.0 is
+not made.
 
 ## Targets and results
 
