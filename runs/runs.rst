@@ -47,7 +47,7 @@ F3     placement, repaired           ce4dfc8     -11.8      -24.9       not run 
 F3     clock tree, repaired          ce4dfc8     +8.07      n/m         n/m         not run   n/r    26,393
 F3     global route, repaired        ce4dfc8     -12.84     -21.8       -14.51      0         n/r    26,719
 F3     detailed route                ce4dfc8     n/r        n/r         n/r         n/a       0      26,719
-F3     post-route repair, routed   ce4dfc8     -31.17     n/r         +14.48      n/a       0      n/m
+F3     post-route repair, routed     ce4dfc8     -31.17     n/r         +14.48      n/a       0      n/m
 F3     sign-off                      ce4dfc8     -31.2      -165        +7.3        n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
