@@ -46,7 +46,7 @@ $(eval $(call backend_stage,route,route.tcl,5_route.odb,$(BUILD_DIR)/5_1_grt.odb
 # the machine, like the route stage's, with a thread count of its own,
 # fixed so that it repeats.
 POST_ROUTE_THREADS ?= 14
-$(eval $(call backend_stage,post-route,post_route.tcl,5_3_post_route.odb,$(BUILD_DIR)/5_route.odb flow/backend.tcl flow/extract.tcl,5_3_post_route,,$(POST_ROUTE_THREADS)))
+$(eval $(call backend_stage,post-route,post_route.tcl,5_3_post_route.odb,$(BUILD_DIR)/5_route.odb flow/backend.tcl flow/extract.tcl flow/reroute.tcl,5_3_post_route,,$(POST_ROUTE_THREADS)))
 
 $(eval $(call backend_stage,finish,finish.tcl,6_final.odb,$(BUILD_DIR)/5_3_post_route.odb flow/backend.tcl,6_finish,))
 

@@ -80,7 +80,7 @@ $(ECO_DIR)/eco_patch.tcl: $(BASE_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/
 
 eco-apply: $(ECO_DIR)/5_3_eco_global.odb
 
-$(ECO_DIR)/5_3_eco_global.odb: $(ECO_DIR)/eco_patch.tcl $(BASE_DIR)/6_final.odb flow/eco.tcl flow/settings.tcl flow/backend.tcl
+$(ECO_DIR)/5_3_eco_global.odb: $(ECO_DIR)/eco_patch.tcl $(BASE_DIR)/6_final.odb flow/eco.tcl flow/settings.tcl flow/backend.tcl flow/reroute.tcl
 	@mkdir -p $(ECO_LOGS) && rm -f $@
 	set -o pipefail; $(ECO_ENV) $(ECO_ROAD) -threads $(ECO_THREADS) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log
 	@test -f $@ || { echo "flow/eco.tcl wrote no $@"; exit 1; }

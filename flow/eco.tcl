@@ -9,6 +9,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 
 set base_dir $::env(BASE_DIR)
 
@@ -391,7 +392,7 @@ write_report $report_dir/eco_changes.rpt $lines
 # ----------------------------------------------------------------------------
 
 # As in post_route.tcl: the touched nets are marked for the incremental
-# router by taking one pin off and on again, and lose their wires after it.
+# router (reroute.tcl) and lose their wires after it.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.25
@@ -399,15 +400,16 @@ set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
 global_route -start_incremental
+set reroute_names {}
 foreach net $reroute {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  lappend reroute_names [$net getName]
 }
+set renewed [mark_nets_for_reroute $block $reroute_names]
+puts "Nets made again for the incremental router: $renewed"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-foreach net $reroute {
+check_reroute_guides $block $reroute_names
+foreach name $reroute_names {
+  set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -18,6 +18,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 
 set repair_step ""
 if {[info exists ::env(POST_ROUTE_STEP)]} {
@@ -247,9 +248,9 @@ report_scene_slack
 
 # The repair runs before incremental global routing starts, since with it
 # started the repair's estimates stop on routes loaded from the database
-# (GRT-0703). The changed nets are then marked for the incremental router by
-# taking one pin off and on again, so that every other net keeps its guides
-# and, in detailed routing, its wires.
+# (GRT-0703). The changed nets are then marked for the incremental router
+# (reroute.tcl), so that every other net keeps its guides and, in detailed
+# routing, its wires.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.25
@@ -257,15 +258,10 @@ set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
 global_route -start_incremental
-foreach name $changed_nets {
-  set net [$block findNet $name]
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
+set renewed [mark_nets_for_reroute $block $changed_nets]
+puts "Nets made again for the incremental router: $renewed"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_post_route_congestion.rpt
+check_reroute_guides $block $changed_nets
 foreach name $changed_nets {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {

@@ -1,0 +1,83 @@
+# ============================================================================
+# reroute.tcl  Marking changed nets for the incremental global router
+# ============================================================================
+
+# Sourced by post_route.tcl and eco.tcl between
+# 'global_route -start_incremental' and '-end_incremental'.
+#
+# The incremental router routes the nets that change while it is started.
+# A net with wires is marked by taking one pin off and on again. A net
+# without wires that existed before the router was started, such as each
+# net that a repair or a patch created, gets no guides that way: on F3's
+# routed database a buffer's new output net, created before the start and
+# marked so, came out with no guides, while the same net created after the
+# start got them (a test on 5_route.odb). The detailed router then left such
+# nets unrouted without a violation, which gave F3's 49 open nets, one on
+# each cell that the post-route repair added. A net without wires is
+# therefore made again while the router is started: a new net takes over
+# its pins and its name, type and rules.
+proc renew_net {block net} {
+  set name [$net getName]
+  set fresh [odb::dbNet_create $block "${name}__renewed"]
+  $fresh setSigType [$net getSigType]
+  if {[$net isDoNotTouch]} {
+    $fresh setDoNotTouch 1
+  }
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    $fresh setNonDefaultRule $rule
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  $fresh rename $name
+  return $fresh
+}
+
+# Marks each net named for the router and returns how many were made again.
+proc mark_nets_for_reroute {block names} {
+  set renewed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      renew_net $block $net
+      incr renewed
+      continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  return $renewed
+}
+
+# After '-end_incremental': every net named with two pins or more must have
+# guides, or the detailed router would leave it open without a violation.
+proc check_reroute_guides {block names} {
+  set missing {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1 && [llength [$net getGuides]] == 0} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] changed nets have no global route guides: [lrange $missing 0 19]"
+  }
+  puts "Global route guides: all [llength $names] changed nets have them"
+}
