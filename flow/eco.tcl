@@ -414,6 +414,10 @@ foreach name $reroute_names {
     odb::dbWire_destroy [$net getWire]
   }
 }
+set scan_enable_nets [clear_scan_enable_wires $block]
+check_reroute_guides $block $scan_enable_nets
+lappend lines "scan enable nets rerouted [llength $scan_enable_nets]"
+write_report $report_dir/eco_changes.rpt $lines
 
 global_connect
 write_db $build_dir/5_3_eco_global.odb

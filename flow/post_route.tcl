@@ -142,7 +142,10 @@ foreach net [$block getNets] {
 }
 puts "Kept from buffering: [llength $kept_nets] nets over $high_fanout_pins pins"
 
-repair_design
+# Slew is repaired with a margin of 10%: F3's repair left five pins 0.1 to
+# 20.6 ps over the 320 ps limit once the changed nets were routed and
+# extracted, on nets of two to six pins.
+repair_design -slew_margin 10
 repair_timing -setup -max_iterations 400 -verbose
 # The kit's delay cells serve hold repair alone, as at global routing
 unset_dont_use [get_lib_cells */HB*]
@@ -269,28 +272,10 @@ foreach name $changed_nets {
   }
 }
 
-# In F3 the incremental router stopped three times on scan flops' SE pins
-# (DRT-1231, u_status.g_slot[186].count_q[1], g_slot[111].overflow_q and
-# g_slot[74].count_q[2]), each on a scan enable net that no repair had
-# touched, and each time a router run later in the pass. Every net that
-# reaches an SE pin is therefore routed afresh, about 450 nets of some 27
-# pins, so that the router takes new access points for all of them.
-set scan_enable_nets {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm SE] getNet]
-  if {$net ne "NULL"} {
-    dict set scan_enable_nets [$net getName] $net
-  }
-}
-foreach net [dict values $scan_enable_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-lappend lines "scan enable nets rerouted [dict size $scan_enable_nets]"
+# Every scan enable net is routed afresh (reroute.tcl)
+set scan_enable_nets [clear_scan_enable_wires $block]
+check_reroute_guides $block $scan_enable_nets
+lappend lines "scan enable nets rerouted [llength $scan_enable_nets]"
 write_report $report_dir/5_3_post_route_changes.rpt $lines
 
 if {$repair_step eq "repair"} {

@@ -81,3 +81,31 @@ proc check_reroute_guides {block names} {
   }
   puts "Global route guides: all [llength $names] changed nets have them"
 }
+
+# In F3 the incremental router stopped three times on scan flops' SE pins
+# (DRT-1231, u_status.g_slot[186].count_q[1], g_slot[111].overflow_q and
+# g_slot[74].count_q[2]), each on a scan enable net that no repair had
+# touched, and each time a router run later in the pass; the clamp ECO's
+# router stopped so on u_insert.compare_record_q[4]. Every net that reaches
+# an SE pin therefore loses its wires and is routed afresh on its stored
+# guides, about 450 nets of some 27 pins, so that the router takes new
+# access points for all of them. Returns the nets' names.
+proc clear_scan_enable_wires {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} {
+      dict set names [$net getName] 1
+    }
+  }
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  dict keys $names
+}

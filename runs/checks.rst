@@ -49,6 +49,9 @@ check                      bad input                                   output
 ``eco_diff.py patch``      the clock tree's copy of                    ``(0 missing, 0 extra, 0 different, 1 gate
                            ``u_insert.u_hit_gate`` given another       copies apart)``, ``copy differs from
                            gate's enable in F3's database dump         pin:u_insert.u_hit_gate.u_icg/ENA``, exit 1
+``reroute.tcl`` guides     a new buffer's output net, made before      ``1 changed nets have no global route guides:
+                           the incremental router started and marked   bufA_net``; with the net made again while the
+                           by one pin off and on (F3's 5_route.odb)    router runs: ``all 4 changed nets have them``
 =========================  ==========================================  ===============================================
 
 3. A real fault
