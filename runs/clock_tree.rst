@@ -152,7 +152,7 @@ port registers' spread, SS (ps)   87.8          55.2          86.4
 register spread, FF (ps)          114.4         62.9          72.4
 macro offsets, SS (ps)            -42.8..-10.2  -50.8..-25.1  -55.5..-21.7
 hold buffers (at SRAM pins)       6,629 (87)    n/a           6,511 (0)
-setup WNS after repair (ps)       -14.63        n/a           +8.07
+setup WNS after repair (ps)       -14.63        n/a           -91.01
 ================================  ============  ============  ============
 
 One group stays 44.5 ps late through every round: the drain's control
@@ -168,8 +168,10 @@ Trial T7 ran F3's placement with every buffer that drives a clock net kept
 from repair (clock gates left free: with them kept too, design repair
 stopped, because a kept gate's enable input could not be buffered,
 RSZ-3006). Its spread before repair equalled F3's (58.5 ps, port registers
-55.2 ps), but setup repair then ended at -84.9 ps on 16 endpoints (F3:
-+8.07 ps), the worst at clock-gate enables such as
+55.2 ps), and setup repair ended at -84.9 ps on 16 endpoints (F3:
+-91.01 ps; this record first gave +8.07 ps for F3, which is the fast
+corner's hold slack in its log, misread) but with TNS -139,996 ps against
+F3's -2,569.6 ps, the worst at clock-gate enables such as
 ``clone_1_u_intake.g_port[0].g_entry[1].u_gate.u_icg/ENA`` (-97.7 ps before
 repair), and hold repair from 7,289 endpoints gained about one ps per ten
 buffers, so the trial was stopped in hold repair. The swapped tree buffers

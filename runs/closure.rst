@@ -51,7 +51,10 @@ Placement read -11.8 ps WNS and -24.9 ps TNS at SS on placement estimates
 tree's figures are in ``runs/clock_tree.rst``: the registers spread by
 58.5 ps at SS before repair and by 86.4 ps after it (F2: 142.2 ps), with
 6,511 hold buffers and none at an SRAM pin (F2: 87). Setup after the tree
-read +8.07 ps.
+read -91.01 ps (TNS -2,569.6 ps) and hold +5.52 ps. An earlier version of
+this record gave +8.07 ps for setup: that figure is the fast corner's hold
+slack in the stage's log, misread (the stage's setup report,
+``4_cts_setup.rpt``, gives -91.01 ps).
 
 4. Global routing
 =================
@@ -65,7 +68,7 @@ at SS on global-route parasitics.
 ================================  ============  ============
 step                              F2 WNS (ps)   F3 WNS (ps)
 ================================  ============  ============
-after the clock tree (estimates)  -14.63        +8.07
+after the clock tree (estimates)  -14.63        -91.01
 global routes, before repair      -290.67       -94.87
 after design repair               n/m           -97.98
 after setup repair                -90.86        +0.31

@@ -44,7 +44,7 @@ T6     clock tree on P7, repaired    5e64150     +12.10     n/m         n/m     
 T7     clock tree on F3, stopped     ce4dfc8     -84.9      -139,996    -83.5       not run   n/r    n/m
 T8     clock slew split, F3 routed   ce4dfc8     n/m        n/m         n/m         n/a       n/r    n/m
 F3     placement, repaired           ce4dfc8     -11.8      -24.9       not run     not run   n/r    24,783
-F3     clock tree, repaired          ce4dfc8     +8.07      n/m         n/m         not run   n/r    26,393
+F3     clock tree, repaired          ce4dfc8     -91.01     -2,569.6    +5.52       not run   n/r    26,393
 F3     global route, repaired        ce4dfc8     -12.84     -21.8       -14.51      0         n/r    26,719
 F3     detailed route                ce4dfc8     n/r        n/r         n/r         n/a       0      26,719
 F3     post-route repair, routed     ce4dfc8     -31.17     n/r         +14.48      n/a       0      n/m

@@ -39,7 +39,7 @@ signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | F2 signed off: -309.6 ps, 970 endpoints, and -90.3 ps at TT (open). F3: placed -11.8 ps; after the tree +8.07 ps; global routes -94.87 ps before repair and -12.84 ps, TNS -21.8 ps, at the stage's end (F2 there: -403.1 ps, TNS -60,445 ps) | F2, F3 |
+| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | F2 signed off: -309.6 ps, 970 endpoints, and -90.3 ps at TT (open). F3: placed -11.8 ps; after the tree -91.01 ps; global routes -94.87 ps before repair and -12.84 ps, TNS -21.8 ps, at the stage's end (F2 there: -403.1 ps, TNS -60,445 ps) | F2, F3 |
 | placed timing bound before the clock tree | WNS no worse than -53 ps | -11.8 ps | F3 |
 | hold at FF, 8 ps uncertainty | no violation | F2 signed off -27.4 ps at FF, 10 endpoints (open); F3 at the end of global routing -14.51 ps | F2, F3 |
 | clock tree | register skew that setup and hold can carry; SRAM clock pins early enough for the SRAM write hold | F3 on global routes: registers and port registers spread by 70.8 ps (F2: 159.9 and 101.1), SRAM pins 11 to 57 ps before the register mean; F2 signed off with port skew 98.6 ps against 53.3 and clock slew 187.9 ps at TT against 60 (open) | F2, F3 |
