@@ -48,10 +48,155 @@ puts "Macro clock pins taken off the tree: [llength [concat {*}[dict values $mac
 # The placer leaves a gate where its enable logic pulls it, up to 47 um from
 # the registers that it clocks. The tree below a gate starts at the centre of
 # its registers, so a gate is moved there and the wire between the two is
-# saved.
+# saved. A gate whose registers spread wider than this (half the perimeter
+# of their box) stays beside its enable logic: its tree spans the registers
+# from any point, and in trial T9 the intake entry gates, whose 142
+# registers spread over 274 um, moved 130 um from their enable logic, and
+# their gating checks from the hit ports failed by 40 ps after repair.
+set gate_move_span 60.0
 proc is_clock_gate {inst} {
   string match ICG* [[$inst getMaster] getName]
 }
+
+# A gate whose registers spread wider than the move span gets copies, one
+# for each cluster of about this many registers, each on the gate's clock,
+# enable and test enable. The tree below one gate spanned up to 294 um (the
+# compare stage's 139 registers), so that the gate's clock came some 180 ps
+# before its registers' and its enable had that much less time: in trial
+# T11 the intake entry gates' checks from the hit ports failed by 50.7 ps
+# after repair. A copy beside its cluster needs a tree of a level or two.
+set gate_cluster_size 24
+set gate_copy_index   100
+
+# Clusters of points {x y ...} by k-means from an even split along the
+# longer side; returns a cluster number for each point
+proc point_clusters {points count} {
+  set xs {}
+  set ys {}
+  foreach {x y} $points {
+    lappend xs $x
+    lappend ys $y
+  }
+  set n [llength $xs]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set order [lsort -real -indices [expr {$axis ? $ys : $xs}]]
+  set labels [lrepeat $n 0]
+  for {set i 0} {$i < $n} {incr i} {
+    lset labels [lindex $order $i] [expr {$i * $count / $n}]
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set sum_x [lrepeat $count 0.0]
+    set sum_y [lrepeat $count 0.0]
+    set size  [lrepeat $count 0]
+    for {set i 0} {$i < $n} {incr i} {
+      set k [lindex $labels $i]
+      lset sum_x $k [expr {[lindex $sum_x $k] + [lindex $xs $i]}]
+      lset sum_y $k [expr {[lindex $sum_y $k] + [lindex $ys $i]}]
+      lset size $k [expr {[lindex $size $k] + 1}]
+    }
+    set centres {}
+    for {set k 0} {$k < $count} {incr k} {
+      if {[lindex $size $k]} {
+        lappend centres [expr {[lindex $sum_x $k] / [lindex $size $k]}] [expr {[lindex $sum_y $k] / [lindex $size $k]}]
+      } else {
+        lappend centres Inf Inf
+      }
+    }
+    set changed 0
+    for {set i 0} {$i < $n} {incr i} {
+      set best 0
+      set best_distance Inf
+      for {set k 0} {$k < $count} {incr k} {
+        set distance [expr {abs([lindex $xs $i] - [lindex $centres [expr {2 * $k}]]) +
+                            abs([lindex $ys $i] - [lindex $centres [expr {2 * $k + 1}]])}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      if {$best != [lindex $labels $i]} {
+        lset labels $i $best
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $labels
+}
+
+set copied_gates 0
+set gate_copies 0
+set copied_names {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst] || [$inst isFixed]} {
+    continue
+  }
+  set gate_net [[$inst findITerm GCLK] getNet]
+  if {$gate_net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  set points {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend sinks $iterm
+        lappend points $x $y
+      }
+    }
+  }
+  if {[llength $sinks] < 2 * $gate_cluster_size} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach {x y} $points {
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($microns)}]
+  if {$span <= $gate_move_span} {
+    continue
+  }
+  set count [expr {int(round([llength $sinks] / double($gate_cluster_size)))}]
+  set labels [point_clusters $points $count]
+  regsub {^clone_[0-9]+_} [$inst getName] {} base_name
+  for {set k 1} {$k < $count} {incr k} {
+    set members {}
+    foreach sink $sinks label $labels {
+      if {$label == $k} {
+        lappend members $sink
+      }
+    }
+    if {![llength $members]} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] clone_${gate_copy_index}_$base_name]
+    incr gate_copy_index
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block [$copy getName]_gclk]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink $members {
+      $sink disconnect
+      $sink connect $copy_net
+    }
+    dict set copied_names [$copy getName] 1
+    incr gate_copies
+  }
+  dict set copied_names [$inst getName] 1
+  incr copied_gates
+}
+puts "Clock gates copied by cluster: $copied_gates gates, $gate_copies copies"
 
 set moved_gates 0
 set gate_moves {}
@@ -75,6 +220,11 @@ foreach inst [$block getInsts] {
     }
   }
   if {![llength $xs]} {
+    continue
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($microns)}]
+  if {$span > $gate_move_span && ![dict exists $copied_names [$inst getName]]} {
     continue
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
@@ -208,6 +358,174 @@ proc mean_register_arrival {clock scene} {
   }
   lindex [spread $times] 1
 }
+
+# ----------------------------------------------------------------------------
+# Small gated subtrees and leaf buffers
+# ----------------------------------------------------------------------------
+
+# A clock gate's enable must arrive before the gate's own clock edge, which
+# comes before its registers' by the delay of the tree below the gate. The
+# tree builder gives each status slot gate's 11 registers a tree of two
+# levels, so in run F3 the gate's clock came 170 ps before its registers
+# (276 against 446 ps at SS, u_status.g_slot[134]) and the gating checks
+# from the stack's result slot failed by up to 31.2 ps at sign-off. A gate
+# with this many registers or fewer, within the span that lets a gate move
+# to them, therefore drives them itself, sized up for the load, and the gate
+# balance below delays it as a whole: its clock input then comes only a gate
+# delay and a leaf wire before its registers.
+set small_gate_sinks  16
+set small_gate_size   ICGx3
+
+# Registers' clock pins alone, no buffer, gate or macro
+proc is_register_clock {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  expr {![$master isBlock] && ![is_buffer_inst $inst] && ![is_clock_gate $inst] &&
+        [[$iterm getMTerm] getName] eq "CLK"}
+}
+
+# Buffers, nets and sinks of the tree below a gate: {buffers nets sinks}
+proc gated_subtree {gate} {
+  set buffers {}
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer_inst $inst]} {
+        lappend buffers $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  list $buffers [lrange $nets 1 end] $sinks
+}
+
+set collapsed_gates 0
+set removed_buffers 0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
+    continue
+  }
+  lassign [gated_subtree $inst] buffers nets sinks
+  if {![llength $buffers] || [llength $sinks] > $small_gate_sinks} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [iterm_location $sink] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($microns) > $gate_move_span} {
+    continue
+  }
+  set registers_only 1
+  foreach sink $sinks {
+    if {![is_register_clock $sink]} {
+      set registers_only 0
+    }
+  }
+  if {!$registers_only} {
+    continue
+  }
+  set gate_net [[$inst findITerm GCLK] getNet]
+  foreach sink $sinks {
+    $sink disconnect
+  }
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  foreach sink $sinks {
+    $sink connect $gate_net
+  }
+  set flavour [regsub {^.*_ASAP7_75t_} [[$inst getMaster] getName] {}]
+  $inst swapMaster [[ord::get_db] findMaster ${small_gate_size}_ASAP7_75t_$flavour]
+  incr collapsed_gates
+  incr removed_buffers [llength $buffers]
+}
+puts "Small gated subtrees: $collapsed_gates gates drive their registers, $removed_buffers tree buffers removed"
+
+# The tree builder leaves some leaf buffers at their tap point rather than
+# among their sinks: in F3's routed tree a BUFx12f drove the push stage's
+# seven registers 100 to 150 um away on the signal layers, and the far ones
+# saw 150 ps of slew at TT against 60. Moving such buffers to their sinks
+# (trial T9) only moved the long wires up a level: one BUFx12f then drove
+# eleven leaf buffers over 215 um, and the stack's registers below it came
+# 192 ps late on global routes. A leaf whose registers' centre lies further
+# than this from its buffer therefore gets a second buffer at that centre,
+# which drives the registers; the first buffer drives it alone, one long
+# wire to one pin.
+set leaf_split_distance 30.0
+set leaf_split_buffer   BUFx8_ASAP7_75t_L
+set leaf_splits {}
+set split_index 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" ||
+      [[$output getNet] getSigType] ne "CLOCK" || ![is_buffer_inst $inst]} {
+    continue
+  }
+  set net [$output getNet]
+  set sinks {}
+  set xs {}
+  set ys {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![is_register_clock $iterm]} {
+      set registers_only 0
+      break
+    }
+    lappend sinks $iterm
+    lassign [iterm_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$registers_only || ![llength $sinks]} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [iterm_location $output] driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($microns)}]
+  if {$distance <= $leaf_split_distance} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_split_buffer] clkleafsplit_$split_index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block clkleafsplitnet_$split_index]
+  $leaf_net setSigType CLOCK
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $leaf_net
+  }
+  [$buffer findITerm Y] connect $leaf_net
+  [$buffer findITerm A] connect $net
+  lappend leaf_splits $distance
+  incr split_index
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "Leaves given a buffer among their registers: %d, at most %.1f um from the first" \
+  [llength $leaf_splits] [tcl::mathfunc::max 0.0 {*}$leaf_splits]]
 
 # ----------------------------------------------------------------------------
 # Gate balance
@@ -640,6 +958,65 @@ for {set round 1} {$round <= 5} {incr round} {
   }
 }
 puts [format "Gate balance target %.1f ps slow, %.1f ps fast" [dict get $pad_targets slow] [dict get $pad_targets fast]]
+
+# Stages that every leaf below a gate carries are moved in front of the
+# gate: its registers keep their arrival, and its clock comes that much
+# later, which its enable's gating check gains. In trial T12 the intake
+# entry gates' copies were clocked 164 ps before their registers, since the
+# rounds delay the leaves below a gate and not the gate.
+proc pad_count {iterm} {
+  set count 0
+  set net [$iterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match clkpad_* [[$driver getInst] getName]]} {
+      break
+    }
+    incr count
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $count
+}
+set gate_points {}
+dict for {point pins} $gate_groups {
+  if {[is_clock_gate [$point getInst]]} {
+    continue
+  }
+  set gate [gate_above [sta::sta_to_db_pin [lindex $pins 0]]]
+  if {$gate ne ""} {
+    dict lappend gate_points [$gate getName] $point
+  }
+}
+set hoisted_gates 0
+set hoisted_stages 0
+dict for {name points} $gate_points {
+  set gate [$block findInst $name]
+  # Every register under the gate must sit behind one of these points
+  set covered 0
+  foreach point $points {
+    incr covered [llength [dict get $gate_groups $point]]
+  }
+  lassign [gated_subtree $gate] buffers nets sinks
+  if {$covered != [llength $sinks]} {
+    continue
+  }
+  set stages [tcl::mathfunc::min {*}[lmap point $points {pad_count $point}]]
+  if {$stages < 1} {
+    continue
+  }
+  foreach point $points {
+    unpad_chain $point $stages
+  }
+  pad_chain [$gate findITerm CLK] $stages
+  incr hoisted_gates
+  incr hoisted_stages $stages
+}
+detailed_placement
+estimate_parasitics -placement
+set offsets [lmap {gate mean} [gate_means] {expr {[dict get $mean slow] - [dict get $pad_targets slow]}}]
+lassign [spread $offsets] early mean late
+puts [format "Stages moved in front of gates: %d gates, %d stages; group offsets %.1f to %.1f ps" \
+  $hoisted_gates $hoisted_stages $early $late]
 
 
 # The gates moved the register mean, so the branch targets are taken again.

@@ -172,7 +172,12 @@ if {[lsearch -exact $steps global] >= 0} {
   repair_design
   route_changes repair_design
 
-  repair_timing -setup -max_iterations 400 -verbose
+  # Setup is repaired with a margin: on F3's netlist the global routes read
+  # 32 ps optimistic on average against the extracted routed block on the
+  # same paths, and 24 of 45 paths were more than 30 ps off
+  # (runs/correlation.rst, K2).
+  set setup_margin 30
+  repair_timing -setup -setup_margin $setup_margin -max_iterations 400 -verbose
   route_changes repair_setup
 
   set hold_margin 20
@@ -226,7 +231,7 @@ if {[lsearch -exact $steps global] >= 0} {
   # What legalization and the new routes took back is repaired once more.
   # The setup repair may not remove buffers, since those are now hold cells.
   repair_design
-  repair_timing -setup -skip_buffer_removal -max_iterations 200 -verbose
+  repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_iterations 200 -verbose
   route_changes repair_final
 
   # The repair's buffers can leave a few cells over capacity. The macro
