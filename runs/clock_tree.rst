@@ -1,6 +1,6 @@
-===========================================================
-Clock tree trials T1 to T6 and the tree of run F3
-===========================================================
+=====================================================================
+Clock tree trials T1 to T13 and the trees of runs F3 and F4
+=====================================================================
 
 1. Setting
 ==========
@@ -220,3 +220,85 @@ view is to move each leaf buffer of a gated subtree to the centre of its
 sinks in the tree stage, before legalization, and judge it by the clock
 report on global routes. It was not built; F3 and its post-route repair
 keep the tree as built.
+
+6. Trials T9 to T13 on F4's placement
+=====================================
+
+F4's placement is ``make place`` at commit 26139ae with the frozen outline
+(die 278.208 x 174.960 um, 52.33% utilization, -2.0 ps WNS placed at SS).
+Each trial ran a version of ``flow/cts.tcl`` on it at 5 threads. Setup,
+hold and spread are on placement estimates after the stage's repair, at
+SS unless stated. The clock report on global routes
+(``CLOCK_ROUTE=global scripts/clock_report.tcl``) routes the block plainly,
+without the flow's timing-driven and resistance-aware options, and reads
+every tree far worse than the flow's own global routes do: F3's tree
+read 259.2 ps of spread and 1,122 clock pins over 60 ps at TT there,
+against 86.7 ps and 209 pins once routed and extracted. It serves to
+compare trees with one another, not to predict sign-off.
+
+=====  ====================================================================
+trial  change against F3's script
+=====  ====================================================================
+T9     gates of 16 registers or fewer drive them (their tree buffers
+       removed, the gate sized to ICGx3); every buffer that drives
+       registers alone moved to their centre when more than 10 um away
+T10    T9 with gates moved to their registers only where those span 60 um
+       or less (half the box's perimeter); stopped, see below
+T11    T10 without the leaf moves: a leaf whose registers' centre lies over
+       30 um from its buffer gets a second buffer there
+T12    T11 with every gate whose registers span over 60 um copied, one copy
+       for each cluster of about 24 registers (k-means), on the gate's
+       clock, enable and test enable
+T13    T12 with the stages that every leaf below a gate carries after the
+       balance rounds moved in front of the gate (the committed script)
+=====  ====================================================================
+
+==================================  ==============  ==============  ==============  ==============  ==============
+figure                              F3              T9              T11             T12             T13
+==================================  ==============  ==============  ==============  ==============  ==============
+setup WNS after repair (ps)         -91.01          -40.01          -50.66          -56.40          -15.42
+setup TNS after repair (ps)         -2,569.6        -656.3          -1,296.0        -462.4          -75.6
+hold after repair, SS / FF (ps)     +5.52/+8.07     +15.15/+14.24   +15.10/+10.41   +14.94/+10.41   +16.21/+10.41
+mean register arrival (ps)          about 452       433.7           442.7           405.5           403.1
+register spread (ps)                86.4            63.5            61.8            65.1            67.2
+port registers from mean (ps)       n/m             -19.2..+44.2    -10.1..+50.9    -7.9..+50.9     -9.8..+53.3
+hold buffers (at SRAM pins)         6,511 (0)       6,148 (188)     6,774 (433)     5,963 (3)       5,729 (0)
+plain global route: spread (ps)     259.2           233.1           219.5           155.2           n/m
+plain global route: pins over       1,122, 443.5    720, 109.8      82, 138.3       64, 131.2       n/m
+60 ps at TT, worst (ps)
+==================================  ==============  ==============  ==============  ==============  ==============
+
+What each trial showed:
+
+- T9: the small gates' collapse cut the status slots' gated trees from
+  two levels to none (261 gates, 783 buffers), and setup improved from
+  -91.01 to -40.01 ps. But the leaf moves (279 buffers, up to 130 um)
+  only moved the long wires up a level, and the worst path became the
+  intake entry gates' check from the hit ports:
+  ``clone_1_u_intake.g_port[1].g_entry[0].u_gate.u_icg/ENA``, whose gate
+  the gate move had carried 130.4 um from its enable logic to the centre
+  of 142 registers spread over 274 um. Some status slots' registers
+  spread over 90 um, and their collapsed gates gave the worst slew.
+- T10 was stopped after the tree, once T9's report on global routes showed
+  the harm of the leaf moves.
+- T11 kept wide gates beside their enable logic and split far leaves
+  instead of moving them (196 leaves). The intake check still failed by
+  50.7 ps: the gate's clock came 180 ps before its registers'. On the
+  flow's own global routes (the stage was started on T11 and stopped
+  before its repair) setup read -35.13 ps before repair (F3: -94.87 ps)
+  and the registers spread by 59.7 ps at SS.
+- T12's copies (38 gates, 155 copies) made every gated tree one or two
+  levels; only 3 leaves still needed a second buffer, insertion delay fell
+  by 37 ps, and the plain global route's spread by 64 ps. Setup stayed at
+  -56.4 ps on the intake checks, since the balance rounds delay the leaves
+  below a gate and not the gate.
+- T13 moved the stages common to all leaves of a gate in front of it (218
+  gates, 471 stages). The gates' clocks now come later by those stages,
+  and setup after repair read -15.42 ps, TNS -75.6 ps, the worst path still
+  the intake check from ``hit1_valid``. Port registers lie within 53.3 ps
+  of the mean at SS on these estimates, at the limit.
+
+T13 is the committed script. Its database became run F4's (section 7):
+it was made by the script in a scratch folder, the only difference being
+the paths by which the script sources the settings, and installed as
+F4's ``4_cts.odb`` with make's stamp.

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. closure.rst  Run F3, the first closure run after F2
+.. closure.rst  Runs F3 and F4, the closure runs after F2
 .. ============================================================================
 
-===========================
-Run F3: closure after F2
-===========================
+=====================================
+Runs F3 and F4: closure after F2
+=====================================
 
 1. Inputs
 =========
@@ -195,3 +195,40 @@ The routed ECO, its views and the sign-off of ``mhc_eco`` did not complete.
 Sign-off's record check failed because ``runs/signoff.csv`` still holds
 F2's figures; F3 was not recorded with ``--record``, since its verdict has
 failures outside the pending list.
+
+10. The cause of F3's open nets
+===============================
+
+F3's ``5_3_post_route.odb`` holds the 49 nets with no wires at all, so
+the detailed router never routed them. A test on F3's ``5_route.odb``
+found why: a net that exists without wires before
+``global_route -start_incremental``, and that is marked for the
+incremental router by taking one pin off and on again, comes out of
+``-end_incremental`` with no guides, while the same net made after the
+start gets them. The repair makes its new nets before the start (with
+the incremental router started, its estimates stop on routes loaded from
+the database, GRT-0703), and the detailed router then skips a net
+without guides and reports no violation. The ECO's global stage had the
+same fault: 314 of its nets, the clamp patch's new nets and F3's 49 among
+them, had neither wires nor guides.
+
+``flow/reroute.tcl`` now makes every changed net without wires again while
+the router is started (a new net takes over its pins, name, type and
+rules), and both stages stop when a changed net has no guides after the
+incremental route. ``scripts/reroute_probe.tcl`` shows the check failing
+on the old marking and passing on the new one (``runs/checks.rst``). The
+ECO's global stage also routes every scan enable net afresh, as the
+post-route stage does, since its router stopped on
+``u_insert.compare_record_q[4]/SE`` (DRT-1231), and the post-route repair
+fixes slew with a 10% margin, since F3 ended with five pins 0.1 to 20.6 ps
+over the 320 ps limit on nets of two to six pins.
+
+11. Run F4
+==========
+
+F4 runs the RTL of F3 (``ce4dfc8``) with the frozen outline, the clock tree
+of trial T13 and a 30 ps setup margin at global routing. Its placement is
+trial P8: -2.0 ps WNS and -6.2 ps TNS at SS placed, 52.33% utilization.
+Its tree is T13's (``runs/clock_tree.rst``, section 6): -15.42 ps setup and
+TNS -75.6 ps after repair on placement estimates, 5,729 hold buffers, none
+at an SRAM pin.

@@ -12,7 +12,7 @@ after it. Hold is the worse of the slow and fast corners, and is not judged
 before the clock tree. Rows C1 to C4 and F1 are the clock tree and routing
 runs of ``route.rst``, and F2 (the rebuild from a clean checkout) and E2 and E3 (the
 repair stage after detailed routing, on F2's routed database) are those of ``rebuild.rst``;
-P7, T6, T7 and T8 are a placement and clock tree trials of ``clock_tree.rst``, and F3
+P7, P8, T6 to T13 are placements and clock tree trials of ``clock_tree.rst``, and F3
 is the closure run of ``closure.rst``; their slack is read at the stage named, on that
 stage's parasitics (placement estimates after the tree, global routes at
 global routing, extraction at sign-off).
@@ -49,6 +49,11 @@ F3     global route, repaired        ce4dfc8     -12.84     -21.8       -14.51  
 F3     detailed route                ce4dfc8     n/r        n/r         n/r         n/a       0      26,719
 F3     post-route repair, routed     ce4dfc8     -31.17     n/r         +14.48      n/a       0      n/m
 F3     sign-off                      ce4dfc8     -31.2      -165        +7.3        n/a       0      n/m
+P8     placement (F4), repaired      ce4dfc8     -2.0       -6.2        not run     not run   n/r    n/m
+T9     clock tree on P8              ce4dfc8     -40.01     -656.3      +14.24      not run   n/r    26,028
+T11    clock tree on P8              ce4dfc8     -50.66     -1,296.0    +10.41      not run   n/r    26,208
+T12    clock tree on P8              ce4dfc8     -56.40     -462.4      +10.41      not run   n/r    26,129
+T13    clock tree on P8 (F4's)       ce4dfc8     -15.42     -75.6       +10.41      not run   n/r    26,037
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and
