@@ -232,3 +232,26 @@ trial P8: -2.0 ps WNS and -6.2 ps TNS at SS placed, 52.33% utilization.
 Its tree is T13's (``runs/clock_tree.rst``, section 6): -15.42 ps setup and
 TNS -75.6 ps after repair on placement estimates, 5,729 hold buffers, none
 at an SRAM pin.
+
+Global routing (``make grt``, commit 0e2ed43) ended with no overflow
+anywhere and no overflow in the macro channels. The timing-driven route
+took 7 min 13 s (F3: 24 min 40 s). At SS on global-route parasitics:
+
+================================  ============  ============
+step                              F3 WNS (ps)   F4 WNS (ps)
+================================  ============  ============
+after the clock tree (estimates)  -91.01        -15.42
+global routes, before repair      -94.87        -36.03
+after design repair               -97.98        -35.24
+after setup repair                +0.31         +5.68
+after hold repair and new routes  -126.91       -86.46
+after the last repair             -12.84        +20.89
+hold at the stage's end           -14.51        -3.21
+TNS at the stage's end            -21.8         0.0
+registers' spread, SS, before     70.8          49.1
+repair (ps)
+================================  ============  ============
+
+The setup repairs aimed at +30 ps (the margin); the last one stopped at
+its 200 iterations with +20.89 ps. Detailed routing started from this
+database in ``make signoff`` at the same commit.

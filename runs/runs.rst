@@ -13,7 +13,7 @@ before the clock tree. Rows C1 to C4 and F1 are the clock tree and routing
 runs of ``route.rst``, and F2 (the rebuild from a clean checkout) and E2 and E3 (the
 repair stage after detailed routing, on F2's routed database) are those of ``rebuild.rst``;
 P7, P8, T6 to T13 are placements and clock tree trials of ``clock_tree.rst``, and F3
-is the closure run of ``closure.rst``; their slack is read at the stage named, on that
+and F4 are the closure runs of ``closure.rst``; their slack is read at the stage named, on that
 stage's parasitics (placement estimates after the tree, global routes at
 global routing, extraction at sign-off).
 
@@ -54,6 +54,7 @@ T9     clock tree on P8              ce4dfc8     -40.01     -656.3      +14.24  
 T11    clock tree on P8              ce4dfc8     -50.66     -1,296.0    +10.41      not run   n/r    26,208
 T12    clock tree on P8              ce4dfc8     -56.40     -462.4      +10.41      not run   n/r    26,129
 T13    clock tree on P8 (F4's)       ce4dfc8     -15.42     -75.6       +10.41      not run   n/r    26,037
+F4     global route, repaired        ce4dfc8     +20.89     0.0         -3.21       0         n/r    26,376
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and
