@@ -16,48 +16,53 @@ store at the east end of the stack row, the northeast keep-out in dark
 green, and the clock tree's buffers in white. `runs/mhc_place.png` shows
 run F3 after its clock tree.
 
-The design is not signed off. Run F3 (commit `c79c6cf` for the flow, RTL
-`ce4dfc8`) reached SIGNOFF FAIL: setup -31.2 ps at SS on 13 endpoints, hold
-met (+7.3 ps), port skew met (45.2 ps), clock pin slew 149.8 ps at TT on
-201 pins, 5 slew pins, 49 open nets on the post-route repair's new cells and
-a die of 48,978 um2 over the 48,700 goal (`runs/closure.rst`, sections 6 to
-9). The clamp ECO was applied to F3's final database and was in detailed
-routing when these figures were written; `mhc_eco` has no layout verdict.
-The table below still gives F2's signed-off figures beside F3's earlier
-stages; `runs/closure.rst` is the record of F3's sign-off. Release 1.0 is
-not made.
+The design is not signed off. The last sign-off verdict is run F3's (flow
+commit `c79c6cf`, RTL `ce4dfc8`): SIGNOFF FAIL with setup -31.2 ps at SS on
+13 endpoints, hold met (+7.3 ps), port skew met (45.2 ps), clock pin slew
+149.8 ps at TT on 201 pins, 5 slew pins, 49 open nets and a die of
+48,978 um2 over the 48,700 goal (`runs/closure.rst`, sections 6 to 9).
+Run F4 (flow commit `0e2ed43`, the same RTL) carries the fixes found since:
+new guides for every changed net of the post-route and ECO stages (the
+open nets' cause, section 10), the frozen outline, a clock tree whose wide
+gates are copied by register cluster and whose gates carry their leaves'
+common delay (`runs/clock_tree.rst`, section 6), and a 30 ps setup margin at
+global routing. F4 ended global routing at +20.89 ps setup at SS with no
+overflow (F3: -12.84 ps) and was in detailed routing, inside `make signoff`,
+when these figures were written; it has no sign-off verdict yet. The clamp
+ECO has so far been applied only to F3's database, whose ECO routing was not
+completed, so `mhc_eco` has no layout verdict, and release 1.0 is not made.
+The table gives F2's signed-off figures beside F3's and F4's stages.
 
 ## Targets and results
 
-Two runs give the figures. F2 is `make signoff` from a clean checkout of
+Three runs give the figures. F2 is `make signoff` from a clean checkout of
 commit `2bde642` (RTL `cafccec`) to its verdict (`runs/rebuild.rst`), whose
-misses stand in `signoff/pending` and whose figures `runs/signoff.csv`
-records. F3 (`runs/closure.rst`) carries the RTL and flow changes made since,
-at commit `ce4dfc8` for the RTL and `56c1aff` for the flow scripts, and had been routed
-in detail when these figures were taken; it has not been extracted or
-signed off.
+figures `runs/signoff.csv` records. F3 (`runs/closure.rst`, RTL `ce4dfc8`,
+flow `c79c6cf`) was signed off with the failures listed above;
+`signoff/pending` holds its misses that F4 has not yet been judged on. F4
+(`runs/closure.rst`, section 11, flow `0e2ed43`) has reached global routing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | F2 signed off: -309.6 ps, 970 endpoints, and -90.3 ps at TT (open). F3: placed -11.8 ps; after the tree -91.01 ps; global routes -94.87 ps before repair and -12.84 ps, TNS -21.8 ps, at the stage's end (F2 there: -403.1 ps, TNS -60,445 ps) | F2, F3 |
-| placed timing bound before the clock tree | WNS no worse than -53 ps | -11.8 ps | F3 |
-| hold at FF, 8 ps uncertainty | no violation | F2 signed off -27.4 ps at FF, 10 endpoints (open); F3 at the end of global routing -14.51 ps | F2, F3 |
-| clock tree | register skew that setup and hold can carry; SRAM clock pins early enough for the SRAM write hold | F3 on global routes: registers and port registers spread by 70.8 ps (F2: 159.9 and 101.1), SRAM pins 11 to 57 ps before the register mean; F2 signed off with port skew 98.6 ps against 53.3 and clock slew 187.9 ps at TT against 60 (open) | F2, F3 |
-| SRAM hold buffers | room for about five an input | none at an SRAM pin after F3's tree (F2: 87) | F3 |
+| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | F2 signed off -309.6 ps on 970 endpoints; F3 signed off -31.2 ps on 13 endpoints (open). F4: placed -2.0 ps; after the tree -15.42 ps; global routes -36.03 ps before repair and +20.89 ps, TNS 0, at the stage's end (F3 there: -12.84 ps) | F2, F3, F4 |
+| placed timing bound before the clock tree | WNS no worse than -53 ps | -2.0 ps | F4 |
+| hold at FF, 8 ps uncertainty | no violation | F3 signed off +7.3 ps (met; F2: -27.4 ps); F4 at the end of global routing -3.21 ps, before the post-route repair | F3, F4 |
+| clock tree | register skew that setup and hold can carry; SRAM clock pins early enough for the SRAM write hold | F3 signed off port skew 45.2 ps against 53.3 (met) and clock pin slew 149.8 ps at TT on 201 pins against 60 (open). F4 on global routes: registers spread by 49.1 ps at SS (F3: 70.8), SRAM pins 53.9 ps before to 18.3 ps after the register mean | F3, F4 |
+| SRAM hold buffers | room for about five an input | none at an SRAM pin after F4's tree (F3: none; F2: 87) | F4 |
 | instances | about 48,000 placed, within a factor of two | F3: 53,398 cells from synthesis; F2: 54,399 standard cells, 7,404 taps, 17 macros placed | F2, F3 |
 | SRAM macros | 17 | 17 (`RANKS` = 8) | F3 |
 | SLVT share | at most 28% of instances | 4.1% on the final database | F2 |
 | outline | about 1.6:1 at 52% starting utilization, die at most 48,700 um2 | die 278.208 x 174.960 um (48,675 um2), core 276.048 x 172.800 um (1.60:1) | F2, F3 |
 | keep-out | northeast, 1/4 of north by 1/5 of east, no cells, no M1 to M3 | 69.120 x 34.560 um, empty | F2 floorplan check |
 | scan | full scan, 8 core chains and 1 APB chain | F3: 9,053 scan flops in 9 chains; F2's shift simulation traced 8,731 on its final netlist | F2, F3 |
-| global-route overflow | none in the channels between SRAM columns | none anywhere | F3 |
+| global-route overflow | none in the channels between SRAM columns | none anywhere | F3, F4 |
 | detailed routing, SRAM pins reached | no violation, all | F2: 0 violations, 3,458 of 3,458 SRAM pins; sign-off's routing, DRC and LVS pass | F2 |
 | static IR drop | 2.5% per rail | 0.83% at 113.4 mW on the workload, TT | F2 |
 | hit rate | at least 0.5 insertions per cycle | 0.5 in the workload run; 0.492 at least on traffic that lends no read (review finding D1-1, open) | bench |
 | stack rate | at least 1.0 operations per cycle | 1.0 | bench |
 | culling latency | at most 8 cycles | 7 | bench |
 | synthesis repeats | one netlist for one commit | two syntheses of F3's commit byte-identical | F3 |
-| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | `mhc`: F2 SIGNOFF FAIL, then OPEN with its misses pending; F3 not yet signed off. `mhc_eco`: function checks pass (12 bench runs, coverage 100%, mutants 29 of 30 and 19 of 20), no layout yet | F2, bench |
+| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | `mhc`: F2 SIGNOFF FAIL, then OPEN with its misses pending; F3 SIGNOFF FAIL (setup, clock slew, slew pins, open nets, die area); F4 not yet signed off. `mhc_eco`: function checks pass (12 bench runs, coverage 100%, mutants 29 of 30 and 19 of 20); its layout on F3 was not routed to the end | F2, F3, bench |
 
 ## What is closed and what is open
 
@@ -80,29 +85,29 @@ delivered as `eco/rtl.patch` and `eco/tb.patch`, whose functional sign-off
 
 Open:
 
-- Timing closure. F2 was signed off at -309.6 ps setup and -27.4 ps hold.
-  F3 carries the fixes found since (RTL changes at the paths' causes,
-  timing-driven global routes, hold cells kept off setup paths, a clock
-  tree balanced by leaf) and ends global routing at -12.84 ps setup and
-  -14.51 ps hold with no overflow, and its detailed routing ended with no
-  violation and every SRAM pin reached, but it has not been repaired after
-  routing, extracted or signed off. The correlation study (`runs/correlation.rst`) showed F2's
-  estimates 221 ps optimistic against extraction on its worst paths,
-  mostly from detoured global routes and hold cells on setup paths; the
-  after-table waits for F3's extraction.
-- Clock tree. F3's registers spread by 58.5 ps before timing repair and by
-  86.4 ps after it, because timing repair swapped tree buffers above some
-  status-slot and intake subtrees to SLVT (the tree stage now keeps clock
-  buffers from repair, not yet run to the end), and one drain leaf stays
-  44.5 ps late. Sign-off's port skew limit is 53.3 ps. Clock
-  slew on routed leaf nets has not been measured since F2 (187.9 ps at TT).
-- Post-route repair (`flow/post_route.tcl`, the renamed stage after
-  detailed routing) has not run to completion on any design: E3 was
-  stopped in its router's second pass (`runs/rebuild.rst`).
-- The functional ECO (`flow/eco.tcl`, `flow/eco.mk`, `scripts/eco_diff.py`)
-  has run only on a toy change on F2's database, to global routing
-  (`runs/eco_trial.rst`); `mhc_eco` has no layout, and `make signoff` does
-  not yet build it.
+- Timing closure. F3 was signed off at -31.2 ps setup (F2: -309.6 ps) with
+  hold and port skew met. F4 carries the fixes found since and ended global
+  routing at +20.89 ps with no overflow; its detailed routing, post-route
+  repair and sign-off had not finished when these figures were written.
+  Global routes read 32 ps optimistic against extraction on F3's failing
+  paths (`runs/correlation.rst`, K2), which F4's 30 ps setup margin at
+  global routing allows for; the item's bar of about 30 ps is nearly but
+  not fully met.
+- Clock tree. F3's routed tree had 201 clock pins over 60 ps of slew at TT,
+  on leaf nets of wide gated subtrees. F4's tree copies each gate whose
+  registers span more than 60 um by cluster, so that only 3 leaves stand
+  far from their registers (196 without the copies, trial T11), but its
+  clock slew has not been measured on routed wires yet. On placement
+  estimates its port registers lie within 53.3 ps of the register mean at
+  SS, the very limit of sign-off's port skew.
+- Open nets after the post-route repair (F3: 49): the cause is found and
+  fixed in `flow/reroute.tcl`, and the stages now stop if a changed net has
+  no guides; no routed run has shown the fix yet.
+- The functional ECO ran on F3's final database through its global stage
+  (254 cells added, 252 removed); its detailed routing did not finish, and
+  its global stage had left 314 nets without guides (the same fault).
+  `make signoff` builds it on the base's final database after the base's
+  sign-off; `mhc_eco` has no layout verdict and release 1.0 is not made.
 - `hit_rate` is 0.5 only while insertions whose read a drain can take keep
   up with drains; on traffic where none does, it is 0.492 (review finding
   D1-1). The review's cases U1 to U6 are testbench cases of the states
