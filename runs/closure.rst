@@ -255,3 +255,10 @@ repair (ps)
 The setup repairs aimed at +30 ps (the margin); the last one stopped at
 its 200 iterations with +20.89 ps. Detailed routing started from this
 database in ``make signoff`` at the same commit.
+
+Detailed routing (the route stage at 14 threads) ended with 0 violations
+after eight passes (27,728 after the first; F3: 26,637) in 1 h 55 min, with
+every one of the 3,458 SRAM signal pins reached and 847,558 um of wire
+(F3: 865,311 um).
+The post-route repair started at once on the routed database; it and the
+later stages had not finished when this record was written.

@@ -55,6 +55,7 @@ T11    clock tree on P8              ce4dfc8     -50.66     -1,296.0    +10.41  
 T12    clock tree on P8              ce4dfc8     -56.40     -462.4      +10.41      not run   n/r    26,129
 T13    clock tree on P8 (F4's)       ce4dfc8     -15.42     -75.6       +10.41      not run   n/r    26,037
 F4     global route, repaired        ce4dfc8     +20.89     0.0         -3.21       0         n/r    26,376
+F4     detailed route                ce4dfc8     n/r        n/r         n/r         n/a       0      26,376
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and
