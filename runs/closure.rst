@@ -260,5 +260,17 @@ Detailed routing (the route stage at 14 threads) ended with 0 violations
 after eight passes (27,728 after the first; F3: 26,637) in 1 h 55 min, with
 every one of the 3,458 SRAM signal pins reached and 847,558 um of wire
 (F3: 865,311 um).
-The post-route repair started at once on the routed database; it and the
+The post-route repair started at once on the routed database. Extracted,
+the routed block read -46.77 ps of setup at SS on 12 endpoints (TNS
+-187.9 ps, worst ``u_stack.test_depth_q[3]``), hold +4.20 ps at SS and
+0.00 ps at FF, and 64 slew pins over 320 ps, worst 392.8 ps at
+``_70781_/C2``. Global routes had read +20.89 ps on the same netlist, so
+they were 67.7 ps optimistic at the block's worst path (F3: 34.5 ps);
+the paths have not been compared one by one. The repair fixed 89 slew
+nets with 80 buffers, took setup to +0.755 ps with 11 resized cells and
+3 buffers, and hold to +20.59 ps at SS and +10.14 ps at FF with 12 hold
+buffers, on estimates for the changed nets: 96 cells added, 2 changed,
+192 nets to reroute. Every changed net had guides after the incremental
+global route (96 of them made again), and 449 scan enable nets were
+routed afresh. Its detailed routing, the extraction after it and the
 later stages had not finished when this record was written.

@@ -27,8 +27,11 @@ open nets' cause, section 10), the frozen outline, a clock tree whose wide
 gates are copied by register cluster and whose gates carry their leaves'
 common delay (`runs/clock_tree.rst`, section 6), and a 30 ps setup margin at
 global routing. F4 ended global routing at +20.89 ps setup at SS with no
-overflow (F3: -12.84 ps) and was in detailed routing, inside `make signoff`,
-when these figures were written; it has no sign-off verdict yet. The clamp
+overflow (F3: -12.84 ps), routed in detail with no violation and every
+SRAM pin reached, and read -46.77 ps on 12 endpoints once extracted; its
+post-route repair (+0.75 ps on estimates) was in detailed routing, inside
+`make signoff`, when these figures were written. F4 has no sign-off
+verdict yet. The clamp
 ECO has so far been applied only to F3's database, whose ECO routing was not
 completed, so `mhc_eco` has no layout verdict, and release 1.0 is not made.
 The table gives F2's signed-off figures beside F3's and F4's stages.
@@ -40,7 +43,8 @@ commit `2bde642` (RTL `cafccec`) to its verdict (`runs/rebuild.rst`), whose
 figures `runs/signoff.csv` records. F3 (`runs/closure.rst`, RTL `ce4dfc8`,
 flow `c79c6cf`) was signed off with the failures listed above;
 `signoff/pending` holds its misses that F4 has not yet been judged on. F4
-(`runs/closure.rst`, section 11, flow `0e2ed43`) has reached global routing.
+(`runs/closure.rst`, section 11, flow `0e2ed43`) has reached the post-route
+repair.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -86,13 +90,13 @@ delivered as `eco/rtl.patch` and `eco/tb.patch`, whose functional sign-off
 Open:
 
 - Timing closure. F3 was signed off at -31.2 ps setup (F2: -309.6 ps) with
-  hold and port skew met. F4 carries the fixes found since and ended global
-  routing at +20.89 ps with no overflow; its detailed routing, post-route
-  repair and sign-off had not finished when these figures were written.
-  Global routes read 32 ps optimistic against extraction on F3's failing
-  paths (`runs/correlation.rst`, K2), which F4's 30 ps setup margin at
-  global routing allows for; the item's bar of about 30 ps is nearly but
-  not fully met.
+  hold and port skew met. F4 carries the fixes found since, ended global
+  routing at +20.89 ps with no overflow and read -46.77 ps extracted after
+  detailed routing; its post-route repair and sign-off had not finished
+  when these figures were written. Global routes read 32 ps optimistic
+  against extraction on F3's failing paths (`runs/correlation.rst`, K2)
+  and 67.7 ps at F4's worst path, so the item's bar (global-route WNS
+  within about 30 ps of extraction) is not met.
 - Clock tree. F3's routed tree had 201 clock pins over 60 ps of slew at TT,
   on leaf nets of wide gated subtrees. F4's tree copies each gate whose
   registers span more than 60 um by cluster, so that only 3 leaves stand
