@@ -14,7 +14,8 @@ The picture is the final database of run F3 (`runs/closure.rst`),
 drawn by `scripts/layout_picture.py`: hit banks above, stack banks below, the culling
 store at the east end of the stack row, the northeast keep-out in dark
 green, and the clock tree's buffers in white. `runs/mhc_place.png` shows
-run F3 after its clock tree.
+run F3 after its clock tree, and `runs/mhc_route_f4.png` run F4 after
+detailed routing, before its post-route repair.
 
 The design is not signed off. The last sign-off verdict is run F3's (flow
 commit `c79c6cf`, RTL `ce4dfc8`): SIGNOFF FAIL with setup -31.2 ps at SS on
