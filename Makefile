@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 6
 
 export RANKS THREADS BUILD_DIR
 
-.PHONY: all ci function eco-function early floorplan-check model-check model-check-eco four-state scan-shift clock-report signoff signoff-mhc signoff-eco clean
+.PHONY: all ci function eco-function early floorplan-check model-check model-check-eco four-state scan-shift clock-report clock-report-eco signoff signoff-mhc signoff-eco clean
 
 all: gds views
 
@@ -47,9 +47,17 @@ four-state:
 scan-shift: $(BUILD_DIR)/3_place.odb
 	$(PYTHON) scripts/scan_shift.py $(BUILD_DIR)/3_place.odb
 
+# Insertion delay, skew at the registers and the port registers, clock pin
+# slew and the SRAM offsets at the slow, typical and fast corners, on the
+# final database and its extracted parasitics (reports/6_final_clock_summary.rpt)
 clock-report: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_fast.spef
 	CLOCK_DATABASE=$(BUILD_DIR)/6_final.odb \
 	CLOCK_SPEF="slow $(BUILD_DIR)/6_final_slow.spef fast $(BUILD_DIR)/6_final_fast.spef" \
+	openroad -no_init -no_splash -exit scripts/clock_report.tcl
+
+clock-report-eco: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final_slow.spef $(ECO_DIR)/6_final_fast.spef
+	BUILD_DIR=$(ECO_DIR) CLOCK_DATABASE=$(ECO_DIR)/6_final.odb \
+	CLOCK_SPEF="slow $(ECO_DIR)/6_final_slow.spef fast $(ECO_DIR)/6_final_fast.spef" \
 	openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 # ----------------------------------------------------------------------------
@@ -77,12 +85,12 @@ signoff:
 	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
-signoff-mhc: gds views four-state floorplan-check
+signoff-mhc: gds views four-state floorplan-check clock-report
 	$(PYTHON) scripts/scan_shift.py $(BUILD_DIR)/6_final.odb
 	openroad -no_init -no_splash -exit -python scripts/check_vt.py $(BUILD_DIR)/6_final.odb
 	$(SIGNOFF) run signoff/mhc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-eco: eco-count eco-check eco-gds eco-views
+signoff-eco: eco-count eco-check eco-gds eco-views clock-report-eco
 	$(PYTHON) scripts/four_state.py --root $(ECO_SOURCE) --out build/checks/four_state_eco
 	$(PYTHON) scripts/scan_shift.py $(ECO_DIR)/6_final.odb --out build/checks/scan_shift_eco
 	openroad -no_init -no_splash -exit -python scripts/check_vt.py $(ECO_DIR)/6_final.odb
