@@ -12,21 +12,30 @@ index d299e6f..3d8c80f 100644
    localparam int          COUNTERS = 13;
  
 diff --git a/rtl/mhc_insert.sv b/rtl/mhc_insert.sv
-index 9884193..615dfe3 100644
+index 9884193..a47db9d 100644
 --- a/rtl/mhc_insert.sv
 +++ b/rtl/mhc_insert.sv
-@@ -80,7 +80,10 @@ module mhc_insert #(
+@@ -80,7 +80,11 @@ module mhc_insert #(
    logic                    farther_at_n;
    logic                    farther_below_n;
    logic [31:0]             distance_below_n;
 +  logic                    behind_opaque;
++  logic [RANKS-1:0]        rank_opaque;
    logic                    discard;
 +  logic                    opaque_insert;
 +  logic [3:0]              opaque_count;
    logic [3:0]              count_next;
    logic                    count_reaches_n;
    logic                    cull_next;
-@@ -225,22 +228,42 @@ module mhc_insert #(
+@@ -179,6 +183,7 @@ module mhc_insert #(
+   for (genvar i = 0; i < RANKS; i++) begin : g_rank
+     assign above_count[i]   = 4'(i) >= count_in;
+     assign rank_distance[i] = ranks[i][31:0];
++    assign rank_opaque[i]   = ranks[i][88];
+ 
+     if (i == 0) begin : g_first
+       assign lower_rank[i]    = compare_record_q;
+@@ -225,22 +230,42 @@ module mhc_insert #(
      end
    end
  
@@ -40,7 +49,7 @@ index 9884193..615dfe3 100644
 +  always_comb begin
 +    behind_opaque = 1'b0;
 +    for (int i = 0; i < RANKS; i++)
-+      behind_opaque = behind_opaque || (ranks[i][88] && !farther[i]);
++      behind_opaque = behind_opaque || (rank_opaque[i] && !farther[i]);
 +  end
 +
 +  // An opaque hit ends the held ranks at its own rank

@@ -45,10 +45,10 @@ eco-rtl: $(ECO_SOURCE)/.patched
 
 # The patches apply without fuzz, so that a hunk whose context has moved
 # stops the copy instead of landing on the wrong lines.
-$(ECO_SOURCE)/.patched: $(ECO_PATCHES) $(RTL_FILES) $(ECO_BENCH) $(DESIGN_JSON)
+$(ECO_SOURCE)/.patched: $(ECO_PATCHES) $(RTL_FILES) $(ECO_BENCH) $(wildcard models/*.v) $(DESIGN_JSON)
 	@test -n "$(ECO_PATCHES)" || { echo "eco/ holds no patch"; exit 1; }
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(DESIGN_JSON) $(ECO_SOURCE)/
+	cp -r rtl tb models $(DESIGN_JSON) $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
 	touch $@
 

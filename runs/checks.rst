@@ -30,6 +30,8 @@ check                      bad input                                   output
                                                                        flop``
 ``four_state.py``          ``response_valid_q`` without its reset      ``FAIL pop_valid core_clk x from edge 75 after
                                                                        release``, ``9 passed, 2 failed``
+``four_state.py``          a root whose ``models/`` is missing (the    ``FAIL build/mhc_eco/source/models holds no
+                           ECO's source copy before it took models)    SRAM model``, ``0 passed, 1 failed``
 ``scan_shift.py``          SI pins of chains 2 and 5 swapped           ``starts at port scan_in[5], not scan_in[2]``,
                                                                        ``9 passed, 2 failed``
 ``scan_shift.py``          one SI cut in chain 4                       ``u_stack.test_tcull_q[0]_reg/SI is open``,

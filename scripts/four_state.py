@@ -71,7 +71,10 @@ def main():
     except (OSError, ValueError) as error:
         fail_early(f"cannot read {relative(root / 'design.json')}: {error}")
     sources = [root / name for name in design["files"]]
-    sources += sorted((root / "models").glob("*.v"))
+    models = sorted((root / "models").glob("*.v"))
+    if not models:
+        fail_early(f"{relative(root / 'models')} holds no SRAM model")
+    sources += models
     sources += [kit_cells(), BENCH]
     missing = [relative(path) for path in sources if not path.is_file()]
     if missing:
@@ -85,6 +88,7 @@ def main():
     image.unlink(missing_ok=True)
     command = ["iverilog", "-g2012", "-o", str(image), "-s", BENCH_TOP, f"-P{BENCH_TOP}.RANKS={ranks}"]
     command += [f"-I{root / path}" for path in design.get("inc", [])]
+    command += [f"-I{BENCH.parent}"]
     command += [str(path) for path in sources]
     start = time.monotonic()
     compiled = subprocess.run(command, capture_output=True, text=True)

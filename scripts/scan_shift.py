@@ -473,7 +473,7 @@ def simulate(models, netlist_file, patterns, cycles, out, seed):
     command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--top-module", BENCH_TOP,
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-               "-Mdir", str(objects), "-o", "shift_sim", str(BENCH), str(netlist_file)]
+               "-Mdir", str(objects), "-o", "shift_sim", f"-I{BENCH.parent}", str(BENCH), str(netlist_file)]
     command += [str(path) for path in models]
     run_tool(command, out / "build.log", BUILD_TIMEOUT_S)
 
