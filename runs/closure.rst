@@ -274,3 +274,51 @@ buffers, on estimates for the changed nets: 96 cells added, 2 changed,
 global route (96 of them made again), and 449 scan enable nets were
 routed afresh. Its detailed routing, the extraction after it and the
 later stages had not finished when this record was written.
+
+12. Run F5
+==========
+
+F4's build folder was lost with the machine that held it, before its
+post-route repair had finished. F5 is ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of commit ``fd828a7`` into an
+empty build folder, with an empty home folder: the RTL of F3 and F4
+(``ce4dfc8``) and F4's flow (``0e2ed43``; the later commits touched only
+records, README and ``signoff/pending``). Every stage ran from that one
+checkout at the thread counts that the make rules pin.
+
+F5 repeats F4 exactly up to detailed routing, which shows that the flow
+repeats at its pinned thread counts and that F4's tree, made by the
+committed script in another folder, is the script's:
+
+==========================================  ============  ============
+figure, SS unless stated                    F4            F5
+==========================================  ============  ============
+placed WNS / TNS (ps)                       -2.0 / -6.2   -2.0 / -6.2
+after the tree, repaired, WNS / TNS (ps)    -15.42 /      -15.42 /
+                                            -75.6         -75.6
+hold buffers after the tree                 5,729         5,729
+design area after the tree (um2)            26,037        26,037
+global routes, before repair (ps)           -36.03        -36.03
+after design repair (ps)                    -35.24        -35.24
+after setup repair (ps)                     +5.68         +5.68
+after hold repair and new routes (ps)       -86.46        -86.46
+wire after the new routes (um)              n/r           995,734
+end of global routing, setup / hold (ps)    +20.89 /      +20.89 /
+                                            -3.21         -3.21
+TNS at the stage's end (ps)                 0.0           0.0
+global-route overflow                       0             0
+==========================================  ============  ============
+
+
+Detailed routing ended with 0 violations after eight passes (27,728 after
+the first, as in F4) in 2 h 12 min at 14 threads (peak 32.6 GB), every one
+of the 3,458 SRAM signal pins reached, and 847,560 um of wire against F4's
+847,558 um: the router's result differs from F4's by 2 um of wire, so the
+detailed router does not repeat bit for bit at 14 threads while every
+earlier stage does. Extracted before the post-route repair, F5 reads what
+F4 read: -46.77 ps setup at SS on 12 endpoints (TNS -187.9 ps, worst
+``u_stack.test_depth_q[3]``), hold +4.20 ps at SS and 0.00 ps at FF, 89
+slew nets. Correlation K3 (``correlation.rst``, section 7) compares its
+failing paths with the estimates. The post-route repair made the same
+changes as F4's (80 buffers on 89 slew nets, 11 resized cells and 3
+buffers for setup, to +0.755 ps on its estimates, and 12 hold buffers).

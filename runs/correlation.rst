@@ -226,3 +226,93 @@ The placement estimate is now optimistic by 49 ps on average and
 pessimistic on the drain's port-data paths (``u_drain.port_data_q[170]``
 reads -101.6 ps on placement and -4.9 ps extracted), since those nets are
 long and the global router gives them M5 to M7.
+
+7. Correlation K3: the routed block of F5
+=========================================
+
+K3 times run F5's detailed-routed database (``5_route.odb``, before the
+post-route repair; F5 repeats F4, ``closure.rst`` section 12) the same three
+ways, with an extraction by ``flow/extract.tcl`` in a scratch folder. It
+took the 12 endpoints that fail at SS under extraction. F4 and F5 took the
+30 ps setup margin at global routing that K2 proposed.
+
+==================================  ====================  ====================
+whole block at SS                   F3 (K2)               F5 (K3)
+==================================  ====================  ====================
+placement estimate, WNS / TNS (ps)  -101.6 / -1,544       -14.8 / -50.2
+global-route estimate               -13.2 / -22.1         +20.9 / 0.0
+extracted, routed                   -47.7 / -715.0        -46.8 / -187.9
+==================================  ====================  ====================
+
+==========================================================  ===============  ===============
+same paths, estimate less extraction (ps)                   F3 (45 paths)    F5 (12 paths)
+==========================================================  ===============  ===============
+placement: mean (range), paths within 30 ps                 +48.6            +93.1
+                                                            (-96.7..143.0),  (34.8..149.0), 0
+                                                            12
+global routes: mean (range), paths within 30 ps             +32.2            +60.5
+                                                            (-2.7..76.6),    (35.6..101.6), 0
+                                                            21
+routed length against Steiner length, worst 50 nets         1.49             1.24
+share of those nets' routed length on M2 and M3             21%              9%
+wire delay on the path, placement / global / extracted      1,324 / 1,660 /  579 / 440 / 634
+(sum over the 50 nets, ps)                                  2,000
+wire capacitance, placement / global / extracted (fF)       832 / 1,111 /    522 / 596 / 746
+                                                            1,226
+==========================================================  ===============  ===============
+
+The worst path (``u_stack.test_slot_q[3]`` to ``u_stack.test_depth_q[3]``)
+reads +44.4 ps on global routes and -46.8 ps extracted: 32.0 ps more wire
+delay, 53.6 ps more cell delay and a launch clock 7.5 ps earlier. The
+failing paths are no longer long or detoured: their nets run 1.24 times
+their Steiner length, mostly on M6 and M7. What the global-route estimate
+misses is capacitance: on the 50 nets extraction finds 25% more than the
+layer figures give (746 against 596 fF), and the wire delay is 44% higher.
+Nets that run almost wholly on M6 at their Steiner length show it plainly:
+``net5414`` (78.8 um, 99% on M6) has 14.1 fF on global routes and 19.4 fF
+extracted, 0.246 fF/um against the layer figure of 0.176.
+
+To see whether the layer figures themselves are off, ``scripts/layer_rc_fit.py``
+fits a capacitance and a resistance per micron of each layer, and a
+resistance per cut, to the extracted totals of all 57,515 routed signal
+nets of two to eight pins (11,064 clock, supply or wider nets are left out
+by rule); its report on this run is excerpted below:
+
+=====  ======  ===========  ==========  =============  ==========
+layer  share   C fit        C platform  R fit          R platform
+               (fF/um)      (fF/um)     (ohm/um)       (ohm/um)
+=====  ======  ===========  ==========  =============  ==========
+M2     11.9%   0.159        0.185       29.7           46.2
+M3     19.6%   0.159        0.154       31.3           36.3
+M4     17.0%   0.200        0.189       18.0           20.3
+M5     14.7%   0.160        0.172       19.0           19.3
+M6     29.1%   0.200        0.176       11.9           11.9
+M7      7.6%   0.162        0.147       12.5           12.5
+=====  ======  ===========  ==========  =============  ==========
+
+The cuts fit 1 to 5% above the platform's via figures. Resistance fits
+exactly (0.1% median error a net), so the extraction rules and the
+platform agree on it on M5 to M7, while M2, M3 and M4 extract 36%, 14%
+and 11% lower than the estimate. Capacitance fits with a median error of 13% a net: over the
+block the extraction finds 5.5% more than the layer figures (125,075
+against 118,591 fF), 10 to 14% more on M6 and M7, 6% on M4. The block's own
+nets therefore extract close to the layer figures, while the critical nets
+carry a quarter more. The likely reason, not measured net by net here:
+they are long M6 and M7 runs that cross the bank rows side by side, where
+a wire has neighbours on both sides for most of its length and the
+coupling capacitance that a per-layer figure averages away is largest. A per-layer figure cannot give it to them
+without overstating the other 57,000 nets.
+
+Against the item's bar this is a miss: global-route WNS is 67.7 ps from
+extraction at the block's worst path and 60.5 ps on average over the
+failing paths, none within 30 ps. The setup repair at global routing
+aimed 30 ps above zero and spent its work on exactly the paths that the
+estimate favoured, so the margin moved the failing set but not the gap.
+The measures in view, not yet tried: repair at global routing against
+layer figures raised for the nets that run in the M6 and M7 bundles
+(for instance by a per-net capacitance factor from a first extraction,
+which OpenROAD does not offer, or by scaling M6 and M7 by 1.25 for the
+repair only), and a post-route repair that works on the extracted block
+with the changed nets' new wires estimated at the same factor. F5's
+post-route repair, which starts from the extracted block, is the stage
+that closes the gap in the present flow (``closure.rst``, section 12).

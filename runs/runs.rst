@@ -13,7 +13,8 @@ before the clock tree. Rows C1 to C4 and F1 are the clock tree and routing
 runs of ``route.rst``, and F2 (the rebuild from a clean checkout) and E2 and E3 (the
 repair stage after detailed routing, on F2's routed database) are those of ``rebuild.rst``;
 P7, P8, T6 to T13 are placements and clock tree trials of ``clock_tree.rst``, and F3
-and F4 are the closure runs of ``closure.rst``; their slack is read at the stage named, on that
+to F5 are the closure runs of ``closure.rst`` (F5 is ``make signoff`` from a clean
+checkout of ``fd828a7`` and repeats F4); their slack is read at the stage named, on that
 stage's parasitics (placement estimates after the tree, global routes at
 global routing, extraction at sign-off).
 
@@ -56,6 +57,10 @@ T12    clock tree on P8              ce4dfc8     -56.40     -462.4      +10.41  
 T13    clock tree on P8 (F4's)       ce4dfc8     -15.42     -75.6       +10.41      not run   n/r    26,037
 F4     global route, repaired        ce4dfc8     +20.89     0.0         -3.21       0         n/r    26,376
 F4     detailed route                ce4dfc8     n/r        n/r         n/r         n/a       0      26,376
+F5     placement, repaired           ce4dfc8     -2.0       -6.2        not run     not run   n/r    n/m
+F5     clock tree, repaired          ce4dfc8     -15.42     -75.6       +10.41      not run   n/r    26,037
+F5     global route, repaired        ce4dfc8     +20.89     0.0         -3.21       0         n/r    26,376
+F5     detailed route, extracted     ce4dfc8     -46.77     -187.9      0.00        n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and
