@@ -29,13 +29,17 @@ gates are copied by register cluster and whose gates carry their leaves'
 common delay (`runs/clock_tree.rst`, section 6), and a 30 ps setup margin at
 global routing. F4 ended global routing at +20.89 ps setup at SS with no
 overflow (F3: -12.84 ps), routed in detail with no violation and every
-SRAM pin reached, and read -46.77 ps on 12 endpoints once extracted; its
-post-route repair (+0.75 ps on estimates) was in detailed routing, inside
-`make signoff`, when these figures were written. F4 has no sign-off
-verdict yet. The clamp
-ECO has so far been applied only to F3's database, whose ECO routing was not
-completed, so `mhc_eco` has no layout verdict, and release 1.0 is not made.
-The table gives F2's signed-off figures beside F3's and F4's stages.
+SRAM pin reached, and read -46.77 ps on 12 endpoints once extracted. Its
+build folder was lost with its machine during the post-route repair. Run
+F5 is `make signoff` from a clean checkout of commit `fd828a7` (F4's flow
+and RTL) into an empty build folder; it repeats F4 exactly through global
+routing and, but for 2 um of wire, through detailed routing
+(`runs/closure.rst`, section 12). When these figures were written F5 was in
+its post-route repair's detailed routing, so neither F4 nor F5 has a
+sign-off verdict. The clamp ECO has so far been applied only to F3's
+database, whose ECO routing was not completed, so `mhc_eco` has no layout
+verdict, and release 1.0 is not made.
+The table gives F2's signed-off figures beside F3's and F4's or F5's stages.
 
 ## Targets and results
 
@@ -44,12 +48,13 @@ commit `2bde642` (RTL `cafccec`) to its verdict (`runs/rebuild.rst`), whose
 figures `runs/signoff.csv` records. F3 (`runs/closure.rst`, RTL `ce4dfc8`,
 flow `c79c6cf`) was signed off with the failures listed above;
 `signoff/pending` holds its misses that F4 has not yet been judged on. F4
-(`runs/closure.rst`, section 11, flow `0e2ed43`) has reached the post-route
-repair.
+(`runs/closure.rst`, section 11, flow `0e2ed43`) and F5 (section 12, a clean
+checkout of `fd828a7` with the same flow and RTL, whose figures equal F4's
+where both exist) have reached the post-route repair.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | F2 signed off -309.6 ps on 970 endpoints; F3 signed off -31.2 ps on 13 endpoints (open). F4: placed -2.0 ps; after the tree -15.42 ps; global routes -36.03 ps before repair and +20.89 ps, TNS 0, at the stage's end (F3 there: -12.84 ps) | F2, F3, F4 |
+| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | F2 signed off -309.6 ps on 970 endpoints; F3 signed off -31.2 ps on 13 endpoints (open). F4 and F5 alike: placed -2.0 ps; after the tree -15.42 ps; global routes -36.03 ps before repair and +20.89 ps, TNS 0, at the stage's end (F3 there: -12.84 ps); extracted after detailed routing -46.77 ps on 12 endpoints, before the post-route repair | F2, F3, F4, F5 |
 | placed timing bound before the clock tree | WNS no worse than -53 ps | -2.0 ps | F4 |
 | hold at FF, 8 ps uncertainty | no violation | F3 signed off +7.3 ps (met; F2: -27.4 ps); F4 at the end of global routing -3.21 ps, before the post-route repair | F3, F4 |
 | clock tree | register skew that setup and hold can carry; SRAM clock pins early enough for the SRAM write hold | F3 signed off port skew 45.2 ps against 53.3 (met) and clock pin slew 149.8 ps at TT on 201 pins against 60 (open). F4 on global routes: registers spread by 49.1 ps at SS (F3: 70.8), SRAM pins 53.9 ps before to 18.3 ps after the register mean | F3, F4 |
@@ -91,13 +96,18 @@ delivered as `eco/rtl.patch` and `eco/tb.patch`, whose functional sign-off
 Open:
 
 - Timing closure. F3 was signed off at -31.2 ps setup (F2: -309.6 ps) with
-  hold and port skew met. F4 carries the fixes found since, ended global
-  routing at +20.89 ps with no overflow and read -46.77 ps extracted after
-  detailed routing; its post-route repair and sign-off had not finished
-  when these figures were written. Global routes read 32 ps optimistic
-  against extraction on F3's failing paths (`runs/correlation.rst`, K2)
-  and 67.7 ps at F4's worst path, so the item's bar (global-route WNS
-  within about 30 ps of extraction) is not met.
+  hold and port skew met. F4 and F5 carry the fixes found since, ended
+  global routing at +20.89 ps with no overflow and read -46.77 ps extracted
+  after detailed routing; the post-route repair and sign-off had not
+  finished when these figures were written.
+- Estimates against extraction (the correlation item). Global routes read
+  32 ps optimistic on F3's failing paths (`runs/correlation.rst`, K2) and
+  60.5 ps on F5's, 67.7 ps at the worst path, none within 30 ps (K3), so the
+  item's bar is not met. F5's failing nets run near their Steiner length on
+  M6 and M7 and extract 25% more capacitance than the layer figures give,
+  while the block as a whole extracts 5.5% more (`scripts/layer_rc_fit.py`);
+  a repair at global routing against raised M6 and M7 figures is the next
+  measure, not yet tried.
 - Clock tree. F3's routed tree had 201 clock pins over 60 ps of slew at TT,
   on leaf nets of wide gated subtrees. F4's tree copies each gate whose
   registers span more than 60 um by cluster, so that only 3 leaves stand
@@ -113,6 +123,10 @@ Open:
   its global stage had left 314 nets without guides (the same fault).
   `make signoff` builds it on the base's final database after the base's
   sign-off; `mhc_eco` has no layout verdict and release 1.0 is not made.
+  The ECO's four-state run could not compile until commit `5057c51` (its
+  source copy lacked the SRAM models, and Icarus refused one line of the
+  patch); the patch now reads the same logic through a net, and
+  `make eco-function` passes on it.
 - `hit_rate` is 0.5 only while insertions whose read a drain can take keep
   up with drains; on traffic where none does, it is 0.492 (review finding
   D1-1). The review's cases U1 to U6 are testbench cases of the states
@@ -139,7 +153,9 @@ the flow through placement (synthesis, floorplan, placement at 8 threads),
 check, the SLVT share check and the four-state simulation. `make signoff`
 rebuilds everything to GDS and the hand-off views, runs the project's checks
 (scan shift on the final netlist, four-state, SLVT share, floorplan and scan
-targets) and then the full sign-off; `make signoff SIGNOFF_FLAGS=--record`
+targets, and the clock tree report of insertion delay, skew and SRAM offsets
+at each corner) and then the full sign-off, for the base and then for the
+clamp ECO; `make signoff SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv` from that run's figures.
 
 The project needs these tools on the PATH: `signoff` (the sign-off command,
