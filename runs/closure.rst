@@ -322,3 +322,18 @@ slew nets. Correlation K3 (``correlation.rst``, section 7) compares its
 failing paths with the estimates. The post-route repair made the same
 changes as F4's (80 buffers on 89 slew nets, 11 resized cells and 3
 buffers for setup, to +0.755 ps on its estimates, and 12 hold buffers).
+
+The post-route repair's detailed routing did not converge as F3's had.
+F3's fourth try went 6,754, 1,946, 50, 14, 14 and 0 violations; F5's
+router read 13,211 after its first pass (21 min), 7,403 after the second
+and 7,133 after the third (about 18 min a pass, peak 35.1 GB). Of the
+7,133, 5,181 are metal spacing on M1, a count that stayed the same from
+the first pass on, and 1,586 metal spacing on M2. A count that the passes
+never lower points at shapes that the router does not own, pin and
+obstruction shapes of cells, so the cells that the repair placed or moved
+(98 legalized, at most 17.7 um) are the first suspects; F3's repair
+legalized its cells the same way without this, and F4 read the same
+13,211 after its first pass. The router's violation report is written only
+every ten passes or at the end, and the run was stopped when this record
+was written, after the third pass, so the shapes have not been located.
+F5 therefore has no post-route database and no sign-off verdict.

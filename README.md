@@ -34,9 +34,10 @@ build folder was lost with its machine during the post-route repair. Run
 F5 is `make signoff` from a clean checkout of commit `fd828a7` (F4's flow
 and RTL) into an empty build folder; it repeats F4 exactly through global
 routing and, but for 2 um of wire, through detailed routing
-(`runs/closure.rst`, section 12). When these figures were written F5 was in
-its post-route repair's detailed routing, so neither F4 nor F5 has a
-sign-off verdict. The clamp ECO has so far been applied only to F3's
+(`runs/closure.rst`, section 12). F5's post-route repair made F4's
+changes, but its detailed routing did not converge: 7,133 violations after
+the third pass, 5,181 of them M1 spacing that no pass lowered, when these
+figures were written, so neither F4 nor F5 has a sign-off verdict. The clamp ECO has so far been applied only to F3's
 database, whose ECO routing was not completed, so `mhc_eco` has no layout
 verdict, and release 1.0 is not made.
 The table gives F2's signed-off figures beside F3's and F4's or F5's stages.
@@ -98,8 +99,10 @@ Open:
 - Timing closure. F3 was signed off at -31.2 ps setup (F2: -309.6 ps) with
   hold and port skew met. F4 and F5 carry the fixes found since, ended
   global routing at +20.89 ps with no overflow and read -46.77 ps extracted
-  after detailed routing; the post-route repair and sign-off had not
-  finished when these figures were written.
+  after detailed routing. The post-route repair took the estimates to
+  +0.755 ps, but its detailed routing stalled at about 7,100 violations
+  (5,181 M1 spacing, unchanged from the first pass) and has not been
+  diagnosed; F5 has no verdict.
 - Estimates against extraction (the correlation item). Global routes read
   32 ps optimistic on F3's failing paths (`runs/correlation.rst`, K2) and
   60.5 ps on F5's, 67.7 ps at the worst path, none within 30 ps (K3), so the
