@@ -334,6 +334,9 @@ obstruction shapes of cells, so the cells that the repair placed or moved
 (98 legalized, at most 17.7 um) are the first suspects; F3's repair
 legalized its cells the same way without this, and F4 read the same
 13,211 after its first pass. The router's violation report is written only
-every ten passes or at the end, and the run was stopped when this record
-was written, after the third pass, so the shapes have not been located.
+every ten passes or at the end, and the run was stopped in its fourth
+pass, so the shapes have not been located. The next step is to route the
+repaired database (``5_3_post_route_repair.odb``, which the stage writes
+with ``POST_ROUTE_STEP=repair``) with the violation report written after
+the first pass, and to read where the M1 spacing lies.
 F5 therefore has no post-route database and no sign-off verdict.
