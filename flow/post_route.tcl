@@ -146,7 +146,12 @@ puts "Kept from buffering: [llength $kept_nets] nets over $high_fanout_pins pins
 # 20.6 ps over the 320 ps limit once the changed nets were routed and
 # extracted, on nets of two to six pins.
 repair_design -slew_margin 10
-repair_timing -setup -max_iterations 400 -verbose
+# Setup is repaired with a margin of 30 ps, as at global routing: the nets
+# that the repair changes are judged on placement estimates, which were
+# 93 ps optimistic on average over F5's failing paths (correlation K3), and
+# F3's repair, aimed at 0 ps, read +0.54 ps on them and -31.17 ps once
+# they were routed and extracted.
+repair_timing -setup -setup_margin 30 -max_iterations 400 -verbose
 # The kit's delay cells serve hold repair alone, as at global routing
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_passes 10 -max_iterations 2000 -verbose
@@ -312,12 +317,15 @@ proc blocked_pin_nets {log} {
   dict keys $nets
 }
 
+# The violation report is written after every pass, so that violations
+# that the passes do not lower can be located while the router runs (F5's
+# router kept 5,181 M1 spacing violations from its first pass to its third).
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route \
       -output_drc $report_dir/5_3_post_route_drc.rpt \
-      -drc_report_iter_step 10 \
+      -drc_report_iter_step 1 \
       -verbose 1
   } message]
   set router_log [utl::teeStringEnd]
