@@ -35,7 +35,8 @@ set block [ord::get_db_block]
 # router's starting point. As in post_route.tcl, a stop on a pin without an
 # access point (DRT-1231) removes the wires of that pin's net too, and the
 # router runs again, at most five times. The router names the pin only in
-# its log, which is kept in a string while it runs.
+# its log, which is kept in a string while it runs. Its violation report is
+# written after every pass, as in post_route.tcl.
 proc blocked_pin_nets {log} {
   global block
   set nets {}
@@ -60,7 +61,7 @@ for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
     detailed_route \
       -output_drc $report_dir/eco_drc.rpt \
-      -drc_report_iter_step 10 \
+      -drc_report_iter_step 1 \
       -verbose 1
   } message]
   set router_log [utl::teeStringEnd]
