@@ -88,7 +88,7 @@ $(ECO_DIR)/5_3_eco_global.odb: $(ECO_DIR)/eco_patch.tcl $(BASE_DIR)/6_final.odb 
 # The router starts only with enough memory free, and fails otherwise
 eco-route: $(ECO_DIR)/5_3_post_route.odb
 
-$(ECO_DIR)/5_3_post_route.odb: $(ECO_DIR)/5_3_eco_global.odb flow/eco_route.tcl flow/extract.tcl
+$(ECO_DIR)/5_3_post_route.odb: $(ECO_DIR)/5_3_eco_global.odb flow/eco_route.tcl flow/extract.tcl flow/reroute.tcl
 	@rm -f $@
 	set -o pipefail; $(ECO_ENV) $(ECO_ROAD) -threads $(ECO_ROUTE_THREADS) flow/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/eco_route.log
 	@test -f $@ || { echo "flow/eco_route.tcl wrote no $@"; exit 1; }

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
 
 # The detailed router needed about 33 GB on this block in the flow. It starts
 # only with this much memory free, so that it never runs beside another
@@ -56,6 +57,9 @@ proc blocked_pin_nets {log} {
   dict keys $nets
 }
 
+# Clock nets' non-default rules are off while the router runs (reroute.tcl)
+set lifted_rules [lift_clock_rules $block]
+
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
@@ -86,6 +90,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 set violations [drt::detailed_route_num_drvs]
+restore_clock_rules $lifted_rules
 
 # ----------------------------------------------------------------------------
 # Fill

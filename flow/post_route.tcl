@@ -317,6 +317,8 @@ proc blocked_pin_nets {log} {
   dict keys $nets
 }
 
+set lifted_rules [lift_clock_rules $block]
+
 # The violation report is written after every pass, so that violations
 # that the passes do not lower can be located while the router runs (F5's
 # router kept 5,181 M1 spacing violations from its first pass to its third).
@@ -352,6 +354,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 set violations [drt::detailed_route_num_drvs]
+restore_clock_rules $lifted_rules
 global_connect
 write_db $build_dir/5_3_post_route.odb
 

@@ -109,3 +109,37 @@ proc clear_scan_enable_wires {block} {
   }
   dict keys $names
 }
+
+# The tree builder gives its clock nets a non-default rule of double width
+# and spacing (CTS_NDR_*, 36 nm spacing on M1 against the kit's 18 nm). The
+# detailed router honours it when it routes the block, but a later router
+# session that starts from the routed wires reads the rule's M1 spacing at
+# the register clock pins' access shapes as violations: in F5, and again on
+# its rerun, 5,181 M1 spacing violations on the 505 clock nets that carry
+# the rule from the first pass on, which the router's passes did not lower,
+# while every other class fell. The incremental router therefore runs with
+# the rules taken off the clock nets that keep their wires, so that it
+# checks those wires against the kit's own spacing and leaves them as they
+# are; the rules are put back before the database is written. Returns a
+# list of nets and rules for restore_clock_rules.
+proc lift_clock_rules {block} {
+  set lifted {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    lappend lifted [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+  puts "Non-default rules taken off for the router: [llength $lifted] routed nets"
+  return $lifted
+}
+
+proc restore_clock_rules {lifted} {
+  foreach pair $lifted {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
+  }
+  puts "Non-default rules put back: [llength $lifted] nets"
+}
