@@ -13,8 +13,17 @@
 # (132 cells added, 744 changed, 2,329 nets to reroute) that pass took about
 # 25 minutes at 8 threads and ended near 8,500 violations.
 #
-# POST_ROUTE_STEP=repair stops before detailed routing and writes the
-# repaired database, so that a repair can be judged in minutes.
+# The stage runs in rounds. Each round extracts the routed database, and
+# when setup, hold or slew still fail it repairs, legalizes and reroutes the
+# changed nets again; the database is written after each round's routing.
+# F6's first round took the block from -46.77 to +5.20 ps of setup at SS,
+# but left -1.25 ps of hold at FF on its rerouted nets and one slew pin on
+# a net that the repair did not buffer, so a second round on the extracted
+# result fixes the last misses. At most three rounds run.
+#
+# POST_ROUTE_STEP=repair stops before the first round's detailed routing
+# and writes the repaired database, so that a repair can be judged in
+# minutes.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
@@ -23,19 +32,6 @@ source [file join [file dirname [info script]] reroute.tcl]
 set repair_step ""
 if {[info exists ::env(POST_ROUTE_STEP)]} {
   set repair_step $::env(POST_ROUTE_STEP)
-}
-
-read_db $build_dir/5_route.odb
-read_timing_views
-set_dont_use $dont_use_cells
-
-set block [ord::get_db_block]
-
-proc write_report {file_name lines} {
-  set channel [open $file_name w]
-  puts $channel [join $lines \n]
-  close $channel
-  puts [join $lines \n]
 }
 
 # ----------------------------------------------------------------------------
@@ -58,18 +54,50 @@ proc extract_routed {database name} {
   file delete $spef
 }
 
-# Nets that the repair changes are estimated from placement; every other net
-# keeps its extracted parasitics.
-set_parasitic_estimates
-estimate_parasitics -placement
-extract_routed $build_dir/5_route.odb 5_3_post_route_extracted
-set ::clock_tree_built 1
-read_constraints
+# ----------------------------------------------------------------------------
+# Judging a routed database
+# ----------------------------------------------------------------------------
 
-puts "Routed block before repair:"
-report_scene_slack
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $report_dir/5_3_post_route_electrical_before.rpt
+# Extracts the database as written and reads its parasitics. Nets that a
+# later repair changes are estimated from placement; every other net keeps
+# its extracted parasitics. Writes the electrical report of the name given
+# and returns the worst setup and hold slack over the scenes (ps) and the
+# number of pins over the slew limit.
+proc judge_routed {database title report_name} {
+  global report_dir
+  set_parasitic_estimates
+  estimate_parasitics -placement
+  extract_routed $database 5_3_post_route_extracted
+  set ::clock_tree_built 1
+  read_constraints
+  puts "$title:"
+  report_scene_slack
+  set file_name $report_dir/5_3_post_route_electrical_$report_name.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file_name
+  set channel [open $file_name r]
+  set slew_pins [slew_violators [read $channel]]
+  close $channel
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "%s: setup %.2f ps, hold %.2f ps, %d pins over the slew limit" \
+    $title $setup $hold [llength $slew_pins]]
+  return [list $setup $hold $slew_pins]
+}
+
+# The pins of the max slew section of a report_check_types report
+proc slew_violators {text} {
+  set pins {}
+  set section ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (\S+)} $line -> section]} {
+      continue
+    }
+    if {$section eq "slew" && [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
 
 # ----------------------------------------------------------------------------
 # What the repair may change
@@ -105,12 +133,15 @@ proc net_pins {net} {
   lsort $pins
 }
 
-set instances_before [instance_state]
-set nets_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
+proc net_state {} {
+  global block
+  set state {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set state [$net getName] [net_pins $net]
+    }
   }
+  return $state
 }
 
 # ----------------------------------------------------------------------------
@@ -130,167 +161,261 @@ foreach net [$block getNets] {
 # another footprint is put back after the repair.
 set high_fanout_pins 50
 set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_* */DFFHQNx2_* */DFFHQNx3_*}]
-set kept_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
-    continue
-  }
-  if {[llength [$net getITerms]] > $high_fanout_pins} {
-    $net setDoNotTouch 1
-    lappend kept_nets $net
-  }
-}
-puts "Kept from buffering: [llength $kept_nets] nets over $high_fanout_pins pins"
 
-# Slew is repaired with a margin of 10%: F3's repair left five pins 0.1 to
-# 20.6 ps over the 320 ps limit once the changed nets were routed and
-# extracted, on nets of two to six pins.
-repair_design -slew_margin 10
-# Setup is repaired with a margin of 30 ps, as at global routing: the nets
-# that the repair changes are judged on placement estimates, which were
-# 93 ps optimistic on average over F5's failing paths (correlation K3), and
-# F3's repair, aimed at 0 ps, read +0.54 ps on them and -31.17 ps once
-# they were routed and extracted.
-repair_timing -setup -setup_margin 30 -max_iterations 400 -verbose
-# The kit's delay cells serve hold repair alone, as at global routing
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 10 -max_passes 10 -max_iterations 2000 -verbose
-set_dont_use [get_lib_cells */HB*]
-
-set restored 0
-foreach net $kept_nets {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    if {![dict exists $instances_before $name]} {
+# A load pin that is still over the slew limit after repair_design gets a
+# buffer of its own halfway along the line from its driver. repair_design
+# buffers a net by its Steiner estimate, which misses a routed net's
+# detours: in F6's first round it counted place6691/A (352.5 ps on a
+# two-pin net of 74 um between cell origins, extracted) as repaired and
+# changed nothing, and the pin read the same once routed again.
+set slew_split_buffer BUFx4_ASAP7_75t_L
+proc split_slew_nets {pins} {
+  global block slew_split_buffer
+  set split 0
+  set units [$block getDbUnitsPerMicron]
+  foreach name $pins {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
       continue
     }
-    set master [[$inst getMaster] getName]
-    set before [lindex [dict get $instances_before $name] 0]
-    if {[footprint $master] ne $before} {
-      set flavour [regsub {^.*(_(L|R|SL))$} $master {\1}]
-      $inst swapMaster [[ord::get_db] findMaster $before$flavour]
-      incr restored
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+    set d [$driver getBBox]
+    set l [$load getBBox]
+    set x [expr {([$d xMin] + [$d xMax] + [$l xMin] + [$l xMax]) / 4.0 / $units}]
+    set y [expr {([$d yMin] + [$d yMax] + [$l yMin] + [$l yMax]) / 4.0 / $units}]
+    insert_buffer -buffer_cell $slew_split_buffer -load_pins $pin -location [list $x $y] \
+      -buffer_name slew_split -net_name slew_split_net
+    incr split
+  }
+  puts "Slew pins given a buffer halfway from their driver: $split"
+}
+
+# The endpoints that miss hold on the parasitics in force
+proc hold_violators {} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    lappend pins [get_full_name [get_property $path_end endpoint]]
+  }
+  lsort -unique $pins
+}
+
+# A hold miss that repair_timing leaves with its net unchanged gets a delay
+# cell of its own in front of the pin. In F6's second round, repair_timing
+# read the one miss (-1.25 ps at FF, a scan input) as +9.99 ps after trying
+# a buffer and taking it out again, since the net it restored was then
+# judged on placement estimates, and it added nothing.
+set hold_delay_cell HB1xp67_ASAP7_75t_L
+proc delay_unrepaired_hold_pins {pins nets_before} {
+  global block hold_delay_cell
+  set delayed 0
+  foreach name $pins {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $nets_before [$net getName]] ||
+        [dict get $nets_before [$net getName]] ne [net_pins $net]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin -location [list $x $y] \
+      -buffer_name hold_delay -net_name hold_delay_net
+    incr delayed
+  }
+  puts "Hold misses that the repair left, given a delay cell: $delayed of [llength $pins]"
+}
+
+# One round's repair on the parasitics read by judge_routed. The first
+# round repairs slew, setup and hold; a later round repairs only the classes
+# that still fail, so that it changes no more than it must (F6's first try
+# of a second round, with setup at +5.20 ps, resized 51 cells for the setup
+# margin). Returns the nets to reroute and the lines of the change report.
+proc repair_round {round slew_pins setup hold} {
+  global block report_dir high_fanout_pins
+  set instances_before [instance_state]
+  set nets_before [net_state]
+
+  set kept_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+      continue
+    }
+    if {[llength [$net getITerms]] > $high_fanout_pins} {
+      $net setDoNotTouch 1
+      lappend kept_nets $net
     }
   }
-  $net setDoNotTouch 0
-}
-puts "Cells on high-fanout nets put back to their footprint: $restored"
+  puts "Kept from buffering: [llength $kept_nets] nets over $high_fanout_pins pins"
 
-# Only cells that the repair added or resized to another footprint are
-# legalized: the rest, Vt swaps included, keep their routed places.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
+  # Slew is repaired with a margin of 10%: F3's repair left five pins 0.1
+  # to 20.6 ps over the 320 ps limit once the changed nets were routed and
+  # extracted, on nets of two to six pins.
+  if {$round == 1 || [llength $slew_pins]} {
+    repair_design -slew_margin 10
+    # Pins still over the limit on the parasitics now in force: extracted
+    # for nets that repair_design left alone, estimated for those it changed
+    set file_name $report_dir/5_3_post_route_slew_round$round.rpt
+    report_check_types -max_slew -violators > $file_name
+    set channel [open $file_name r]
+    split_slew_nets [slew_violators [read $channel]]
+    close $channel
   }
-  if {[dict exists $instances_before $name] &&
-      [lindex [dict get $instances_before $name] 0] eq [footprint [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # Setup is repaired with a margin of 30 ps, as at global routing: the
+  # nets that the repair changes are judged on placement estimates, which
+  # were 93 ps optimistic on average over F5's failing paths (correlation
+  # K3), and F3's repair, aimed at 0 ps, read +0.54 ps on them and -31.17
+  # ps once they were routed and extracted.
+  # Pin swaps are left out: the swap move disconnects pins of nets kept
+  # with dont-touch (ODB-0372 on a 60-pin net in a second round of F6).
+  if {$round == 1 || $setup < 0} {
+    repair_timing -setup -setup_margin 30 -max_iterations 400 -skip_pin_swap -verbose
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  # The kit's delay cells serve hold repair alone, as at global routing
+  if {$round == 1 || $hold < 0} {
+    set hold_pins [hold_violators]
+    unset_dont_use [get_lib_cells */HB*]
+    repair_timing -hold -hold_margin 10 -max_passes 10 -max_iterations 2000 -verbose
+    set_dont_use [get_lib_cells */HB*]
+    delay_unrepaired_hold_pins $hold_pins $nets_before
+  }
 
-# A net is rerouted when its pins changed, or when one of its cells is new,
-# moved or resized to another footprint. The first try of this stage on F3
-# also rerouted every net of a cell that was only swapped to another Vt
-# flavour, scan enable and resets among them.
-set changed_instances {}
-set instances_after [instance_state]
-dict for {name state} $instances_after {
-  if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne $state} {
-    dict set changed_instances $name 1
-  }
-}
-set changed_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set reroute [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  if {!$reroute} {
+  set restored 0
+  foreach net $kept_nets {
     foreach iterm [$net getITerms] {
-      if {[dict exists $changed_instances [[$iterm getInst] getName]]} {
-        set reroute 1
-        break
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {![dict exists $instances_before $name]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set before [lindex [dict get $instances_before $name] 0]
+      if {[footprint $master] ne $before} {
+        set flavour [regsub {^.*(_(L|R|SL))$} $master {\1}]
+        $inst swapMaster [[ord::get_db] findMaster $before$flavour]
+        incr restored
       }
     }
+    $net setDoNotTouch 0
   }
-  if {$reroute} {
-    lappend changed_nets $name
-  }
-}
-set large_nets {}
-foreach name $changed_nets {
-  set pins [llength [[$block findNet $name] getITerms]]
-  if {$pins > $high_fanout_pins} {
-    lappend large_nets "$name ($pins pins)"
-  }
-}
-set added 0
-dict for {name state} $instances_after {
-  if {![dict exists $instances_before $name]} {
-    incr added
-  }
-}
-set lines [list \
-  "instances added       $added" \
-  "instances changed     [expr {[dict size $changed_instances] - $added}]" \
-  "nets rerouted         [llength $changed_nets]" \
-  "of them over $high_fanout_pins pins  [llength $large_nets] $large_nets"]
-write_report $report_dir/5_3_post_route_changes.rpt $lines
+  puts "Cells on high-fanout nets put back to their footprint: $restored"
 
-puts "Repaired block, changed nets on placement estimates:"
-report_scene_slack
+  # Only cells that the repair added or resized to another footprint are
+  # legalized: the rest, Vt swaps included, keep their routed places.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $instances_before $name] &&
+        [lindex [dict get $instances_before $name] 0] eq [footprint [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # A net is rerouted when its pins changed, or when one of its cells is new,
+  # moved or resized to another footprint. The first try of this stage on F3
+  # also rerouted every net of a cell that was only swapped to another Vt
+  # flavour, scan enable and resets among them.
+  set changed_instances {}
+  set instances_after [instance_state]
+  dict for {name state} $instances_after {
+    if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne $state} {
+      dict set changed_instances $name 1
+    }
+  }
+  set changed_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set reroute [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    if {!$reroute} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed_instances [[$iterm getInst] getName]]} {
+          set reroute 1
+          break
+        }
+      }
+    }
+    if {$reroute} {
+      lappend changed_nets $name
+    }
+  }
+  set large_nets {}
+  foreach name $changed_nets {
+    set pins [llength [[$block findNet $name] getITerms]]
+    if {$pins > $high_fanout_pins} {
+      lappend large_nets "$name ($pins pins)"
+    }
+  }
+  set added 0
+  dict for {name state} $instances_after {
+    if {![dict exists $instances_before $name]} {
+      incr added
+    }
+  }
+  set lines [list \
+    "instances added       $added" \
+    "instances changed     [expr {[dict size $changed_instances] - $added}]" \
+    "nets rerouted         [llength $changed_nets]" \
+    "of them over $high_fanout_pins pins  [llength $large_nets] $large_nets"]
+  return [list $changed_nets $lines]
+}
 
 # ----------------------------------------------------------------------------
-# Global routing of the changed nets
+# Routing of the changed nets
 # ----------------------------------------------------------------------------
 
 # The repair runs before incremental global routing starts, since with it
 # started the repair's estimates stop on routes loaded from the database
 # (GRT-0703). The changed nets are then marked for the incremental router
 # (reroute.tcl), so that every other net keeps its guides and, in detailed
-# routing, its wires.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.15
-set_global_routing_layer_adjustment M7 0.15
-global_route -start_incremental
-set renewed [mark_nets_for_reroute $block $changed_nets]
-puts "Nets made again for the incremental router: $renewed"
-global_route -end_incremental -congestion_report_file $report_dir/5_3_post_route_congestion.rpt
-check_reroute_guides $block $changed_nets
-foreach name $changed_nets {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# routing, its wires. Every scan enable net is routed afresh (reroute.tcl).
+# Returns the number of scan enable nets.
+proc global_route_changes {changed_nets} {
+  global block report_dir
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4 0.25
+  set_global_routing_layer_adjustment M5 0.20
+  set_global_routing_layer_adjustment M6 0.15
+  set_global_routing_layer_adjustment M7 0.15
+  global_route -start_incremental
+  set renewed [mark_nets_for_reroute $block $changed_nets]
+  puts "Nets made again for the incremental router: $renewed"
+  global_route -end_incremental -congestion_report_file $report_dir/5_3_post_route_congestion.rpt
+  check_reroute_guides $block $changed_nets
+  foreach name $changed_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  set scan_enable_nets [clear_scan_enable_wires $block]
+  check_reroute_guides $block $scan_enable_nets
+  return [llength $scan_enable_nets]
 }
-
-# Every scan enable net is routed afresh (reroute.tcl)
-set scan_enable_nets [clear_scan_enable_wires $block]
-check_reroute_guides $block $scan_enable_nets
-lappend lines "scan enable nets rerouted [llength $scan_enable_nets]"
-write_report $report_dir/5_3_post_route_changes.rpt $lines
-
-if {$repair_step eq "repair"} {
-  write_db $build_dir/5_3_post_route_repair.odb
-  exit
-}
-
-# ----------------------------------------------------------------------------
-# Detailed routing of the changed nets
-# ----------------------------------------------------------------------------
 
 # The router can stop on a pin that has no access point left (DRT-1231),
 # on a net that the repair did not touch but whose wires now block a moved
@@ -317,56 +442,141 @@ proc blocked_pin_nets {log} {
   dict keys $nets
 }
 
-set lifted_rules [lift_clock_rules $block]
-
-# The violation report is written after every pass, so that violations
-# that the passes do not lower can be located while the router runs (F5's
-# router kept 5,181 M1 spacing violations from its first pass to its third).
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $report_dir/5_3_post_route_drc.rpt \
-      -drc_report_iter_step 1 \
-      -verbose 1
-  } message]
-  set router_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set blocked {}
-  foreach name [blocked_pin_nets $router_log] {
-    if {[[$block findNet $name] getWire] ne "NULL"} {
-      lappend blocked $name
-    } else {
-      puts "Detailed routing: blocked pin on $name, whose wires were already removed"
+# The router runs with the clock nets' non-default rules taken off
+# (reroute.tcl), and writes its violation report after every pass, so that
+# violations that the passes do not lower can be located while it runs
+# (F5's router kept 5,181 M1 spacing violations from its first pass to its
+# third). Returns the router's violation count.
+proc detailed_route_changes {round} {
+  global block report_dir
+  set lifted_rules [lift_clock_rules $block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $report_dir/5_3_post_route_drc_round$round.rpt \
+        -drc_report_iter_step 1 \
+        -verbose 1
+    } message]
+    set router_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set blocked {}
+    foreach name [blocked_pin_nets $router_log] {
+      if {[[$block findNet $name] getWire] ne "NULL"} {
+        lappend blocked $name
+      } else {
+        puts "Detailed routing: blocked pin on $name, whose wires were already removed"
+      }
+    }
+    if {$attempt >= 4 || ![llength $blocked]} {
+      error $message
+    }
+    puts "Detailed routing stopped on [llength $blocked] nets without pin access, rerouted with them: $blocked"
+    foreach name $blocked {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
-  if {$attempt >= 4 || ![llength $blocked]} {
-    error $message
-  }
-  puts "Detailed routing stopped on [llength $blocked] nets without pin access, rerouted with them: $blocked"
-  foreach name $blocked {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  set violations [drt::detailed_route_num_drvs]
+  restore_clock_rules $lifted_rules
+  return $violations
 }
-set violations [drt::detailed_route_num_drvs]
-restore_clock_rules $lifted_rules
+
+proc append_report {file_name lines} {
+  set channel [open $file_name a]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+
+# Each round runs in a session of its own, started by this script with
+# POST_ROUTE_ROUND set, so that it reads the database as written (the
+# global router is started afresh and the detailed router's memory is
+# given back between rounds). A round writes its outcome to a status file:
+# clean (nothing fails on the extracted database it read), routed (it
+# repaired and routed, and wrote 5_3_post_route.odb) or repaired (the
+# repair step only).
+set max_rounds 3
+set status_file $build_dir/5_3_post_route.status
+set changes_report $report_dir/5_3_post_route_changes.rpt
+
+if {![info exists ::env(POST_ROUTE_ROUND)]} {
+  file delete $changes_report $build_dir/5_3_post_route.odb
+  set status routed
+  for {set round 1} {$round <= $max_rounds + 1} {incr round} {
+    set ::env(POST_ROUTE_ROUND) [expr {$round > $max_rounds ? "final" : $round}]
+    file delete $status_file
+    exec openroad -no_init -no_splash -threads [ord::thread_count] -exit [info script] \
+      >@ stdout 2>@ stderr
+    set channel [open $status_file r]
+    set status [string trim [read $channel]]
+    close $channel
+    if {$status ne "routed"} {
+      break
+    }
+  }
+  puts "Post-route repair ended after round [expr {min($round, $max_rounds)}]: $status"
+  exit
+}
+
+set round $::env(POST_ROUTE_ROUND)
+set input $build_dir/5_3_post_route.odb
+if {$round eq "1"} {
+  set input $build_dir/5_route.odb
+}
+read_db $input
+read_timing_views
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+proc write_status {status} {
+  global status_file
+  set channel [open $status_file w]
+  puts $channel $status
+  close $channel
+}
+
+set title "Routed block before round $round"
+if {$round eq "final"} {
+  set title "Routed block after the last round"
+}
+lassign [judge_routed $input $title [expr {$round eq "1" ? "before" : "after"}]] setup hold slew_pins
+if {$round eq "final" || ($setup >= 0 && $hold >= 0 && ![llength $slew_pins])} {
+  if {$round eq "1"} {
+    write_db $build_dir/5_3_post_route.odb
+  }
+  append_report $changes_report [list \
+    "routed block          setup [format %.2f $setup] ps, hold [format %.2f $hold] ps, [llength $slew_pins] slew pins"]
+  write_status [expr {$round eq "final" ? "final" : "clean"}]
+  exit
+}
+
+append_report $changes_report [list \
+  "round $round" \
+  "routed block before   setup [format %.2f $setup] ps, hold [format %.2f $hold] ps, [llength $slew_pins] slew pins"]
+lassign [repair_round $round $slew_pins $setup $hold] changed_nets lines
+puts "Repaired block, changed nets on placement estimates:"
+report_scene_slack
+set scan_enable_nets [global_route_changes $changed_nets]
+lappend lines "scan enable nets rerouted $scan_enable_nets"
+append_report $changes_report $lines
+
+if {$repair_step eq "repair"} {
+  write_db $build_dir/5_3_post_route_repair.odb
+  write_status repaired
+  exit
+}
+
+set violations [detailed_route_changes $round]
 global_connect
 write_db $build_dir/5_3_post_route.odb
-
-# ----------------------------------------------------------------------------
-# The routed result, extracted as before
-# ----------------------------------------------------------------------------
-
-extract_routed $build_dir/5_3_post_route.odb 5_3_post_route_final
-read_constraints
-puts "Routed block after repair:"
-report_scene_slack
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $report_dir/5_3_post_route_electrical_after.rpt
-lappend lines "router violations     $violations"
-write_report $report_dir/5_3_post_route_changes.rpt $lines
+append_report $changes_report [list "router violations     $violations"]
+write_status routed
