@@ -163,12 +163,14 @@ set high_fanout_pins 50
 set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_* */DFFHQNx2_* */DFFHQNx3_*}]
 
 # A load pin that is still over the slew limit after repair_design gets a
-# buffer of its own halfway along the line from its driver. repair_design
-# buffers a net by its Steiner estimate, which misses a routed net's
-# detours: in F6's first round it counted place6691/A (352.5 ps on a
+# buffer of its own beside its driver, which then drives the routed wire.
+# repair_design buffers a net by its Steiner estimate, which misses a routed
+# net's detours: in F6's first round it counted place6691/A (352.5 ps on a
 # two-pin net of 74 um between cell origins, extracted) as repaired and
-# changed nothing, and the pin read the same once routed again.
-set slew_split_buffer BUFx4_ASAP7_75t_L
+# changed nothing, and the pin read the same once routed again. A BUFx4
+# placed halfway (F6's first try of rounds) still took 312 ps of slew from
+# the OA21x2 over the rerouted wire and cost the path 17 ps.
+set slew_split_buffer BUFx6f_ASAP7_75t_L
 proc split_slew_nets {pins} {
   global block slew_split_buffer
   set split 0
@@ -183,17 +185,67 @@ proc split_slew_nets {pins} {
     if {[llength $drivers] != 1} {
       continue
     }
-    set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set driver [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
-    set d [$driver getBBox]
-    set l [$load getBBox]
-    set x [expr {([$d xMin] + [$d xMax] + [$l xMin] + [$l xMax]) / 4.0 / $units}]
-    set y [expr {([$d yMin] + [$d yMax] + [$l yMin] + [$l yMax]) / 4.0 / $units}]
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
     insert_buffer -buffer_cell $slew_split_buffer -load_pins $pin -location [list $x $y] \
       -buffer_name slew_split -net_name slew_split_net
     incr split
   }
-  puts "Slew pins given a buffer halfway from their driver: $split"
+  puts "Slew pins given a buffer beside their driver: $split"
+}
+
+# Pins over the slew limit on the parasitics in force, written to a report
+proc current_slew_violators {file_name} {
+  report_check_types -max_slew -violators > $file_name
+  set channel [open $file_name r]
+  set pins [slew_violators [read $channel]]
+  close $channel
+  return $pins
+}
+
+# Later rounds take the last misses without the repair commands, whose
+# setup repair stopped with a segmentation fault in the global router's
+# database callback on a database that an earlier round had written (F6).
+# Failing setup paths get their logic cells in the fastest flavour, which
+# keeps every footprint, pin and wire, so that the extracted parasitics stay
+# valid; registers and clock gates keep theirs.
+proc speed_up_setup_paths {} {
+  set swapped 0
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set path_ends [find_timing_paths -path_delay max -slack_max 0 \
+                     -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $path_ends]} {
+      break
+    }
+    set count 0
+    foreach path_end $path_ends {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" ||
+            [catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] ||
+            $inst eq "NULL" || $inst eq ""} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*)_(L|R)$} $master -> base]} {
+          continue
+        }
+        set faster [[ord::get_db] findMaster ${base}_SL]
+        if {$faster ne "NULL"} {
+          $inst swapMaster $faster
+          incr count
+        }
+      }
+    }
+    puts "Setup pass $pass: [llength $path_ends] endpoints under 0 ps, $count cells made SLVT"
+    incr swapped $count
+    if {!$count} {
+      break
+    }
+  }
+  puts [format "Cells made SLVT on failing setup paths: %d, setup now %.2f ps" $swapped [worst_slack -max]]
 }
 
 # The endpoints that miss hold on the parasitics in force
@@ -207,12 +259,13 @@ proc hold_violators {} {
 }
 
 # A hold miss that repair_timing leaves with its net unchanged gets a delay
-# cell of its own in front of the pin. In F6's second round, repair_timing
+# cell of its own in front of the pin, as does every hold miss in a later
+# round. In F6's second round, repair_timing
 # read the one miss (-1.25 ps at FF, a scan input) as +9.99 ps after trying
 # a buffer and taking it out again, since the net it restored was then
 # judged on placement estimates, and it added nothing.
 set hold_delay_cell HB1xp67_ASAP7_75t_L
-proc delay_unrepaired_hold_pins {pins nets_before} {
+proc delay_hold_pins {pins nets_before {only_unchanged 1}} {
   global block hold_delay_cell
   set delayed 0
   foreach name $pins {
@@ -223,8 +276,11 @@ proc delay_unrepaired_hold_pins {pins nets_before} {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![dict exists $nets_before [$net getName]] ||
-        [dict get $nets_before [$net getName]] ne [net_pins $net]} {
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {$only_unchanged && (![dict exists $nets_before [$net getName]] ||
+        [dict get $nets_before [$net getName]] ne [net_pins $net])} {
       continue
     }
     set box [$inst getBBox]
@@ -235,82 +291,150 @@ proc delay_unrepaired_hold_pins {pins nets_before} {
       -buffer_name hold_delay -net_name hold_delay_net
     incr delayed
   }
-  puts "Hold misses that the repair left, given a delay cell: $delayed of [llength $pins]"
+  puts "Hold misses given a delay cell: $delayed of [llength $pins]"
+}
+
+# The database's input pin of a pin name from a timing report, or NULL
+proc input_iterm {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    return NULL
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || [$iterm getNet] eq "NULL"} {
+    return NULL
+  }
+  return $iterm
+}
+
+# A new one-input cell (pins A and Y) in front of a pin, by database
+# commands, placed at the centre of the instance given and legalized later
+set new_cell_index 0
+proc cell_before_pin {iterm master_name prefix near} {
+  global block new_cell_index
+  while {[$block findInst ${prefix}_r$new_cell_index] ne "NULL" ||
+         [$block findNet ${prefix}_net_r$new_cell_index] ne "NULL"} {
+    incr new_cell_index
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master ${prefix}_r$new_cell_index]
+  set net [$iterm getNet]
+  set new_net [odb::dbNet_create $block ${prefix}_net_r$new_cell_index]
+  $iterm disconnect
+  $iterm connect $new_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  set box [$near getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+  $inst setPlacementStatus PLACED
+  incr new_cell_index
 }
 
 # One round's repair on the parasitics read by judge_routed. The first
-# round repairs slew, setup and hold; a later round repairs only the classes
-# that still fail, so that it changes no more than it must (F6's first try
-# of a second round, with setup at +5.20 ps, resized 51 cells for the setup
-# margin). Returns the nets to reroute and the lines of the change report.
+# round repairs slew, setup and hold with the repair commands; a later round
+# takes only what still fails, by Vt swaps, delay cells and slew buffers, so
+# that it changes no more than it must (F6's first try of a second round,
+# with setup at +5.20 ps, resized 51 cells for the setup margin). Returns
+# the nets to reroute and the lines of the change report.
 proc repair_round {round slew_pins setup hold} {
   global block report_dir high_fanout_pins
   set instances_before [instance_state]
   set nets_before [net_state]
 
-  set kept_nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
-      continue
+  if {$round == 1} {
+    set kept_nets {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+        continue
+      }
+      if {[llength [$net getITerms]] > $high_fanout_pins} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+      }
     }
-    if {[llength [$net getITerms]] > $high_fanout_pins} {
-      $net setDoNotTouch 1
-      lappend kept_nets $net
-    }
-  }
-  puts "Kept from buffering: [llength $kept_nets] nets over $high_fanout_pins pins"
+    puts "Kept from buffering: [llength $kept_nets] nets over $high_fanout_pins pins"
 
-  # Slew is repaired with a margin of 10%: F3's repair left five pins 0.1
-  # to 20.6 ps over the 320 ps limit once the changed nets were routed and
-  # extracted, on nets of two to six pins.
-  if {$round == 1 || [llength $slew_pins]} {
+    # Slew is repaired with a margin of 10%: F3's repair left five pins 0.1
+    # to 20.6 ps over the 320 ps limit once the changed nets were routed and
+    # extracted, on nets of two to six pins.
     repair_design -slew_margin 10
-    # Pins still over the limit on the parasitics now in force: extracted
-    # for nets that repair_design left alone, estimated for those it changed
-    set file_name $report_dir/5_3_post_route_slew_round$round.rpt
-    report_check_types -max_slew -violators > $file_name
-    set channel [open $file_name r]
-    split_slew_nets [slew_violators [read $channel]]
-    close $channel
-  }
-  # Setup is repaired with a margin of 30 ps, as at global routing: the
-  # nets that the repair changes are judged on placement estimates, which
-  # were 93 ps optimistic on average over F5's failing paths (correlation
-  # K3), and F3's repair, aimed at 0 ps, read +0.54 ps on them and -31.17
-  # ps once they were routed and extracted.
-  # Pin swaps are left out: the swap move disconnects pins of nets kept
-  # with dont-touch (ODB-0372 on a 60-pin net in a second round of F6).
-  if {$round == 1 || $setup < 0} {
+    # Pins still over the limit on the parasitics now in force: extracted for
+    # nets that repair_design left alone, estimated for those it changed
+    split_slew_nets [current_slew_violators $report_dir/5_3_post_route_slew_round$round.rpt]
+    # Setup is repaired with a margin of 30 ps, as at global routing: the
+    # nets that the repair changes are judged on placement estimates, which
+    # were 93 ps optimistic on average over F5's failing paths (correlation
+    # K3), and F3's repair, aimed at 0 ps, read +0.54 ps on them and -31.17
+    # ps once they were routed and extracted.
+    # Pin swaps are left out: the swap move disconnects pins of nets kept
+    # with dont-touch (ODB-0372 on a 60-pin net in a second round of F6).
     repair_timing -setup -setup_margin 30 -max_iterations 400 -skip_pin_swap -verbose
-  }
-  # The kit's delay cells serve hold repair alone, as at global routing
-  if {$round == 1 || $hold < 0} {
+    # The kit's delay cells serve hold repair alone, as at global routing
     set hold_pins [hold_violators]
     unset_dont_use [get_lib_cells */HB*]
     repair_timing -hold -hold_margin 10 -max_passes 10 -max_iterations 2000 -verbose
     set_dont_use [get_lib_cells */HB*]
-    delay_unrepaired_hold_pins $hold_pins $nets_before
-  }
+    delay_hold_pins $hold_pins $nets_before
 
-  set restored 0
-  foreach net $kept_nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if {![dict exists $instances_before $name]} {
-        continue
+    set restored 0
+    foreach net $kept_nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {![dict exists $instances_before $name]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        set before [lindex [dict get $instances_before $name] 0]
+        if {[footprint $master] ne $before} {
+          set flavour [regsub {^.*(_(L|R|SL))$} $master {\1}]
+          $inst swapMaster [[ord::get_db] findMaster $before$flavour]
+          incr restored
+        }
       }
-      set master [[$inst getMaster] getName]
-      set before [lindex [dict get $instances_before $name] 0]
-      if {[footprint $master] ne $before} {
-        set flavour [regsub {^.*(_(L|R|SL))$} $master {\1}]
-        $inst swapMaster [[ord::get_db] findMaster $before$flavour]
-        incr restored
+      $net setDoNotTouch 0
+    }
+    puts "Cells on high-fanout nets put back to their footprint: $restored"
+  } else {
+    if {$setup < 0} {
+      speed_up_setup_paths
+    }
+    # Every timing query comes before the first new cell, which is made by
+    # database commands: insert_buffer stopped there with EST-0104
+    # (inconsistent parasitics state) when no repair command had run in
+    # the session (F6).
+    set hold_pins [hold_violators]
+    set slew_pins [current_slew_violators $report_dir/5_3_post_route_slew_round$round.rpt]
+    global hold_delay_cell slew_split_buffer
+    set count 0
+    foreach name $hold_pins {
+      set iterm [input_iterm $name]
+      if {$iterm ne "NULL"} {
+        cell_before_pin $iterm $hold_delay_cell hold_delay [$iterm getInst]
+        incr count
       }
     }
-    $net setDoNotTouch 0
+    puts "Hold misses given a delay cell: $count of [llength $hold_pins]"
+    set count 0
+    foreach name $slew_pins {
+      set iterm [input_iterm $name]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set drivers {}
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend drivers [$other getInst]
+        }
+      }
+      if {[llength $drivers] == 1} {
+        cell_before_pin $iterm $slew_split_buffer slew_split [lindex $drivers 0]
+        incr count
+      }
+    }
+    puts "Slew pins given a buffer beside their driver: $count of [llength $slew_pins]"
+    global_connect
   }
-  puts "Cells on high-fanout nets put back to their footprint: $restored"
 
   # Only cells that the repair added or resized to another footprint are
   # legalized: the rest, Vt swaps included, keep their routed places.
@@ -508,20 +632,42 @@ set max_rounds 3
 set status_file $build_dir/5_3_post_route.status
 set changes_report $report_dir/5_3_post_route_changes.rpt
 
+# A round after the first that stops with an error leaves the database of
+# the round before it, which was routed and written in full; the stage then
+# judges that database and ends, and the change report says so. The first
+# round's errors stop the stage.
+proc run_round {round} {
+  global status_file
+  set ::env(POST_ROUTE_ROUND) $round
+  file delete $status_file
+  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit [info script] \
+    >@ stdout 2>@ stderr
+  set channel [open $status_file r]
+  set status [string trim [read $channel]]
+  close $channel
+  return $status
+}
+
 if {![info exists ::env(POST_ROUTE_ROUND)]} {
   file delete $changes_report $build_dir/5_3_post_route.odb
   set status routed
-  for {set round 1} {$round <= $max_rounds + 1} {incr round} {
-    set ::env(POST_ROUTE_ROUND) [expr {$round > $max_rounds ? "final" : $round}]
-    file delete $status_file
-    exec openroad -no_init -no_splash -threads [ord::thread_count] -exit [info script] \
-      >@ stdout 2>@ stderr
-    set channel [open $status_file r]
-    set status [string trim [read $channel]]
-    close $channel
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    if {$round > 1 && [catch {run_round $round} status]} {
+      set line "round $round stopped ([lindex [split $status \n] 0]); the database of round [expr {$round - 1}] stands"
+      puts $line
+      set channel [open $changes_report a]
+      puts $channel $line
+      close $channel
+      set status stopped
+    } elseif {$round == 1} {
+      set status [run_round 1]
+    }
     if {$status ne "routed"} {
       break
     }
+  }
+  if {$status in {routed stopped}} {
+    set status [run_round final]
   }
   puts "Post-route repair ended after round [expr {min($round, $max_rounds)}]: $status"
   exit
@@ -563,8 +709,17 @@ append_report $changes_report [list \
   "round $round" \
   "routed block before   setup [format %.2f $setup] ps, hold [format %.2f $hold] ps, [llength $slew_pins] slew pins"]
 lassign [repair_round $round $slew_pins $setup $hold] changed_nets lines
-puts "Repaired block, changed nets on placement estimates:"
-report_scene_slack
+if {$round == 1} {
+  puts "Repaired block, changed nets on placement estimates:"
+  report_scene_slack
+}
+if {![llength $changed_nets] && $repair_step ne "repair"} {
+  # Vt swaps alone change no wire: nothing is routed again
+  write_db $build_dir/5_3_post_route.odb
+  append_report $changes_report [concat $lines [list "no net changed, nothing rerouted"]]
+  write_status routed
+  exit
+}
 set scan_enable_nets [global_route_changes $changed_nets]
 lappend lines "scan enable nets rerouted $scan_enable_nets"
 append_report $changes_report $lines
