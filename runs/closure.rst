@@ -1,9 +1,9 @@
 .. ============================================================================
-.. closure.rst  Runs F3 and F4, the closure runs after F2
+.. closure.rst  Runs F3 to F6, the closure runs after F2
 .. ============================================================================
 
 =====================================
-Runs F3 and F4: closure after F2
+Runs F3 to F6: closure after F2
 =====================================
 
 1. Inputs
@@ -340,3 +340,169 @@ repaired database (``5_3_post_route_repair.odb``, which the stage writes
 with ``POST_ROUTE_STEP=repair``) with the violation report written after
 the first pass, and to read where the M1 spacing lies.
 F5 therefore has no post-route database and no sign-off verdict.
+
+13. Run F6
+==========
+
+F6 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone, with an
+empty home folder, of the commits named below, in the build folder of F5.
+The stages up to detailed routing kept F5's results, since their inputs'
+content stamps were unchanged (no commit after ``fd828a7`` touched a base
+stage's input before the post-route stage); the post-route stage and every
+later one ran afresh at each try. The tries differ only in
+``flow/post_route.tcl`` and ``flow/reroute.tcl``.
+
+==========  ===========  ====================================================
+try         commit       post-route stage
+==========  ===========  ====================================================
+1           ``9d93183``  setup repaired with a 30 ps margin; the router's
+                         violation report written after every pass
+2           ``6d828a7``  as 1, the clock nets' non-default rules taken off
+                         while the router runs
+3           ``2f7e636``  the stage in rounds, each in a session of its own
+4           ``3f9f098``  later rounds by Vt swaps, delay cells and slew
+                         buffers instead of the repair commands
+==========  ===========  ====================================================
+
+The M1 spacing violations. Try 1 repaired the extracted block to +29.80 ps
+on its estimates (139 cells resized, 126 of them Vt swaps, 3 setup
+buffers, 80 slew buffers, 12 hold buffers; 96 cells added, 14 changed, 235
+nets rerouted, and the 449 scan enable nets). Its router read 13,749
+violations after the first pass and 7,390 after the second, with 5,181 M1
+spacing violations in both, as in F5. The report after the second pass
+placed every one of them on a clock net: 505 nets, each carrying the
+clock tree's non-default rule (``CTS_NDR_*``, 36 nm spacing on M1 against
+the kit's 18 nm), between the net's wire and a register or the M1 rails
+at the register clock pins. The first detailed route honoured the rule and
+ended with no violation, but a router session that starts from the routed
+wires reads the rule's spacing against the access shapes that it left. Try
+2 takes the rules off the 717 routed nets that carry them while the
+router runs and puts them back before the database is written, so that the
+router checks those wires against the kit's own spacing. Its router ran
+6,783, 663, 286, 9, 2 and 0 violations in 12 min 34 s at 14 threads (F5's
+first pass alone took 21 minutes; peak 32.5 GB).
+
+Sign-off of try 2. Extracted after the stage, the block read +5.20 ps of
+setup at SS, -1.25 ps of hold at FF and one pin over the slew limit.
+``make signoff`` finished the block, streamed the GDS, wrote the views,
+passed the project's checks (scan shift 11 of 11 with 9,053 scan flops
+traced, four-state, SLVT 1.5%, floorplan and scan targets, clock tree
+report) and ran sign-off, whose verdict was SIGNOFF FAIL on three items
+and on the pending rows under which nothing failed any more:
+
+==========================  ==================================================
+item                        try 2 of F6
+==========================  ==================================================
+setup at SS                 +5.20 ps (met)
+hold at FF                  -1.25 ps, 1 of 20,411 endpoints:
+                            ``u_stack.g_response[0].tcull_q[17]_reg/QN`` to
+                            ``u_stack.g_response[1].tcull_q[1]_reg/SI``
+slew at SS                  1 pin, ``place6691/A`` 352.5 ps (at most 320)
+clock pin slew at TT        52.3 ps, worst
+                            ``u_status.g_slot[185].state_q[0]_reg/CLK``
+                            (met; F3: 149.8 ps on 201 pins)
+port skew, core clock       28.0 ps at SS, 29.7 ps at TT, 32.9 ps at FF
+                            (met, at most 53.3)
+register skew at SS         62.3 ps; insertion delay 374.4 ps at SS
+routing, LVS, DRC           pass; 843,216 um of wire
+die area                    48,675 um2 (goal at most 48,700: met)
+power, IR drop              114.9 mW on the workload at TT; 0.82% on VDD
+                            and 0.81% on VSS (at most 2.5%)
+instances                   66,516 placed (48,418 logic cells), 53,381 from
+                            synthesis
+==========================  ==================================================
+
+The hold miss and the slew pin are each one path. The slew pin is a
+two-pin net of 74 um between cell origins from an OA21x2, which the
+repair's ``repair_design`` counted as repaired without a change, since it
+buffers by the Steiner estimate. The hold path read 0.00 ps before the
+repair and, after its rerouting, -1.25 ps.
+
+Rounds. Try 3 runs the stage in rounds: each round extracts the database
+that the last wrote and, while setup, hold or slew fail, repairs, reroutes
+the changed nets and writes the database again, at most three rounds,
+each in a session of its own. Its first round (now without pin swaps, which
+stopped a second round on a kept net with ODB-0372, and with a BUFx4
+halfway along the slew pin's net) routed clean in the same way, but read
+-12.45 ps of setup and -0.54 ps of hold once extracted: the worst path ran
+through the new BUFx4, which still took 312 ps of slew from the OA21x2 over
+the rerouted wire. Its second round's ``repair_timing`` stopped with a
+segmentation fault in the global router's database callback
+(``grt::GlobalRouter::addDirtyNet`` under ``dbInst::swapMaster``), and make
+removed the stage's database. Plain ``swapMaster`` calls on the same cells
+in a session of their own did not fail, and ``insert_buffer`` in such a
+session stopped with EST-0104 (inconsistent parasitics state). Try 4
+therefore takes a later round's misses by database commands alone: the
+failing setup paths' logic cells go to SLVT (same footprint, pins and
+wires, so the extraction stays valid), each hold miss gets a delay cell
+before its pin and each slew pin a buffer beside its driver, legalized
+alone; a round that changes no net writes the database without routing,
+and a round that stops with an error leaves the previous round's database.
+On try 3's first-round database its second round made 10 cells SLVT
+(setup +3.28 ps on the extracted wires) and put one delay cell before the
+scan input (a repair-only run of the round). The first round's slew buffer
+now stands beside its driver and is a BUFx6f.
+
+Try 4 ran the stage to its end in 45 minutes at 14 threads:
+
+==========  ==========================  ==================================  ==========================
+round       extracted before it (SS     changes                             router (violations after
+            setup / FF hold / slew)                                         each pass)
+==========  ==========================  ==================================  ==========================
+1           -46.77 ps / 0.00 ps / 65    93 cells added, 19 changed (one     6,550, 679, 306, 11, 2, 0
+            pins                        BUFx6f beside the slew pin's        in 15 min 7 s, peak 33.0
+                                        driver), 244 nets and the 449 scan  GB
+                                        enable nets rerouted
+2           +3.21 ps / -0.49 ps / 0     one delay cell (HB1xp67) before     4,512, 503, 177, 16, 1, 1,
+                                        the scan input that missed hold;    0 in 13 min 2 s
+                                        2 nets and the 449 scan enable
+                                        nets rerouted
+3           +3.22 ps / +8.19 ps / 0     none: nothing fails                 not run
+==========  ==========================  ==================================  ==========================
+
+Sign-off of try 4. ``make signoff`` then finished the block, streamed the
+GDS, wrote the views and passed the project's checks (scan shift 11 of 11
+with all 9,053 scan flops traced, four-state 11 of 11, SLVT 1.5% of
+66,514 instances, floorplan and scan targets, the clock tree report).
+Sign-off's verdict on ``mhc`` was SIGNOFF PASS, with 28 checks passed and
+none pending (``signoff/pending`` is empty)::
+
+    SIGNOFF PASS mhc: 28 passed; not applicable: frozen, antenna, rebuilt,
+      levels, faults, record
+
+``record`` wrote its 16 figures to ``runs/signoff.csv`` (``--record``).
+The table compares the verdicts of F3, try 2 and try 4.
+
+==========================  ====================  ====================  ==============================
+item                        F3                    F6, try 2             F6, try 4
+==========================  ====================  ====================  ==============================
+setup, func, SS             -31.2 ps, 13          +5.20 ps              +3.22 ps (``u_launch.staged_q``
+                            endpoints                                   to ``u_status.g_slot[82]``
+                                                                        gate enable)
+setup, func, TT / FF        +134.5 ps / n/r       n/r                   +156.2 ps / +215.4 ps
+hold, worst corner          +7.3 ps at FF         -1.25 ps at FF        +7.73 ps at FF (``drain_ready``
+                                                                        to ``u_drain.out_beat_q[2]``)
+slew pins over 320 ps       5                     1                     0, worst 312.7 ps at SS
+clock pin slew at TT        149.8 ps, 201 pins    52.3 ps               52.3 ps, 0 of 9,065 pins
+port skew, core clock       45.2 ps at SS         32.9 ps at FF         34.6 ps at FF (at most 53.3)
+routing, LVS, DRC           49 open nets          pass                  pass, 842,694 um of wire,
+                                                                        818,396 vias
+die area (goal 48,700 um2)  48,978 um2            48,675 um2            48,675 um2
+power at TT, IR drop        113.8 mW, 0.82%       114.9 mW, 0.82%       114.9 mW, 0.82% (VDD)
+verdict                     SIGNOFF FAIL          SIGNOFF FAIL          SIGNOFF PASS
+==========================  ====================  ====================  ==============================
+
+What sign-off does not judge. The project's clock tree report
+(``scripts/clock_report.tcl``) reads every clock pin, the SRAM clock pins
+included, at each corner. It finds the registers spread by 61.7 ps at SS
+(52.3 ps at FF), the port registers within 34.6 ps of the register mean,
+and the SRAM clock pins from 53.4 ps before to 17.6 ps after that mean at
+SS. Its clock pin slew exceeds 60 ps at 13 SRAM clock pins at TT (worst
+77.2 ps at ``u_stack.g_bank[1].u_bank.u_macro/clk``) and at 854 pins at SS
+(worst 117.7 ps), while sign-off's clock slew check reads the 9,065
+register clock pins at TT. The closure target of no clock pin over 60 ps
+at any corner is therefore not met, and stays open.
+
+Left open by this run: the clamp ECO on F6's final database (section 14
+once it exists), the correlation item (global routes 60.5 ps optimistic on
+F5's failing paths, correlation K3), and the clock pin slew above.

@@ -13,8 +13,9 @@ before the clock tree. Rows C1 to C4 and F1 are the clock tree and routing
 runs of ``route.rst``, and F2 (the rebuild from a clean checkout) and E2 and E3 (the
 repair stage after detailed routing, on F2's routed database) are those of ``rebuild.rst``;
 P7, P8, T6 to T13 are placements and clock tree trials of ``clock_tree.rst``, and F3
-to F5 are the closure runs of ``closure.rst`` (F5 is ``make signoff`` from a clean
-checkout of ``fd828a7`` and repeats F4); their slack is read at the stage named, on that
+to F6 are the closure runs of ``closure.rst`` (F5 is ``make signoff`` from a clean
+checkout of ``fd828a7`` and repeats F4; F6 is ``make signoff`` in a clean clone of
+``3f9f098``, its tries 2 and 4 signed off, try 4 with SIGNOFF PASS); their slack is read at the stage named, on that
 stage's parasitics (placement estimates after the tree, global routes at
 global routing, extraction at sign-off).
 
@@ -61,6 +62,8 @@ F5     placement, repaired           ce4dfc8     -2.0       -6.2        not run 
 F5     clock tree, repaired          ce4dfc8     -15.42     -75.6       +10.41      not run   n/r    26,037
 F5     global route, repaired        ce4dfc8     +20.89     0.0         -3.21       0         n/r    26,376
 F5     detailed route, extracted     ce4dfc8     -46.77     -187.9      0.00        n/a       0      n/m
+F6     sign-off, try 2               ce4dfc8     +5.20      0.0         -1.25       n/a       0      n/m
+F6     sign-off, try 4               ce4dfc8     +3.22      0.0         +7.73       n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and
@@ -80,7 +83,8 @@ their RTL column gives the nearest earlier commit.
   through routing, GDS and the full sign-off.
 - ``correlation.rst``: F2's estimates against its extraction, and the causes.
 - ``clock_tree.rst``: the clock tree trials T1 to T8 and F3's tree.
-- ``closure.rst``: run F3, with the RTL and flow changes after F2.
+- ``closure.rst``: runs F3 to F6, with the RTL and flow changes after F2; F6
+  is the first run signed off with SIGNOFF PASS.
 - ``eco_trial.rst``: the functional ECO's scripts on a toy change (X1).
 - ``rebuild.rst``: the rebuild F2 by ``make signoff`` from a clean checkout,
   and the ECO stage's trials E1 and E2 on the routed databases of F1 and F2.
