@@ -15,37 +15,34 @@ ASAP7 with 17 SRAM macros, a core clock of 937.5 MHz and an APB register port
 on a clock of its own. Its behaviour at the ports is given in the Interface
 Specification and its design in the Specification.
 
-The block is not signed off (section 13). Two runs give the figures in these
-notes, and each figure names its run.
-
-* F2 is the last run with a routed and extracted final database and sign-off
-  figures. Its routing, DRC and LVS pass and its timing fails. It holds the
-  RTL of the freeze (commit ``cafccec``), and the hand-off views at hand are
-  its own, so they lack the RTL changes listed in the Specification,
-  section 18.
-* F3 carries the RTL changes of the Specification, section 18 (RTL commit
-  ``ce4dfc8``), and the flow changes made since F2. It has reached global
-  routing only, so its figures are on placement estimates or global routes.
+The block is signed off on run F6, which is ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of commit ``3f9f098``. F6 holds
+RTL commit ``ce4dfc8``, the RTL of runs F3 to F5, which carries the changes
+listed in the Specification, section 18. Its sign-off verdict is SIGNOFF PASS
+(section 13), and the hand-off views at hand are built from its final
+database. Every figure in these notes names the run that made it.
 
 The main figures are listed below.
 
 ==================  ==========================================  ========
 Item                Value                                       Run
 ==================  ==========================================  ========
-Die                 278.208 x 174.960 um (48,675 um2)           F2, F3
+Die                 278.208 x 174.960 um (48,675 um2)           F6
 Core clock          ``core_clk``, 937.5 MHz (1.0667 ns)         n/a
 APB clock           ``apb_pclk``, 100 MHz, asynchronous         n/a
 Supplies            ``VDD`` and ``VSS``, pins on M7             n/a
-Signal pins         953 on four edges, M4 and M5                n/a
-Macros              8 hit banks, 8 stack banks, 1 culling       F2, F3
+Signal pins         953 on four edges, M4 and M5                F6
+Macros              8 hit banks, 8 stack banks, 1 culling       F6
                     store
-Standard cells      54,399 placed, 7,404 taps                   F2
-Power               113.4 mW on the workload at TT              F2
-Static IR drop      0.83% against 2.5%                          F2
-Worst setup, SS     -309.6 ps signed off                        F2
-                    -12.84 ps at the end of global routing      F3
-Worst hold, FF      -27.4 ps signed off                         F2
-                    -14.51 ps at the end of global routing      F3
+Standard cells      66,514 placed, 7,404 taps                   F6
+Logic cells         48,418, buffers and ties aside              F6
+Power               114.9 mW on the workload at TT              F6
+Static IR drop      0.82% on VDD and 0.81% on VSS, limit 2.5%   F6
+Worst setup         +3.2 ps at SS, functional mode              F6
+Worst hold          +7.7 ps at FF                               F6
+Insertion delay     373.3 ps at SS, 273.7 ps at TT,             F6
+                    218.6 ps at FF (``core_clk``)
+Sign-off            SIGNOFF PASS, 28 checks passed              F6
 ==================  ==========================================  ========
 
 2. Outline
@@ -55,9 +52,10 @@ Worst hold, FF      -27.4 ps signed off                         F2
 ----------------
 
 The outline is computed from the synthesized netlist at 52% starting
-utilization and a 1.6:1 core (Specification, section 12.1). F2 and F3 came to
-the same outline, listed below in die coordinates with the origin at the
-southwest die corner. The die is 1.08 um larger than the core on every side.
+utilization and a 1.6:1 core (Specification, section 12.1), and it has been
+frozen since run F4. F6's outline is listed below in die coordinates with the
+origin at the southwest die corner. The die is 1.08 um larger than the core on
+every side.
 
 ========================  ===================================================
 Item                      Value
@@ -66,6 +64,7 @@ Die                       278.208 x 174.960 um, 48,675 um2
 Core                      276.048 x 172.800 um, 47,701 um2, from (1.080, 1.080)
 Keep-out in the core      69.120 x 34.560 um
 Keep-out                  x 208.008 to 278.208, y 139.320 to 174.960
+Starting utilization      52.33% of the core less the keep-out
 ========================  ===================================================
 
 2.2 Keep-out
@@ -77,7 +76,7 @@ and reaches the die edge on the north and on the east. It holds no rows, no
 standard cells and no macros, and no shape of the block on M1 to M3. Wires on
 M4 and above may cross it, the M5 to M7 supply straps among them. The routing
 obstruction on M1 to M3 starts 0.045 um above the keep-out's south edge, clear
-of the supply rail of the last row below. F2's floorplan check found the
+of the supply rail of the last row below. F6's floorplan check found the
 keep-out empty.
 
 2.3 Macros
@@ -86,8 +85,9 @@ keep-out empty.
 The hit banks stand in a row below the north strip and the stack banks in a
 row above the south strip, each row in four pairs whose pins face the channel
 between them, and the culling store stands east of the stack row
-(Specification, sections 12.3 and 12.4). No macro pin is a block pin, and F2
-reached all 3,458 macro signal pins inside the block.
+(Specification, sections 12.3 and 12.4). No macro pin is a block pin. F6
+reached all 3,458 macro signal pins inside the block, with no global-route
+overflow in any macro channel.
 
 3. Pins
 =======
@@ -95,8 +95,9 @@ reached all 3,458 macro signal pins inside the block.
 The signal pins sit on the die edge, each 0.24 um deep and on a routing track
 of its layer. West and east pins are on M4, north and south pins on M5. Each
 edge's group is spread evenly between limits 7 um from the die corners or
-from the keep-out. The groups are listed below with F2's spans, which move
-by up to a track where a pin is snapped.
+from the keep-out. The groups are listed below. The spans were measured on
+run F2, and F6 places the same 953 pins by the same rule on the same die, so
+they are unchanged. A span moves by up to a track where a pin is snapped.
 
 =====  =====  ==================================  =====  =====================
 Edge   Layer  Ports, in order                     Pins   Span (um)
@@ -144,21 +145,30 @@ cross the block on M8 and above.
 4.2 Power and static drop
 -------------------------
 
-The power and drop of F2's final database are listed below. The limit of
-2.5% per rail is taken whole inside the block, so the drop in the chip's grid
-up to the M7 pins comes on top of it. No power or drop figure exists for F3.
+The power and drop of F6's final database are listed below. Power is taken on
+the testbench's workload run (10.15 us of simulated time) at TT with activity
+from a simulation without cell delays, so glitch power is left out. The limit
+of 2.5% per rail is taken whole inside the block, so the drop in the chip's
+grid up to the M7 pins comes on top of it. The drop is static, with each rail
+fed ideally at its 26 pin shapes on M7.
 
-==========================  ================================  =====
-Figure                      Value                             Run
-==========================  ================================  =====
-Power, workload run, TT     113.4 mW                          F2
-Static IR drop, TT          0.83% of the supply, limit 2.5%   F2
-==========================  ================================  =====
+==========================  ==========================================  =====
+Figure                      Value                                       Run
+==========================  ==========================================  =====
+Power, workload run, TT     114.9 mW                                    F6
+of it, macros               102.0 mW                                    F6
+of it, clock network        6.3 mW                                      F6
+of it, registers            3.1 mW                                      F6
+of it, combinational cells  3.4 mW                                      F6
+Static IR drop, ``VDD``     0.82% (5.77 mV), limit 2.5%                 F6
+Static IR drop, ``VSS``     0.81% (5.67 mV), limit 2.5%                 F6
+==========================  ==========================================  =====
 
-The drop analysis draws each hit bank at 4.0 mW, each stack bank at 2.5 mW
-and the culling store at 2.0 mW, 54 mW in all. The macros enter both figures
-through these fixed powers and their typical views, so both are estimates
-(section 10).
+The largest drop on both rails lies at the culling store
+(``u_cull.u_store.u_macro``). The drop analysis draws each hit bank at
+4.0 mW, each stack bank at 2.5 mW and the culling store at 2.0 mW, 54 mW in
+all. The macros enter both figures only through these fixed powers and their
+typical Liberty views, so both are estimates (section 10).
 
 5. Clocks
 =========
@@ -169,69 +179,94 @@ through these fixed powers and their typical views, so both are estimates
 The clocks are listed below by mode. ``core_clk`` is half the 1.875 GHz L2
 fabric clock and is generated outside the block. The node fetch unit samples
 the pop port on the fabric edge that coincides with a rising ``core_clk``
-edge. The pin counts are those of F2's final database.
+edge. The pin counts are those of F6's final database.
 
 ============  =====  =========  ==============================================
 Clock         Mode   Period     Sinks
 ============  =====  =========  ==============================================
-``core_clk``  func   1.0667 ns  8,669 register clock pins (1,612 of them port
+``core_clk``  func   1.0667 ns  8,991 register clock pins (1,612 of them port
                                 registers), 18 macro clock pins
 ``apb_pclk``  func   10 ns      74 register clock pins (49 port registers)
 both          shift  10 ns      as in func, every clock gate open
 ============  =====  =========  ==============================================
 
-Uncertainty is 32 ps for setup and 8 ps for hold on every clock. Setup is
-signed off at SS (0.63 V, 100 C) and hold also at FF, and sign-off reads TT
-beside them. On-chip variation is 5% on cells and nets and 10% on the macros.
+The tree holds 459 clock gates. Uncertainty is 32 ps for setup and 8 ps for
+hold on every clock. Setup is signed off at SS (0.63 V, 100 C) and hold also
+at FF, and sign-off reads TT beside them. On-chip variation is 5% on cells
+and nets and 10% on the macros.
 
-5.2 Insertion delay and skew of F2
-----------------------------------
+5.2 Insertion delay and skew
+----------------------------
 
-The clock arrivals of F2's final database are listed below by group, in ps
-from the clock pin.
+The clock arrivals of F6's final database are listed below by group, in ps
+from the clock pin, on its own extraction. The TT rows come from the summary
+of the same report, which does not split the pins into groups at TT.
 
 ============  ======  ==============  =======  ======  ======  ======  ======
 Clock         Corner  Group           Pins     Least   Mean    Most    Spread
 ============  ======  ==============  =======  ======  ======  ======  ======
-``core_clk``  SS      registers       8,669    389.2   458.9   557.6   168.4
-``core_clk``  SS      port registers  1,612    423.6   459.5   557.6   134.0
-``core_clk``  SS      macros          18       401.9   429.4   473.9   71.9
-``core_clk``  FF      registers       8,669    234.5   281.6   369.0   134.5
-``core_clk``  FF      port registers  1,612    259.4   279.6   369.0   109.6
-``core_clk``  FF      macros          18       243.2   261.6   297.4   54.3
-``apb_pclk``  SS      registers       74       106.5   109.8   114.0   7.6
-``apb_pclk``  SS      port registers  49       106.5   109.8   112.6   6.1
-``apb_pclk``  FF      registers       74       64.8    67.5    71.2    6.4
-``apb_pclk``  FF      port registers  49       64.8    67.4    69.8    5.0
+``core_clk``  SS      registers       8,991    345.6   373.3   407.2   61.7
+``core_clk``  SS      port registers  1,612    345.6   366.0   399.7   54.2
+``core_clk``  SS      macros          18       320.0   338.1   390.9   71.0
+``core_clk``  TT      registers       8,991    255.0   273.7   309.6   54.6
+``core_clk``  FF      registers       8,991    204.7   218.6   257.0   52.3
+``core_clk``  FF      port registers  1,612    204.7   216.3   253.2   48.5
+``core_clk``  FF      macros          18       181.5   194.3   224.9   43.5
+``apb_pclk``  SS      registers       74       107.2   112.5   135.0   27.8
+``apb_pclk``  TT      registers       74       78.5    82.3    98.9    20.5
+``apb_pclk``  FF      registers       74       62.4    65.6    78.8    16.4
 ============  ======  ==============  =======  ======  ======  ======  ======
 
-The insertion delay of ``core_clk`` is therefore 459 ps at SS and 282 ps at FF,
-and that of ``apb_pclk`` 110 ps and 68 ps. The port budgets count from these
-means (section 6). F2's latest port register stands 98.6 ps after the mean
-against sign-off's port skew limit of 53.3 ps. Its macro clock pins range
-from 57.0 ps before the register mean to 14.9 ps after it at SS (38.4 ps
-before to 15.8 ps after at FF), where the plan asks for 30 to 40 ps before
-(Specification, section 9.3). The port skew is an open item (section 13).
+The insertion delay of ``core_clk`` is therefore 373.3 ps at SS, 273.7 ps at
+TT and 218.6 ps at FF, and that of ``apb_pclk`` 112.5 ps, 82.3 ps and 65.6 ps.
+The timing models carry these latencies, so a chip clock tree must be
+balanced to them. The port budgets count from these means (section 6).
 
-5.3 Clock tree of F3
---------------------
+The offsets from the register mean are listed below for ``core_clk``. A
+negative offset is an arrival before the mean.
 
-F3's tree was built by the clock tree script committed after F2 and has been
-measured on placement estimates and on global routes only. Its figures for
-``core_clk`` are listed below. Its insertion delay was not recorded.
+======  ============================  =================  ===========
+Corner  Worst port register (ps)      Macro clock pins   Run
+                                      (ps)
+======  ============================  =================  ===========
+SS      -27.8                         -53.4 to +17.6     F6
+TT      +31.6                         -42.7 to +10.5     F6
+FF      +34.6                         -37.2 to +6.3      F6
+======  ============================  =================  ===========
 
-====================================  ===================  ==================
-Figure, SS unless stated              Placement estimates  Global routes
-====================================  ===================  ==================
-register spread                       86.4 ps              70.8 ps
-port register spread                  86.4 ps              70.8 ps
-register spread, FF                   72.4 ps              not measured
-macro clock pins before the mean      21.7 to 55.5 ps      11 to 57 ps
-====================================  ===================  ==================
+Every port register lies within sign-off's port skew limit of 53.3 ps of the
+mean at every corner, and sign-off found none of its 1,624 port registers
+over. The worst at SS is ``u_stack.g_push_entry[1].entry0_q[27]_reg`` and at
+TT and FF ``u_intake.g_port[0].entry_valid_q[0]_reg``. On average the macro
+clock pins arrive 35.2 ps before the register mean at SS and 24.3 ps before
+it at FF, against the 30 to 40 ps that the Specification, section 9.3,
+plans, and the latest macro pin stands 17.6 ps after the mean at SS.
+Fast-corner hold passes at sign-off, and F6's clock tree stage placed none of
+its 5,729 hold buffers at an SRAM pin.
 
-The insertion delay and the skew will change with the next routed run. A chip
-clock tree balanced to F2's 459 ps must be balanced again to the figures of
-that run, which its timing models carry.
+5.3 Clock pin slew
+------------------
+
+The project's clock report, which ``make signoff`` runs on the final
+database, holds every clock pin to 60 ps of slew at every corner. F6's worst
+clock pin slew of ``core_clk`` is listed below, and ``apb_pclk`` stays under
+25 ps.
+
+======  ==========  ===============  =====
+Corner  Worst (ps)  Pins over 60 ps  Run
+======  ==========  ===============  =====
+SS      117.7       854              F6
+TT      77.2        13               F6
+FF      55.3        0                F6
+======  ==========  ===============  =====
+
+The worst pin is an SRAM clock pin at every corner, at SS
+``u_insert.g_rank[4].u_slice.u_bank.u_macro/clk`` and at TT and FF
+``u_stack.g_bank[1].u_bank.u_macro/clk``. Sign-off judges clock pin slew on
+the 9,065 register clock pins at TT. There the worst is 52.3 ps
+(``u_status.g_slot[185].state_q[0]_reg/CLK``) with no pin over 60 ps, so its
+check passes. The report's limit is not met at SS and TT, and this stays open
+(section 13.3).
 
 5.4 Crossings
 -------------
@@ -240,7 +275,10 @@ The two clocks are asynchronous and must be declared so at the chip level.
 Every port is synchronous to one clock, and every path between the clocks
 inside the block ends on one of the 12 synchronizer flops or carries a payload
 held stable by a handshake. Each such path is bounded by a maximum delay of
-1,066.7 ps without clock latency, with its hold check removed.
+1,066.7 ps without clock latency, with its hold check removed. F6's sign-off
+found 256 crossings, and every one of them is listed in the sign-off
+configuration. The constraints hold 10 timing exceptions, each with a written
+reason, which cover 340 endpoints.
 
 6. Port Budgets
 ===============
@@ -345,27 +383,29 @@ shift   1            both 10 ns                    open (``SE`` on ``scan_en``)
 8.2 Chains
 ----------
 
-Full scan uses ``SDFHx1`` flops, stitched into the nine chains listed below.
-No chain crosses a clock domain. The scan flop has only an inverted output,
-so every chain inverts at each stage. The 12 synchronizer flops are left out
-of scan.
+Full scan uses ``SDFHx1`` flops, stitched into nine chains. No chain crosses a
+clock domain, and the 12 synchronizer flops are left out of scan. The scan
+flop has only an inverted output, so every stage inverts, and a chain with an
+odd number of flops inverts from ``scan_in`` to ``scan_out``.
 
-=======  ============  ===================================
-Chain    Clock         Ports
-=======  ============  ===================================
-0 to 7   ``core_clk``  ``scan_in[7:0]``, ``scan_out[7:0]``
-8        ``apb_pclk``  ``scan_in[8]``, ``scan_out[8]``
-=======  ============  ===================================
+The chains of F6's final netlist are listed below. The shift simulation of
+that netlist traced every one of the 9,053 scan flops through its chain, and
+``scan_en`` reaches the ``SE`` pin of every scan flop and of all 459 clock
+gates.
 
-The scan flop counts of the two runs are listed below. The run records give
-the totals and not each chain's length, which the netlist gives.
-
-==========================================================  =======  ======
-Figure                                                      Value    Run
-==========================================================  =======  ======
-scan flops stitched into the nine chains at placement       9,053    F3
-scan flops traced by shift simulation on the final netlist  8,731    F2
-==========================================================  =======  ======
+=====  ============  ===================================  =====  =============
+Chain  Clock         Ports                                Flops  Parity
+=====  ============  ===================================  =====  =============
+0      ``core_clk``  ``scan_in[0]``, ``scan_out[0]``      1,123  inverting
+1      ``core_clk``  ``scan_in[1]``, ``scan_out[1]``      1,123  inverting
+2      ``core_clk``  ``scan_in[2]``, ``scan_out[2]``      1,124  non-inverting
+3      ``core_clk``  ``scan_in[3]``, ``scan_out[3]``      1,123  inverting
+4      ``core_clk``  ``scan_in[4]``, ``scan_out[4]``      1,123  inverting
+5      ``core_clk``  ``scan_in[5]``, ``scan_out[5]``      1,124  non-inverting
+6      ``core_clk``  ``scan_in[6]``, ``scan_out[6]``      1,123  inverting
+7      ``core_clk``  ``scan_in[7]``, ``scan_out[7]``      1,124  non-inverting
+8      ``apb_pclk``  ``scan_in[8]``, ``scan_out[8]``      66     non-inverting
+=====  ============  ===================================  =====  =============
 
 The RTL ties ``scan_out`` to 0, so a chip simulation on the RTL sees no chain.
 
@@ -411,7 +451,7 @@ the slow and fast corners alike with a derate of 10% in place of the cells'
 5%. A read then takes 240 ps from the macro clock against 218 ps typical, and
 every input needs 50 ps of setup and of hold. Every timing figure on a path
 through a macro, the power and the IR drop are therefore estimates, in every
-run.
+run, F6 included.
 
 The kit has no layout for the macros, so the block's GDS holds them as empty
 cells under their own names, and their layouts must be merged at the chip
@@ -425,11 +465,12 @@ The block has two steppings, base and clamp, which are two builds of one block
 and not a mode. Nothing at the ports or in the registers selects between them,
 and the clamp cannot be turned off. The clamp stepping is built from the
 frozen sources with ``eco/rtl.patch`` applied, and ``eco/tb.patch`` adapts the
-testbench. Its layout is planned as a functional ECO on the routed base
-database, with the macros, clock tree, power grid, ports, pin order and
-outline frozen and at most 400 cells added or moved (Opaque Clamp ECO,
-sections 1 and 2). Software tells the steppings apart by bits 7:0 of ``ID``.
-The differences are listed below (Interface Specification, section 10).
+testbench. Its layout is a functional ECO on the base's signed-off database,
+with the macros, clock tree, power grid, ports, pin order and outline frozen
+and at most 400 cells added or moved (Opaque Clamp ECO, sections 1 and 2).
+``make signoff`` builds it on F6's final database after the base's sign-off.
+Software tells the steppings apart by bits 7:0 of ``ID``. The differences are
+listed below (Interface Specification, section 10).
 
 .. list-table::
    :header-rows: 1
@@ -456,17 +497,19 @@ The differences are listed below (Interface Specification, section 10).
      - as built
      - unchanged, since the clamp adds no flop
    * - State
-     - F2's views at hand, not signed off
+     - signed off on F6 (SIGNOFF PASS), views built from F6's final database
      - function checks pass (12 bench runs, coverage 100%, mutants 29 of 30
-       and 19 of 20), no layout and no views
+       and 19 of 20), no layout verdict in these notes
 
 12. Hand-off Views
 ==================
 
 ``make views`` writes the views of a finished database into its build folder,
-and ``make signoff`` builds them in the rebuild. A project script checks them
-against the netlist and the DEF. The views at hand are F2's, and F3 has not
-reached them. They are listed below.
+and ``make signoff`` builds them in the rebuild. The views at hand are F6's,
+built by ``make signoff`` from the final database that sign-off then passed.
+A project script checked them against the netlist and the DEF and passed on
+F6 (953 signal pins on M4 and M5, the keep-out obstruction on M1 to M3, both
+modes' clocks in the constraints). They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -486,8 +529,8 @@ reached them. They are listed below.
        rectangles of its own on M1 to M3
    * - Timing models
      - ``mhc_ss.lib``, ``mhc_tt.lib``, ``mhc_ff.lib``
-     - one per corner in functional mode, with the block's own clock latency,
-       no source latency and no driving cell on the ports
+     - one per corner in functional mode, with the block's own clock latency
+       (section 5.2), no source latency and no driving cell on the ports
    * - Netlist
      - ``mhc.v``
      - final netlist with the scan chains and the macro instances
@@ -504,15 +547,70 @@ The constraints under ``constraints/`` take their port delay reference from
 a procedure of the sign-off command, so the chip takes the written
 constraints of each mode.
 
-13. Open Items
-==============
+13. Sign-off State
+==================
 
-The design is not signed off. No run has reached SIGNOFF PASS. F2 ended with
-SIGNOFF FAIL, and with its misses listed as pending with F2's figures, with
-SIGNOFF OPEN. F3 has not been routed in detail, repaired after routing or
-signed off, and the clamp stepping has no layout. Each miss of F2 stands in
-``signoff/pending`` with its figure and cause. The open items are listed
-below.
+13.1 Verdict
+------------
+
+F6 is the first run to reach SIGNOFF PASS on ``mhc``. Its sign-off passed 28
+checks. Six were not applicable: frozen (the base freezes nothing), antenna
+(section 13.2), rebuilt (no rebuilt view is listed), levels (the block is
+flat), faults (none is listed) and record, since the run was a recording run
+that wrote its 16 figures to ``runs/signoff.csv``. The project's own checks
+passed on F6 before it: the scan shift simulation through all nine chains,
+the four-state simulation (11 of 11 control outputs known after reset), the
+SLVT share (976 of 66,514 cells, 1.5% against 28%), the floorplan and scan
+targets and the view check.
+
+The main timing and physical figures of F6's sign-off are listed below,
+functional mode unless stated.
+
+===================================  ========================================
+Figure                               F6
+===================================  ========================================
+Setup at SS                          +3.2 ps, ``u_launch.staged_q_reg`` to
+                                     ``u_status.g_slot[82].u_gate.u_icg/ENA``
+Setup at TT and FF                   +156.2 ps and +215.4 ps
+Setup in shift mode, SS              +386.3 ps
+Hold at SS and TT                    +21.3 ps and +17.6 ps
+Hold at FF                           +7.7 ps, ``drain_ready`` to
+                                     ``u_drain.out_beat_q[2]_reg/D``
+Port skew, ``core_clk``              27.8 ps at SS, 31.6 ps at TT and
+                                     34.6 ps at FF, limit 53.3 ps
+Signal slew                          0 pins over 320 ps, worst 312.7 ps at SS
+Capacitance                          0 pins over 23.04 fF, worst 19.3 fF
+                                     at FF
+Routing                              0 violations, 0 of 68,671 signal nets
+                                     open, 842,694 um of wire
+DRC and LVS                          pass
+Equivalence                          387 outputs and every register's next
+                                     state proved equal to the synthesized
+                                     netlist and to the RTL
+Testbench                            11 runs pass on the RTL, and on the
+                                     synthesized and final netlists
+Coverage and mutants                 100% of lines and branches, 29 of 30 and
+                                     19 of 20 mutants caught
+Die area                             48,675 um2, goal at most 48,700 um2
+===================================  ========================================
+
+13.2 Not checked
+----------------
+
+The kit has no antenna rules, so antennas were not checked. The DRC deck ran
+258 rules on 101 of the die's 504 windows, and the 61,970 markers that lie in
+14 rules that stock blocks also break were not judged. The kit has no LVS
+deck, so LVS traced the GDS's metal and vias to the cells' pins and extracted
+no device. The macros are black boxes in DRC and LVS. Equivalence compares
+the netlists with ``scan_en`` at 0 and leaves ``scan_out`` out, and the scan
+shift simulation covers the chains instead. The crossing check searched the
+functional mode only. Fanout is limited neither by the Liberty views nor by
+the constraints, so it was not checked.
+
+13.3 Open items
+---------------
+
+The open items are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -521,54 +619,32 @@ below.
    * - Item
      - Figure and run
      - State
-   * - Setup
-     - F2 signed off at -309.6 ps at SS, 970 of 19,610 endpoints, 57.16 ns
-       in all, and -90.3 ps at TT on 4 endpoints. F3 -12.84 ps, TNS
-       -21.8 ps, at the end of global routing.
-     - F3 carries the fixes at the causes and waits for detailed routing.
-       F2's estimates came out 221 ps optimistic against its extraction on
-       its worst paths, and F3 has no extraction to compare.
-   * - Hold
-     - F2 signed off at -27.4 ps at FF on 10 endpoints and -12.4 ps at TT,
-       in both modes. F3 -14.51 ps at the end of global routing.
-     - open
-   * - Signal slew
-     - F2 has 441 pins over 320 ps at SS, 267 at TT and 250 at FF, worst
-       696 ps.
-     - post-route repair not yet completed
-   * - Clock port skew
-     - F2 98.6 ps from the port register mean at SS against 53.3 ps, 43 of
-       1,624 port registers over. F3's port registers spread by 70.8 ps on
-       global routes.
-     - open
-   * - Clock slew
-     - F2 181 clock pins over 60 ps at TT, worst 187.9 ps. Not measured on
-       routed leaves since.
-     - open
-   * - F3's clock tree
-     - Registers spread by 58.5 ps before timing repair and 86.4 ps after it
-       on placement estimates, and one drain leaf stays 44.5 ps late.
-     - cause of the shift at repair not found
-   * - Insertion delay
-     - F2 459 ps at SS. F3 not recorded.
-     - changes with the next routed run
-   * - Post-route repair
-     - Run E3 on F2's database was stopped in its router's second pass,
-       with 3,436 violations.
-     - has not completed on any design
+   * - Clock pin slew
+     - F6's clock report finds clock pins over 60 ps, led by the SRAM clock
+       pins. At TT 13 pins are over, worst 77.2 ps at
+       ``u_stack.g_bank[1].u_bank.u_macro/clk``. At SS 854 pins are over,
+       worst 117.7 ps. Sign-off's check judges the 9,065 register clock pins
+       at TT only (worst 52.3 ps, none over) and passes.
+     - open. The clock report's target of no clock pin over 60 ps at any
+       corner is not met.
    * - Clamp stepping layout
-     - The ECO scripts ran only on a test change on F2's database (run X1),
-       to global routing.
-     - no layout, and ``make signoff`` does not build it
+     - ``mhc_eco`` has no layout verdict in these notes. It is built on
+       F6's final database, and its results will be given in the README and
+       in the closure run record once they exist.
+     - open
+   * - SRAM views
+     - The macros have typical-only Liberty views (section 10), so F6's
+       timing at the macro pins, its power and its IR drop are estimates.
+     - no other views in the kit
    * - Hit rate
-     - 0.5 in the testbench's workload run on the current RTL, and 0.492 at
-       least on traffic whose insertions lend no read to a drain (review
-       finding D1-1). F2's RTL read 0.4987 in sign-off's bench run.
+     - 0.5 in the testbench's workload run (F6's sign-off), and 0.492 at
+       least on traffic whose insertions lend no read to a drain (Design
+       Review, finding D1-1).
      - open. One testbench case of the drain review depends on the
        configuration transfer's latency and is fragile.
    * - Surviving mutants
-     - Two, with written reasons: the configuration-missing synchronizer's
-       second stage on the falling edge, and the default of
+     - Two in F6's sign-off, with written reasons: the configuration-missing
+       synchronizer's second stage on the falling edge, and the default of
        ``farther_at_n``.
      - kept, no test at the ports
    * - Keep-out in the abstract
