@@ -16,7 +16,10 @@ on a clock of its own. Its behaviour at the ports is given in the Interface
 Specification and its design in the Specification.
 
 The block is signed off on run F6, which is ``make signoff
-SIGNOFF_FLAGS=--record`` from a clean clone of commit ``3f9f098``. F6 holds
+SIGNOFF_FLAGS=--record`` in a clean clone of commit ``3f9f098``. Its stages
+up to detailed routing are those of run F5, a ``make signoff`` of commit
+``fd828a7`` from a clean checkout, since their inputs are unchanged and the
+flow redoes a stage only when the content of its inputs changes. F6 holds
 RTL commit ``ce4dfc8``, the RTL of runs F3 to F5, which carries the changes
 listed in the Specification, section 18. Its sign-off verdict is SIGNOFF PASS
 (section 13), and the hand-off views at hand are built from its final
@@ -34,7 +37,7 @@ Supplies            ``VDD`` and ``VSS``, pins on M7             n/a
 Signal pins         953 on four edges, M4 and M5                F6
 Macros              8 hit banks, 8 stack banks, 1 culling       F6
                     store
-Standard cells      66,514 placed, 7,404 taps                   F6
+Standard cells      66,514 placed                              F6
 Logic cells         48,418, buffers and ties aside              F6
 Power               114.9 mW on the workload at TT              F6
 Static IR drop      0.82% on VDD and 0.81% on VSS, limit 2.5%   F6
