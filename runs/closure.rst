@@ -503,6 +503,40 @@ SS. Its clock pin slew exceeds 60 ps at 13 SRAM clock pins at TT (worst
 register clock pins at TT. The closure target of no clock pin over 60 ps
 at any corner is therefore not met, and stays open.
 
-Left open by this run: the clamp ECO on F6's final database (section 14
-once it exists), the correlation item (global routes 60.5 ps optimistic on
+Left open by this run: the clamp ECO on F6's final database (section 14),
+the correlation item (global routes 60.5 ps optimistic on
 F5's failing paths, correlation K3), and the clock pin slew above.
+
+14. The clamp ECO on F6
+=======================
+
+The ECO stage started on F6's final database within the same ``make
+signoff``, after the base's verdict. The patch added 265 cells and removed
+296, and the stage removed 9,464 fill cells around the changed cells and
+sent 657 nets and the 449 scan enable nets to the router. Before repair,
+the paths through the new cells read -5.60 ps of hold at SS and -25.63 ps
+at FF, on placement estimates for the new nets::
+
+    Startpoint: u_launch.tmax_q[14]_reg
+    Endpoint: u_cull.write_distance_q[14]_reg
+    Corner: fast
+      193.06 ^ u_launch.tmax_q[14]_reg/CLK      (gated launch clock)
+      241.50 v u_cull.write_distance_q[14]_reg/D (through eco_cell_81, eco_cell_82)
+      252.27 ^ u_cull.write_distance_q[14]_reg/CLK
+      -25.63   slack (VIOLATED)
+
+The clamp's new culling update reaches ``write_distance_q`` from
+``tmax_q`` through two gates (48 ps at FF), between a launch clock 59 ps
+earlier than the capture clock. ``repair_timing -hold`` then reported 7
+endpoints, worst -1.39 ps, and inserted no cell (RSZ-0064), and its own
+report after the repair read +11.29 ps at FF, with no cell changed: the
+repair reads the nets that it tried and restored on placement estimates,
+as the post-route stage's second round found (section 13). The ECO's
+hold misses therefore stand unrepaired. The stage's detailed routing
+read 14,493 violations after its first pass (8 minutes at 14 threads,
+mostly shorts and end-of-line keep-outs on M2 to M4) and 11,310 at 30% of
+its second when this record was written. The ECO has no routed result and
+no sign-off verdict yet. The next step is to give the hold misses that
+``repair_timing`` leaves delay cells before their endpoints in
+``flow/eco.tcl``, as ``flow/post_route.tcl`` does, judged on the base's
+parasitics.

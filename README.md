@@ -76,8 +76,13 @@ delivered as `eco/rtl.patch` and `eco/tb.patch`, whose functional sign-off
 Open:
 
 - The clamp ECO's layout. `make signoff` builds it on the base's final
-  database after the base's sign-off. Its layout verdict on F6 is not yet
-  recorded here, and release 1.0 is not marked.
+  database after the base's sign-off. On F6 it added 265 cells and removed
+  296; before repair its new culling update read -25.63 ps of hold at FF
+  (`u_launch.tmax_q[14]` to `u_cull.write_distance_q[14]`, two gates
+  between a launch clock 59 ps early and the capture clock), and
+  `repair_timing -hold` added no cell. Its detailed routing had not ended
+  when these records were written (`runs/closure.rst`, section 14), so
+  `mhc_eco` has no layout verdict, and release 1.0 is not marked.
 - Clock pin slew at the SRAM clock pins. Sign-off judges the 9,065
   register clock pins at TT (52.3 ps, none over 60 ps). The project's
   clock report also reads the SRAM clock pins and the other corners: 13
