@@ -534,9 +534,15 @@ repair reads the nets that it tried and restored on placement estimates,
 as the post-route stage's second round found (section 13). The ECO's
 hold misses therefore stand unrepaired. The stage's detailed routing
 read 14,493 violations after its first pass (8 minutes at 14 threads,
-mostly shorts and end-of-line keep-outs on M2 to M4) and 11,310 at 30% of
-its second when this record was written. The ECO has no routed result and
-no sign-off verdict yet. The next step is to give the hold misses that
-``repair_timing`` leaves delay cells before their endpoints in
-``flow/eco.tcl``, as ``flow/post_route.tcl`` does, judged on the base's
-parasitics.
+mostly shorts and end-of-line keep-outs on M2 to M4), then 1,495, 765, 12
+and 0, and the later ECO stages were running when this record was written,
+so this ECO has no sign-off verdict here.
+
+``flow/eco.tcl`` now gives the hold misses through the new cells that
+``repair_timing`` leaves delay cells before their endpoints, judged on the
+base's parasitics read again, in up to three passes aimed at 5 ps. A run
+of the ECO stage through its global routing on F6's final database, with
+the step aimed at 0 ps, put 27 delay cells before 26 endpoints and read
++1.60 ps at FF and +33.75 ps at SS through the new cells (292 cells added,
+296 removed, 684 nets rerouted). That version has not been routed in
+detail or signed off.
