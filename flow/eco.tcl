@@ -209,56 +209,14 @@ repair_timing -setup -max_iterations 200 -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_passes 4 -max_iterations 100 -verbose
 set_dont_use [get_lib_cells */HB*]
+puts "Patched block after repair, paths through new cells:"
+report_new_cell_paths $report_dir/eco_new_cells_repaired.rpt
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
-
-# Hold misses that the repair leaves get delay cells before their endpoints.
-# On F6's final database repair_timing reported 7 endpoints and inserted
-# nothing, and its own report then read +11.29 ps at FF where the paths
-# through the new cells had read -25.63 ps (u_launch.tmax_q[14] to
-# u_cull.write_distance_q[14], two gates between a launch clock 59 ps early
-# and the capture clock): it reads the nets that it tried and restored on
-# placement estimates. The base's parasitics are read again first, and the
-# paths through the new cells under 5 ps of hold slack are judged on them,
-# with up to three cells before each endpoint. The margin covers the
-# rerouted nets, which are judged on estimates here.
-foreach corner {slow fast} {
-  read_spef -corner $corner $base_dir/6_final_$corner.spef
-}
-set new_cell_pins {}
-foreach inst $new_instances {
-  lappend new_cell_pins [$inst getName]
-}
-set new_cell_pins [get_pins -of_objects [get_cells $new_cell_pins]]
-set hold_delay_cell HB1xp67_ASAP7_75t_L
-set hold_delays 0
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set endpoints {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 5 -through $new_cell_pins \
-                      -group_path_count 1000 -endpoint_path_count 1] {
-    lappend endpoints [get_property $path_end endpoint]
-  }
-  if {![llength $endpoints]} {
-    break
-  }
-  foreach pin $endpoints {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin -location [list $x $y] \
-      -buffer_name eco_hold -net_name eco_hold_net
-    incr hold_delays
-  }
-  puts "Hold pass $pass: [llength $endpoints] endpoints under 5 ps given a delay cell"
-}
-puts "Delay cells before hold endpoints: $hold_delays"
-puts "Patched block after repair, paths through new cells:"
-report_new_cell_paths $report_dir/eco_new_cells_repaired.rpt
 
 # ----------------------------------------------------------------------------
 # Room for the new cells
