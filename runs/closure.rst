@@ -535,14 +535,34 @@ as the post-route stage's second round found (section 13). The ECO's
 hold misses therefore stand unrepaired. The stage's detailed routing
 read 14,493 violations after its first pass (8 minutes at 14 threads,
 mostly shorts and end-of-line keep-outs on M2 to M4), then 1,495, 765, 12
-and 0, and the later ECO stages were running when this record was written,
-so this ECO has no sign-off verdict here.
+and 0. Extracted, the routed ECO read the paths through the new cells
+very differently from the estimates:
 
-``flow/eco.tcl`` now gives the hold misses through the new cells that
-``repair_timing`` leaves delay cells before their endpoints, judged on the
-base's parasitics read again, in up to three passes aimed at 5 ps. A run
-of the ECO stage through its global routing on F6's final database, with
-the step aimed at 0 ps, put 27 delay cells before 26 endpoints and read
-+1.60 ps at FF and +33.75 ps at SS through the new cells (292 cells added,
-296 removed, 684 nets rerouted). That version has not been routed in
-detail or signed off.
+==========================  ======================  ======================
+paths through new cells     before repair           routed, extracted
+                            (estimates)
+==========================  ======================  ======================
+setup at SS                 +236.05 ps              -194.77 ps
+hold at SS                  -5.60 ps                +66.72 ps
+hold at FF                  -25.63 ps               +13.50 ps
+==========================  ======================  ======================
+
+The worst setup path runs from ``u_apb.hits_n_active_q[3]`` through the
+clamp's new culling update to ``u_cull.write_distance_q[26]``, eleven new
+cells among them, with 240 ps of slew at ``eco_cell_154`` (an OAI22x1) and
+243 ps at the base's ``_73780_`` (an AND4x1) that now drives the new cells.
+The patch's cells stand where the ECO stage placed them, in the room
+beside the insertion control, so their nets are long, and the estimates
+before repair missed that. The hold misses of the estimates did not
+survive routing. The later ECO stages and its sign-off were running when
+this record was written, so ``mhc_eco`` has no verdict here; with this
+setup figure it cannot pass.
+
+A hold step for the ECO stage (delay cells before the endpoints that
+``repair_timing`` left, commit ``82963ff``) put 27 delay cells before 26
+endpoints in a run of the stage through its global routing. It was taken
+out again (commit ``b258374`` and its successor), since routed the same
+endpoints met hold and missed setup. The next steps are to place the
+patch's cells beside the cells that they connect to, to judge the new
+paths on the routed ECO, and to repair them there in rounds as the
+post-route stage does.

@@ -77,15 +77,14 @@ Open:
 
 - The clamp ECO's layout. `make signoff` builds it on the base's final
   database after the base's sign-off. On F6 it added 265 cells and removed
-  296; before repair its new culling update read -25.63 ps of hold at FF
-  (`u_launch.tmax_q[14]` to `u_cull.write_distance_q[14]`, two gates
-  between a launch clock 59 ps early and the capture clock), and
-  `repair_timing -hold` added no cell. Its detailed routing ended with no
-  violation, but its sign-off had not run when these records were written
-  (`runs/closure.rst`, section 14), so `mhc_eco` has no layout verdict,
-  and release 1.0 is not marked. The ECO stage now gives those hold
-  misses delay cells (27 cells, +1.60 ps at FF on estimates through its
-  global routing); that version has not been routed or signed off.
+  296 (limit 400) and routed with no violation, but once extracted its new
+  culling update read -194.77 ps of setup at SS
+  (`u_apb.hits_n_active_q[3]` to `u_cull.write_distance_q[26]`), where
+  the estimates before repair had read +236 ps: the patch's cells stand in
+  the room beside the insertion control, far from what they drive. Its
+  sign-off had not run when these records were written
+  (`runs/closure.rst`, section 14), so `mhc_eco` has no verdict, cannot
+  pass as built, and release 1.0 is not marked.
 - Clock pin slew at the SRAM clock pins. Sign-off judges the 9,065
   register clock pins at TT (52.3 ps, none over 60 ps). The project's
   clock report also reads the SRAM clock pins and the other corners: 13
