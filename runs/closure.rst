@@ -548,8 +548,8 @@ hold at FF                  -25.63 ps               +13.50 ps
 ==========================  ======================  ======================
 
 The worst setup path runs from ``u_apb.hits_n_active_q[3]`` through the
-clamp's new culling update to ``u_cull.write_distance_q[26]``, eleven new
-cells among them, with 240 ps of slew at ``eco_cell_154`` (an OAI22x1) and
+clamp's new culling update to ``u_cull.write_distance_q[26]``, through
+eight of the patch's cells, with 240 ps of slew at ``eco_cell_154`` (an OAI22x1) and
 243 ps at the base's ``_73780_`` (an AND4x1) that now drives the new cells.
 The patch's cells stand where the ECO stage placed them, in the room
 beside the insertion control, so their nets are long, and the estimates
@@ -561,7 +561,7 @@ setup figure it cannot pass.
 A hold step for the ECO stage (delay cells before the endpoints that
 ``repair_timing`` left, commit ``82963ff``) put 27 delay cells before 26
 endpoints in a run of the stage through its global routing. It was taken
-out again (commit ``b258374`` and its successor), since routed the same
+out again (commit ``9cc1e34``), since routed the same
 endpoints met hold and missed setup. The next steps are to place the
 patch's cells beside the cells that they connect to, to judge the new
 paths on the routed ECO, and to repair them there in rounds as the
