@@ -83,8 +83,9 @@ Open:
   the estimates before repair had read +236 ps: the patch's cells stand in
   the room beside the insertion control, far from what they drive. Its
   sign-off had not run when these records were written
-  (`runs/closure.rst`, section 14), so `mhc_eco` has no verdict, cannot
-  pass as built, and release 1.0 is not marked.
+  (`runs/closure.rst`, section 14), so `mhc_eco` has no verdict and no
+  rows in `signoff/pending`, cannot pass as built, and release 1.0 is not
+  marked.
 - Clock pin slew at the SRAM clock pins. Sign-off judges the 9,065
   register clock pins at TT (52.3 ps, none over 60 ps). The project's
   clock report also reads the SRAM clock pins and the other corners: 13
