@@ -554,9 +554,31 @@ eight of the patch's cells, with 240 ps of slew at ``eco_cell_154`` (an OAI22x1)
 The patch's cells stand where the ECO stage placed them, in the room
 beside the insertion control, so their nets are long, and the estimates
 before repair missed that. The hold misses of the estimates did not
-survive routing. The later ECO stages and its sign-off were running when
-this record was written, so ``mhc_eco`` has no verdict here; with this
-setup figure it cannot pass.
+survive routing. ``make signoff`` then finished the ECO, streamed its GDS,
+wrote its views (the view check passed), counted 265 cells added, moved
+or resized against the limit of 400, and passed the SLVT share (1.5%).
+Sign-off of ``mhc_eco`` was still running when this record was written.
+The checks that had ended were these:
+
+==============  ==========================================================
+check           result on ``mhc_eco``
+==============  ==========================================================
+frozen          pass, 5 of 5
+bench, design,  pass (16 bench runs on the patched RTL)
+coverage
+equiv, lvs      pass
+slack           fail: setup -194.77 ps at SS, 197 of 20,417 endpoints,
+                7.55 ns in all; every other item passes
+electrical      fail: 160 slew pins over 320 ps at SS (worst
+                ``eco_cell_16/A1``, 517.9 ps), 85 at TT, 31 at FF; four
+                APB address ports (``apb_paddr[2]``, ``[3]``, ``[10]``,
+                ``[11]``) meet the patch's logic with no buffer between
+placement,      pass
+grid, corners
+==============  ==========================================================
+
+So ``mhc_eco`` cannot pass as built; its misses are not in
+``signoff/pending``, since its verdict had not been reached.
 
 A hold step for the ECO stage (delay cells before the endpoints that
 ``repair_timing`` left, commit ``82963ff``) put 27 delay cells before 26

@@ -82,10 +82,13 @@ Open:
   (`u_apb.hits_n_active_q[3]` to `u_cull.write_distance_q[26]`), where
   the estimates before repair had read +236 ps: the patch's cells stand in
   the room beside the insertion control, far from what they drive. Its
-  sign-off had not run when these records were written
-  (`runs/closure.rst`, section 14), so `mhc_eco` has no verdict and no
-  rows in `signoff/pending`, cannot pass as built, and release 1.0 is not
-  marked.
+  sign-off was still running when these records were written: frozen,
+  bench, equivalence and LVS pass; slack fails (setup -194.77 ps, 197
+  endpoints) and electrical fails (160 slew pins at SS on the patch's
+  cells, and four APB address ports that reach its logic unbuffered)
+  (`runs/closure.rst`, section 14). `mhc_eco` therefore has no verdict
+  here and no rows in `signoff/pending`, cannot pass as built, and
+  release 1.0 is not marked.
 - Clock pin slew at the SRAM clock pins. Sign-off judges the 9,065
   register clock pins at TT (52.3 ps, none over 60 ps). The project's
   clock report also reads the SRAM clock pins and the other corners: 13
