@@ -33,7 +33,7 @@ ECO_LIBERTY := $(foreach flavour,LVT RVT SLVT,\
 # the RTL but driven by the chains in the database.
 ECO_DIFF_ARGS := --liberty $(ECO_LIBERTY) --hold scan_en=0 --inserted 'scan_out*'
 
-.PHONY: eco eco-rtl eco-synth eco-diff eco-apply eco-route eco-finish eco-gds eco-count eco-check
+.PHONY: eco eco-rtl eco-synth eco-diff eco-apply eco-route eco-repair eco-finish eco-gds eco-count eco-check
 
 eco: eco-count eco-check
 
@@ -86,12 +86,22 @@ $(ECO_DIR)/5_3_eco_global.odb: $(ECO_DIR)/eco_patch.tcl $(BASE_DIR)/6_final.odb 
 	@test -f $@ || { echo "flow/eco.tcl wrote no $@"; exit 1; }
 
 # The router starts only with enough memory free, and fails otherwise
-eco-route: $(ECO_DIR)/5_3_post_route.odb
+eco-route: $(ECO_DIR)/5_3_eco_route.odb
 
-$(ECO_DIR)/5_3_post_route.odb: $(ECO_DIR)/5_3_eco_global.odb flow/eco_route.tcl flow/extract.tcl flow/reroute.tcl
+$(ECO_DIR)/5_3_eco_route.odb: $(ECO_DIR)/5_3_eco_global.odb flow/eco_route.tcl flow/extract.tcl flow/reroute.tcl
 	@rm -f $@
 	set -o pipefail; $(ECO_ENV) $(ECO_ROAD) -threads $(ECO_ROUTE_THREADS) flow/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/eco_route.log
 	@test -f $@ || { echo "flow/eco_route.tcl wrote no $@"; exit 1; }
+
+# Repair of the routed ECO in rounds, with the post-route repair's
+# procedures, which eco_repair.tcl reads from post_route.tcl. Its rounds
+# route, so they run alone on the machine with the router's thread count.
+eco-repair: $(ECO_DIR)/5_3_post_route.odb
+
+$(ECO_DIR)/5_3_post_route.odb: $(ECO_DIR)/5_3_eco_route.odb flow/eco_repair.tcl flow/post_route.tcl flow/extract.tcl flow/reroute.tcl
+	@rm -f $@
+	set -o pipefail; $(ECO_ENV) $(ECO_ROAD) -threads $(ECO_ROUTE_THREADS) flow/eco_repair.tcl 2>&1 | tee $(ECO_LOGS)/eco_repair.log
+	@test -f $@ || { echo "flow/eco_repair.tcl wrote no $@"; exit 1; }
 
 eco-finish: $(ECO_DIR)/6_final.odb
 

@@ -16,6 +16,8 @@ set base_dir $::env(BASE_DIR)
 read_db $base_dir/6_final.odb
 read_timing_views
 set_dont_use $dont_use_cells
+# Registers keep their drive strength, as in the post-route repair
+set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_* */DFFHQNx2_* */DFFHQNx3_*}]
 set_parasitic_estimates
 source $build_dir/eco_patch.tcl
 
@@ -126,6 +128,57 @@ foreach rewire $eco_port_rewires {
   dict set touched_nets $net_name 1
 }
 
+# The patch names a port's net where the synthesized netlist reads the port
+# directly, but in the database every input port drives one buffer that
+# feeds the logic. New loads on a port's net move behind that buffer: on
+# F6's ECO the new read-data logic read apb_paddr[2], [3], [10] and [11]
+# straight from the ports, which sign-off's port buffer check failed.
+proc port_buffer_output {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend buffers [$output getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+set port_loads_moved 0
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set input_port 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set input_port 1
+    }
+  }
+  if {!$input_port} {
+    continue
+  }
+  set buffers [port_buffer_output $net]
+  if {[llength $buffers] != 1} {
+    error "input port net $name has [llength $buffers] port buffers, not one"
+  }
+  set buffered [lindex $buffers 0]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $buffered
+    dict set touched_nets [$buffered getName] 1
+    incr port_loads_moved
+  }
+}
+puts "Loads on input ports' nets moved behind the port buffer: $port_loads_moved"
+
 # Dead cells go with every net that they leave without pins
 foreach name $eco_dead_cells {
   set inst [find_instance $name]
@@ -162,6 +215,26 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $base_dir/6_final_$corner.spef
 }
+# The base's parasitics are read by net name, so a touched net would keep
+# the wires of its base version and a new net would have none: F6's ECO
+# read +236 ps of setup through the new cells before repair, every new net
+# at its pins' capacitance alone, and -194.77 ps once routed and extracted.
+# Touched and new nets are therefore estimated from placement again.
+set estimated 0
+foreach name [dict keys $touched_nets] {
+  set db_net [$block findNet $name]
+  if {$db_net eq "NULL" || [$db_net isSpecial]} {
+    continue
+  }
+  set net [get_nets -quiet $name]
+  if {[llength $net] != 1} {
+    error "touched net $name not found in the timing graph"
+  }
+  est::estimate_parasitic_net $net
+  incr estimated
+}
+sta::delays_invalid
+puts "Touched nets estimated from placement: $estimated"
 set ::clock_tree_built 1
 read_constraints
 
@@ -188,9 +261,23 @@ proc report_new_cell_paths {file_name} {
 puts "Patched block before repair, paths through new cells:"
 report_new_cell_paths $report_dir/eco_new_cells_placed.rpt
 
+# Repair may change the new cells, the cells whose pins the patch moved and
+# the drivers of touched nets: on F6's ECO the worst routed path lost 158 ps
+# in a base AND4x1 that the patch had given 24 loads.
 set rewired_cells {}
 foreach rewire $eco_rewires {
   dict set rewired_cells [lindex $rewire 0] 1
+}
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [$net getSigType] ne "CLOCK"} {
+      dict set rewired_cells [[$iterm getInst] getName] 1
+    }
+  }
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -204,8 +291,11 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-repair_design
-repair_timing -setup -max_iterations 200 -verbose
+# Setup is repaired with a margin of 30 ps, as in the post-route repair,
+# since the touched nets are judged on placement estimates here; the routed
+# ECO is judged and repaired again by eco_repair.tcl.
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 30 -max_iterations 400 -skip_pin_swap -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_passes 4 -max_iterations 100 -verbose
 set_dont_use [get_lib_cells */HB*]
@@ -379,6 +469,30 @@ foreach name [dict keys $touched_nets] {
     lappend reroute $net
   }
 }
+# The routed ECO's repair (eco_repair.tcl) is held to the same scope: the
+# cells that are new or changed here, the cells whose pins the patch moved,
+# the drivers of touched nets, and the touched nets.
+set scope_cells [dict keys $rewired_cells]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[is_physical $inst]} {
+    continue
+  }
+  if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne
+      [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
+    lappend scope_cells $name
+  }
+}
+set scope_nets {}
+foreach net $reroute {
+  lappend scope_nets [$net getName]
+}
+set channel [open $build_dir/eco_scope.tcl w]
+puts $channel "# Generated by flow/eco.tcl: what the ECO's repair may change"
+puts $channel "set eco_scope_cells [list [lsort -unique $scope_cells]]"
+puts $channel "set eco_scope_nets [list [lsort -unique $scope_nets]]"
+close $channel
+
 set lines [list \
   "cells added           $added" \
   "cells changed         $changed" \

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_route.tcl  Detailed routing, fill and timing of the ECO
+# eco_route.tcl  Detailed routing and timing of the ECO
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -92,20 +92,11 @@ for {set attempt 1} {1} {incr attempt} {
 set violations [drt::detailed_route_num_drvs]
 restore_clock_rules $lifted_rules
 
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# The new fill takes a prefix of its own, so that no name of the base's fill
-# is taken again.
-set fill_cells {}
-foreach flavour $vt_flavours {
-  lappend fill_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
-}
-filler_placement -prefix ECO_FILLER_ $fill_cells
-check_placement -verbose
+# The database is written without new fill: the routed repair
+# (eco_repair.tcl) legalizes its cells in the room that the patch left, and
+# fills the block at its end.
 global_connect
-write_db $build_dir/5_3_post_route.odb
+write_db $build_dir/5_3_eco_route.odb
 
 # ----------------------------------------------------------------------------
 # Timing of the routed patch
@@ -114,7 +105,7 @@ write_db $build_dir/5_3_post_route.odb
 # Extraction drops the router's patches from the wires in memory, so it runs
 # in a child session on the database as written.
 set spef $build_dir/eco_extracted.spef
-set ::env(EXTRACT_DB)   $build_dir/5_3_post_route.odb
+set ::env(EXTRACT_DB)   $build_dir/5_3_eco_route.odb
 set ::env(EXTRACT_SPEF) $spef
 exec openroad -no_init -no_splash -threads 1 -exit \
   [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
