@@ -262,8 +262,10 @@ puts "Patched block before repair, paths through new cells:"
 report_new_cell_paths $report_dir/eco_new_cells_placed.rpt
 
 # Repair may change the new cells, the cells whose pins the patch moved and
-# the drivers of touched nets: on F6's ECO the worst routed path lost 158 ps
-# in a base AND4x1 that the patch had given 24 loads.
+# the other cells on touched nets: on F6's ECO the worst routed path lost
+# 158 ps in a base AND4x1 that the patch had given 24 loads. The loads are
+# included since the repair cannot buffer a net in front of a dont-touch
+# load (RSZ-3006).
 set rewired_cells {}
 foreach rewire $eco_rewires {
   dict set rewired_cells [lindex $rewire 0] 1
@@ -274,7 +276,7 @@ foreach name [dict keys $touched_nets] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK"} {
       dict set rewired_cells [[$iterm getInst] getName] 1
     }
   }
@@ -471,7 +473,7 @@ foreach name [dict keys $touched_nets] {
 }
 # The routed ECO's repair (eco_repair.tcl) is held to the same scope: the
 # cells that are new or changed here, the cells whose pins the patch moved,
-# the drivers of touched nets, and the touched nets.
+# the other cells on touched nets, and the touched nets.
 set scope_cells [dict keys $rewired_cells]
 foreach inst [$block getInsts] {
   set name [$inst getName]

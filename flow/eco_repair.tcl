@@ -9,8 +9,8 @@
 # and -194.77 ps routed and extracted, with 160 pins over the slew limit.
 # This stage extracts the routed ECO, repairs slew, setup and hold inside
 # the ECO's scope (eco_scope.tcl, written by eco.tcl: new and changed cells,
-# cells whose pins the patch moved, drivers of touched nets, and the
-# touched nets), legalizes only what it added or resized, and reroutes the
+# cells whose pins the patch moved, the other cells on touched nets, and
+# the touched nets), legalizes only what it added or resized, and reroutes the
 # nets that changed, in rounds, each in a session of its own, as the
 # post-route repair does for the base. At its end the block is filled.
 #
@@ -159,9 +159,20 @@ set scope_cells {}
 foreach name $eco_scope_cells {
   dict set scope_cells $name 1
 }
+# The cells on scope nets are in the scope too, since the repair cannot
+# buffer a net in front of a dont-touch load (RSZ-3006)
 set scope_nets {}
 foreach name $eco_scope_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
   dict set scope_nets $name 1
+  if {[$net getSigType] ne "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      dict set scope_cells [[$iterm getInst] getName] 1
+    }
+  }
 }
 set kept_cells 0
 foreach inst [$block getInsts] {
