@@ -111,6 +111,23 @@ proc is_physical {inst} {
   expr {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP ENDCAP CORE_ANTENNACELL}}
 }
 
+# In a repair round every filler goes, so that the cells that the repair
+# adds are legalized beside the wires that they drive; the final session
+# fills the block again. The fillers go before the parasitics are
+# estimated and read: removed after, their supply pins left the estimator
+# with nets to update, and repair_design stopped with EST-0104
+# (inconsistent parasitics state) on the first try of this stage.
+if {$round ne "final"} {
+  set fillers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      odb::dbInst_destroy $inst
+      incr fillers
+    }
+  }
+  puts "Fillers removed for the repair: $fillers"
+}
+
 set title "Routed ECO before round $round"
 if {$round eq "final"} {
   set title "Routed ECO after the last round"
@@ -142,17 +159,6 @@ if {$setup >= 0 && $hold >= 0 && ![llength $slew_pins]} {
   exit
 }
 append_report $changes_report [list "round $round" $judged]
-
-# Every filler goes, so that the cells that the repair adds are legalized
-# beside the wires that they drive; the final session fills the block again.
-set fillers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    odb::dbInst_destroy $inst
-    incr fillers
-  }
-}
-puts "Fillers removed for the repair: $fillers"
 
 # Everything outside the scope is kept from the repair commands
 set scope_cells {}
