@@ -1,7 +1,10 @@
 # ============================================================================
 # layout_picture.py  PNG of a database, cells coloured by unit
 # ============================================================================
-# Run as: openroad -python scripts/layout_picture.py DATABASE PICTURE
+# Run as: openroad -python scripts/layout_picture.py DATABASE PICTURE [BASE]
+# With BASE, a database that DATABASE was changed from (an ECO's base),
+# cells that BASE lacks or whose master changed are drawn in magenta, grown
+# by half a micron so that they show, and every other cell in dark grey.
 
 import struct
 import sys
@@ -31,9 +34,18 @@ BACKGROUND   = (24, 24, 24)
 HARD_BLOCK   = (20, 60, 20)
 SOFT_BLOCK   = (70, 70, 140)
 PIN          = (255, 255, 255)
+BASE_CELL    = (90, 90, 90)
+CHANGED_CELL = (255, 60, 255)
 
 
-def main(database_path, picture_path):
+def cell_masters(database_path):
+    database = odb.read_db(odb.dbDatabase.create(), database_path)
+    return {instance.getName(): instance.getMaster().getName()
+            for instance in database.getChip().getBlock().getInsts()}
+
+
+def main(database_path, picture_path, base_path=None):
+    base = cell_masters(base_path) if base_path else None
     database = odb.read_db(odb.dbDatabase.create(), database_path)
     block = database.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
@@ -67,6 +79,10 @@ def main(database_path, picture_path):
             continue
         if master.getType() in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER"):
             continue
+        if base is not None:
+            changed = base.get(instance.getName()) != master.getName()
+            fill(instance.getBBox(), CHANGED_CELL if changed else BASE_CELL, grow=dbu // 2 if changed else 0)
+            continue
         name = instance.getName().replace("\\", "")
         if name.startswith(CLOCK_PREFIXES):
             fill(instance.getBBox(), CLOCK_CELL)
@@ -94,6 +110,6 @@ def main(database_path, picture_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: openroad -python scripts/layout_picture.py DATABASE PICTURE")
-    main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: openroad -python scripts/layout_picture.py DATABASE PICTURE [BASE]")
+    main(*sys.argv[1:])
