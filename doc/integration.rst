@@ -23,7 +23,11 @@ flow redoes a stage only when the content of its inputs changes. F6 holds
 RTL commit ``ce4dfc8``, the RTL of runs F3 to F5, which carries the changes
 listed in the Specification, section 18. Its sign-off verdict is SIGNOFF PASS
 (section 13), and the hand-off views at hand are built from its final
-database. Every figure in these notes names the run that made it.
+database. Run F7, ``make signoff SIGNOFF_FLAGS=--record`` at commit
+``23153ed`` in the same clone, signed F6's database off again and built the
+clamp stepping as a functional ECO on it, with SIGNOFF PASS on both
+(section 13.2); release 1.0 is that commit. Every figure in these notes
+names the run that made it.
 
 The main figures are listed below.
 
@@ -269,7 +273,7 @@ The worst pin is an SRAM clock pin at every corner, at SS
 the 9,065 register clock pins at TT. There the worst is 52.3 ps
 (``u_status.g_slot[185].state_q[0]_reg/CLK``) with no pin over 60 ps, so its
 check passes. The report's limit is not met at SS and TT, and this stays open
-(section 13.3).
+(section 13.4).
 
 5.4 Crossings
 -------------
@@ -471,7 +475,8 @@ frozen sources with ``eco/rtl.patch`` applied, and ``eco/tb.patch`` adapts the
 testbench. Its layout is a functional ECO on the base's signed-off database,
 with the macros, clock tree, power grid, ports, pin order and outline frozen
 and at most 400 cells added or moved (Opaque Clamp ECO, sections 1 and 2).
-``make signoff`` builds it on F6's final database after the base's sign-off.
+``make signoff`` builds it on the base's final database after the base's
+sign-off; run F7 built it on F6's.
 Software tells the steppings apart by bits 7:0 of ``ID``. The differences are
 listed below (Interface Specification, section 10).
 
@@ -499,10 +504,18 @@ listed below (Interface Specification, section 10).
    * - Flops, scan chains and clock leaves
      - as built
      - unchanged, since the clamp adds no flop
+   * - Cells
+     - 66,514 placed
+     - 66,533 placed: 315 added, 296 removed, 5 moved and 35 resized by
+       the ECO (F7)
+   * - Timing
+     - setup +3.2 ps at SS, hold +7.7 ps at FF (F6)
+     - setup +6.9 ps at SS, hold +8.7 ps at FF (F7)
    * - State
-     - signed off on F6 (SIGNOFF PASS), views built from F6's final database
-     - function checks pass (12 bench runs, coverage 100%, mutants 29 of 30
-       and 19 of 20), no layout verdict in these notes
+     - signed off on F6 (SIGNOFF PASS), again in F7; views built from F6's
+       final database
+     - signed off in F7 (SIGNOFF PASS); views built from F7's ECO database
+       in ``build/mhc_eco``, under the same names
 
 12. Hand-off Views
 ==================
@@ -558,7 +571,7 @@ constraints of each mode.
 
 F6 is the first run to reach SIGNOFF PASS on ``mhc``. Its sign-off passed 28
 checks. Six were not applicable: frozen (the base freezes nothing), antenna
-(section 13.2), rebuilt (no rebuilt view is listed), levels (the block is
+(section 13.3), rebuilt (no rebuilt view is listed), levels (the block is
 flat), faults (none is listed) and record, since the run was a recording run
 that wrote its 16 figures to ``runs/signoff.csv``. The project's own checks
 passed on F6 before it: the scan shift simulation through all nine chains,
@@ -597,7 +610,26 @@ Coverage and mutants                 100% of lines and branches, 29 of 30 and
 Die area                             48,675 um2, goal at most 48,700 um2
 ===================================  ========================================
 
-13.2 Not checked
+13.2 Clamp stepping
+-------------------
+
+Run F7 reached SIGNOFF PASS on ``mhc_eco``, the clamp stepping's ECO on F6's
+final database: 29 checks passed, and antenna, rebuilt, levels, faults and
+record were not applicable. Its frozen check passed on ports, pins, pin
+order, outline and clock tree, and its goals on cells added (315) and moved
+(5) against 400 each. The project's count (``scripts/eco_count.py``) gives
+355 cells added, moved or resized. The project's checks passed on it: the
+ECO netlist's 41 changed endpoints proved equal to the patched synthesis,
+the scan shift through all nine chains of the ECO netlist, the four-state
+simulation of the patched RTL and the SLVT share. Its figures are setup
++6.9 ps at SS (``u_stack.push_stage_active_q``, a base path; the clamp's
+culling update ``u_cull.write_distance_q[13]`` has +7.4 ps), +154.1 ps at
+TT and +216.5 ps at FF, hold +8.7 ps at FF, +17.6 ps at TT and +21.9 ps at
+SS, port skew 34.8 ps at FF, no slew or capacitance pin over (worst 312.8
+ps and 19.4 fF), 852,810 um of wire, 114.8 mW and 0.82% of IR drop. The
+same limits of section 13.3 apply to it.
+
+13.3 Not checked
 ----------------
 
 The kit has no antenna rules, so antennas were not checked. The DRC deck ran
@@ -610,7 +642,7 @@ shift simulation covers the chains instead. The crossing check searched the
 functional mode only. Fanout is limited neither by the Liberty views nor by
 the constraints, so it was not checked.
 
-13.3 Open items
+13.4 Open items
 ---------------
 
 The open items are listed below.
@@ -630,10 +662,11 @@ The open items are listed below.
        at TT only (worst 52.3 ps, none over) and passes.
      - open. The clock report's target of no clock pin over 60 ps at any
        corner is not met.
-   * - Clamp stepping layout
-     - ``mhc_eco`` has no layout verdict in these notes. It is built on
-       F6's final database, and its results will be given in the README and
-       in the closure run record once they exist.
+   * - Rebuild from an empty folder
+     - F7 kept the stages whose inputs had not changed (the base's from F6
+       and F5, the ECO's placement and routing from runs at ``f31b2aa``
+       with the same inputs); release 1.0 has not been built from an empty
+       build folder.
      - open
    * - SRAM views
      - The macros have typical-only Liberty views (section 10), so F6's

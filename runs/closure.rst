@@ -588,3 +588,142 @@ endpoints met hold and missed setup. The next steps are to place the
 patch's cells beside the cells that they connect to, to judge the new
 paths on the routed ECO, and to repair them there in rounds as the
 post-route stage does.
+
+
+15. Run F7: the clamp ECO repaired on its routed database
+=========================================================
+
+F7 is ``make signoff SIGNOFF_FLAGS=--record`` in the clean clone that ran
+F6, checked out at commit ``23153ed``. The base's stages were kept by
+their content stamps (their inputs are those of F6, and F5's up to
+detailed routing), and the base's sign-off ran again: SIGNOFF PASS on
+``mhc`` with F6's figures. The ECO's synthesis and patch were F6's (inputs
+unchanged); its placement stage and its detailed routing had run in the
+same folder as make targets at ``f31b2aa``, whose inputs to them equal
+``23153ed``'s, and ``make signoff`` found them current. The routed repair,
+the finish, the views, the project's checks and the sign-off of
+``mhc_eco`` ran inside ``make signoff``. Verdict: SIGNOFF PASS on
+``mhc_eco`` (29 passed; not applicable: antenna, rebuilt, levels, faults,
+record), and ``runs/signoff.csv`` renewed for both revisions.
+
+15.1 Why F6's ECO missed by 195 ps
+----------------------------------
+
+The ECO stage (``flow/eco.tcl``) reads the base's extracted parasitics
+by net name. A touched net kept the parasitics of its base version, a
+new net had none, and the paths through the patch were judged at their
+pin capacitance alone: +236 ps before repair, -194.77 ps once routed and
+extracted. The repair therefore did nothing on those paths. The fix
+re-estimates every touched and new net from placement after the base's
+parasitics are read (661 nets). On the same patch the paths through the
+new cells then read -127.24 ps at SS before repair, where F6's routed
+result read -194.77 ps. Three further changes:
+
+- The repair's scope takes every cell on a touched net, drivers and loads,
+  besides the new cells and the cells whose pins the patch moved; F6's
+  worst routed path lost 158 ps in a base AND4x1 (``_73780_``) that the
+  patch had given 24 loads. The first try with drivers alone stopped with
+  RSZ-3006, since the repair cannot buffer a net in front of a dont-touch
+  load.
+- New loads on an input port's net move behind the port's buffer. The
+  synthesized netlist reads the port; the database has a buffer behind
+  every input port. Four loads moved (``apb_paddr[2]``, ``[3]``, ``[10]``,
+  ``[11]``, which F6's sign-off had failed).
+- The routed ECO is judged and repaired in rounds (``flow/eco_repair.tcl``,
+  ``make eco-repair``), with the post-route stage's procedures read from
+  ``flow/post_route.tcl`` up to its Rounds section (that script is an
+  input of the signed-off base and stays as it is). Everything outside the
+  ECO's scope is dont-touch for the repair commands; later rounds swap to
+  SLVT only cells inside the scope. Every filler is removed before a repair
+  round and the final session fills the block with fill of its own prefix.
+
+15.2 The stages
+---------------
+
+==================================  ==========  ==========  =================
+step (SS setup unless stated)       setup (ps)  hold (ps)   changes
+==================================  ==========  ==========  =================
+placement estimates, before repair  -127.24     +25.30 FF   306 cells added,
+                                                            18 changed
+placement estimates, after repair   +31.00      +25.30 FF   (margin 30 ps)
+routed and extracted                -85.19      +7.81 FF    38 slew pins
+repair round 1, routed              -13.46      +7.81 FF    9 buffers, 27
+                                                            resized, 33 nets
+repair round 2 (Vt swaps only)      +6.85       +7.81 FF    22 cells SLVT
+round 3 (judged clean), final       +6.85       +7.81 FF    0 slew pins
+sign-off of ``mhc_eco``             +6.85       +8.75 FF    SIGNOFF PASS
+==================================  ==========  ==========  =================
+
+Hold figures before routing are those of the paths through the new cells;
+from routing on they are the whole block's (``u_drain.out_beat_q[2]``,
+a base path). The ECO stage's repair inserted 33 buffers in 10 nets for
+slew and resized 24 cells (19 Vt swaps) and 8 buffers for setup, and
+legalized the patch's cells with the rest locked (largest move 41.5 um,
+total 1,187 um). Its detailed routing read 13,790 violations after the
+first pass and 0 after the tenth (21.5 minutes at 14 threads, peak
+31.1 GB). Extracted, the worst path ran from ``u_insert.compare_count_q[2]``
+to ``u_cull.match_write_q`` through ``eco_cell_24`` (an AO21x1 in SLVT
+driving 23.9 fF with 266 ps of slew). Round 1 repaired on the extracted
+block with the changed nets on placement estimates (+6.66 ps there, with
+a 30 ps margin) and routed its 33 changed nets and the 449 scan enable
+nets (4,977 violations after the first pass, 0 after the eighth). Round
+1 left two endpoints under 0 ps, ``u_cull.write_distance_q[28]``
+(-13.46 ps) and ``[6]`` (-6.74 ps), on long nets from the patch's
+``eco_cell_167`` to ``eco_cell_168`` (17.9 fF) and from ``eco_cell_169``
+to the register (13.1 fF). Round 2 made 22 cells of those paths inside
+the scope SLVT, which changes no wire, and round 3 judged the block clean.
+Its first try had stopped with ODB-0368, since the post-route stage's Vt
+swap also took a dont-touch base buffer on the path; the ECO's copy of
+that procedure skips cells outside the scope.
+
+15.3 Sign-off of ``mhc_eco``
+----------------------------
+
+=====================  ======================================================
+figure                 F7 ``mhc_eco`` (F7 ``mhc`` in brackets)
+=====================  ======================================================
+setup, SS / TT / FF    +6.85 / +154.1 / +216.5 ps (+3.22 / +156.2 / +215.4)
+hold, FF / TT / SS     +8.75 / +17.55 / +21.9 ps (+7.73 / +17.55 / +21.3)
+shift mode, SS setup   +386.6 ps (+386.3)
+port skew, clock slew  34.8 ps, 52.3 ps at TT (34.6, 52.3)
+cells (eco_count)      315 added, 296 removed, 5 moved, 35 resized:
+                       355 against the limit of 400; fill 551,725 removed
+                       and 551,561 placed again
+sign-off's figures     cells_added 315, cells_moved 5, cells_resized 40,
+                       nets_rerouted 1,523 (goals of at most 400 pass)
+wire                   852,810 um (842,694)
+power, IR drop         114.8 mW (114.9), 0.82%
+equivalence            eco_diff check: 41 changed endpoints proved equal
+                       over 481 cut points; sign-off's equiv passes
+scan shift, four-state 9,053 flops traced in 9 chains; 11 of 11 outputs
+                       known
+frozen                 5 of 5 (ports, pins, pin order, outline, clock tree)
+=====================  ======================================================
+
+The project's clock report on the ECO reads what it read on the base
+(register spread 61.9 ps at SS, port-register spread within sign-off's
+limit), with 874 clock pins over 60 ps of slew at SS where the base had
+854; the ECO changed no clock cell or clock net, so the difference comes
+from the coupling of rerouted neighbours, and the clock pin slew item
+stays open as for the base.
+
+15.4 Weaknesses found
+---------------------
+
+- ``flow/post_route.tcl`` names the registers' larger sizes as dont-use
+  before its session has read the libraries, so the line matches nothing
+  (STA-0353 at the start of every round) and the base's post-route repair
+  was free to resize registers. The base passes as built; the line is
+  left as it is until the base is rebuilt, since the script is an input of
+  the signed-off base. ``flow/eco.tcl`` and ``flow/eco_repair.tcl`` set
+  it after the libraries.
+- ``flow/eco_repair.tcl`` holds its own copy of the post-route stage's Vt
+  swap procedure, with the scope test added (``duplicates`` lists the
+  pair). The two are to become one procedure with a filter when the base
+  is next rebuilt.
+- Fill is removed and placed again across the whole die in the ECO, so
+  the fill cells' names differ from the base's everywhere; no limit counts
+  fill.
+- ``eco_diff.py`` resynthesizes the changed cones, so the ECO adds 315
+  cells where the change itself is about 41 (``eco/README.rst``, section
+  2.3); 355 of the 400 are used.

@@ -64,6 +64,12 @@ F5     global route, repaired        ce4dfc8     +20.89     0.0         -3.21   
 F5     detailed route, extracted     ce4dfc8     -46.77     -187.9      0.00        n/a       0      n/m
 F6     sign-off, try 2               ce4dfc8     +5.20      0.0         -1.25       n/a       0      n/m
 F6     sign-off, try 4               ce4dfc8     +3.22      0.0         +7.73       n/a       0      n/m
+F7     sign-off of mhc               ce4dfc8     +3.22      0.0         +7.73       n/a       0      n/m
+F7E    ECO placed, before repair     ce4dfc8+p   -127.24    n/r         +25.30      not run   n/r    n/m
+F7E    ECO placed, repaired          ce4dfc8+p   +31.00     n/r         +25.30      n/r       n/r    n/m
+F7E    ECO routed, extracted         ce4dfc8+p   -85.19     -627.4      +7.81       n/a       0      n/m
+F7E    ECO repair round 1, routed    ce4dfc8+p   -13.46     -20.2       +7.81       n/a       0      n/m
+F7E    sign-off of mhc_eco           ce4dfc8+p   +6.85      0.0         +8.75       n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and
@@ -71,7 +77,13 @@ Area is the design area reported by the stage (standard cells, taps and
 repair; its overflow was read there. E3's DRC figure is the router's
 violation count when the run was stopped. T7's hold figure is the worst
 hold slack when its hold repair was stopped, not a result of repair. P1 and P2 ran on intermediate RTL between the commits named, so
-their RTL column gives the nearest earlier commit.
+their RTL column gives the nearest earlier commit. F7 is ``make signoff
+SIGNOFF_FLAGS=--record`` at ``23153ed`` in F6's clone (``closure.rst``,
+section 15): SIGNOFF PASS on ``mhc`` and on ``mhc_eco``. Its rows F7E are the
+clamp ECO on F6's final database (RTL ``ce4dfc8`` with ``eco/rtl.patch``,
+written ``ce4dfc8+p``); before routing their figures are those of the paths
+through the new cells on placement estimates, hold at FF, and from routing on
+the whole block's.
 
 2. Records
 ==========
@@ -83,8 +95,9 @@ their RTL column gives the nearest earlier commit.
   through routing, GDS and the full sign-off.
 - ``correlation.rst``: F2's estimates against its extraction, and the causes.
 - ``clock_tree.rst``: the clock tree trials T1 to T8 and F3's tree.
-- ``closure.rst``: runs F3 to F6, with the RTL and flow changes after F2; F6
-  is the first run signed off with SIGNOFF PASS.
+- ``closure.rst``: runs F3 to F7, with the RTL and flow changes after F2; F6
+  is the first run signed off with SIGNOFF PASS, and F7 signs off the clamp
+  ECO as well (sections 14 and 15).
 - ``eco_trial.rst``: the functional ECO's scripts on a toy change (X1).
 - ``rebuild.rst``: the rebuild F2 by ``make signoff`` from a clean checkout,
   and the ECO stage's trials E1 and E2 on the routed databases of F1 and F2.

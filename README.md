@@ -14,45 +14,57 @@ The picture is the final database of run F6 (`runs/closure.rst`, section
 13), drawn by `scripts/layout_picture.py`: hit banks above, stack banks
 below, the culling store at the east end of the stack row, the northeast
 keep-out in dark green, and the clock tree's buffers in white.
-`runs/mhc_place.png` shows run F3 after its clock tree, and
-`runs/mhc_route_f4.png` run F4 after detailed routing.
+`runs/mhc_eco_route.png` shows the clamp ECO of run F7 against that base,
+its new and changed cells in magenta; `runs/mhc_place.png` shows run F3
+after its clock tree, and `runs/mhc_route_f4.png` run F4 after detailed
+routing.
 
-The block `mhc` is signed off. Run F6, `make signoff SIGNOFF_FLAGS=--record`
-in a clean clone of commit `3f9f098` (RTL `ce4dfc8`), ended with SIGNOFF
-PASS on `mhc`: 28 checks passed, none pending, with the project's own
-checks passing (scan shift, four-state, SLVT share, floorplan and scan
-targets, clock tree report). Its figures are those of the table below and
-of `runs/signoff.csv`. The clamp ECO (`mhc_eco`) on F6's final database
-and release 1.0 are covered under "What is closed and what is open".
+**Release 1.0** is the design and flow of commit `23153ed`, signed off on
+both revisions by run F7, with the records of the commits after it (which
+touch only `runs/`, `doc/`, `eco/README.rst`, this file and the layout
+picture script). Run F7, `make signoff SIGNOFF_FLAGS=--record` at
+`23153ed` (RTL `ce4dfc8`, clamp stepping by `eco/rtl.patch`), ended with
+SIGNOFF PASS on `mhc` (28 checks passed, none pending) and SIGNOFF PASS on
+`mhc_eco`, the opaque-clamp ECO on `mhc`'s final routed database (29
+passed, none pending), with the project's own checks passing on both
+(scan shift, four-state, SLVT share, floorplan and scan targets, clock tree
+report, ECO cell count and equivalence). `signoff/pending` is empty and
+`runs/signoff.csv` carries F7's figures for both. F7 ran in the clean
+clone of F6 and kept, by their content stamps, the stages whose inputs
+had not changed: the base's stages are F6's (and F5's up to detailed
+routing, F5 being a clean-checkout `make signoff`), so the release was not
+rebuilt from an empty build folder; see "What is closed and what is
+open".
 
 ## Targets and results
 
-The figures are run F6's (`runs/closure.rst`, section 13), from its
-sign-off unless the row says otherwise, at commit `3f9f098`. F6 kept the
-stages up to detailed routing of F5, a clean-checkout `make signoff` of
-`fd828a7` whose inputs to those stages are unchanged, and ran the
-post-route stage and everything after it afresh.
+The figures are run F7's (`runs/closure.rst`, section 15), from its
+sign-off unless the row says otherwise, at commit `23153ed`. For `mhc`
+they equal F6's (section 13), whose database F7 signed off again; F6 kept
+the stages up to detailed routing of F5, a clean-checkout `make signoff`
+of `fd828a7`, and ran the post-route stage and everything after it afresh.
 
-| target | specification | measured (F6) |
-|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +3.22 ps at SS, +156.2 ps at TT, +215.4 ps at FF; shift mode +386.3 ps at SS |
-| hold, 8 ps uncertainty | no violation at any corner | +7.73 ps at FF, +17.6 ps at TT, +21.3 ps at SS |
-| placed timing bound before the clock tree | WNS no worse than -53 ps | -2.0 ps (placement stage, F5) |
-| slew and capacitance | 320 ps, 23.04 fF | no pin over; worst 312.7 ps and 19.3 fF |
-| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | port skew 34.6 ps at FF, 27.8 ps at SS; register clock pins 52.3 ps at TT (sign-off). The project's clock report: registers spread by 61.7 ps at SS; SRAM clock pins 53.4 ps before to 17.6 ps after the register mean at SS; 13 SRAM clock pins over 60 ps at TT (77.2 ps) and 854 clock pins at SS (117.7 ps), open |
-| instances | about 48,000 placed, within a factor of two | 66,514 placed, of which 48,418 logic cells; 53,381 from synthesis |
-| SRAM macros | 17 | 17 (`RANKS` = 8) |
-| SLVT share | at most 28% of instances | 1.5% |
-| outline | about 1.6:1 at 52% starting utilization, die at most 48,700 um2 | die 278.208 x 174.960 um (48,675 um2), core 276.048 x 172.800 um (1.60:1), 55.3% utilization at the end |
-| keep-out | northeast, 1/4 of north by 1/5 of east, no cells, no M1 to M3 | 69.120 x 34.560 um, empty (floorplan check) |
-| scan | full scan, 8 core chains and 1 APB chain | 9,053 scan flops in 9 chains, all traced by the shift simulation on the final netlist |
-| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 842,694 um of wire; sign-off's routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins (route stage, F5) |
-| static IR drop | 2.5% per rail | 0.82% on VDD, 0.81% on VSS at 114.9 mW on the workload, TT |
-| hit rate | at least 0.5 insertions per cycle | 0.5 in the workload run; 0.492 on traffic that lends no read (review finding D1-1, open) |
-| stack rate | at least 1.0 operations per cycle | 1.0 |
-| culling latency | at most 8 cycles | 7 |
-| synthesis repeats | one netlist for one commit | two syntheses of F3's commit byte-identical; F5 and F6 repeat F4 through global routing |
-| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | `mhc`: SIGNOFF PASS (F6). `mhc_eco`: see below |
+| target | specification | `mhc` (F7, F6's database) | `mhc_eco` (F7) |
+|---|---|---|---|
+| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +3.22 ps at SS, +156.2 ps at TT, +215.4 ps at FF; shift mode +386.3 ps at SS | +6.85 ps at SS, +154.1 ps at TT, +216.5 ps at FF; shift mode +386.6 ps at SS |
+| hold, 8 ps uncertainty | no violation at any corner | +7.73 ps at FF, +17.6 ps at TT, +21.3 ps at SS | +8.75 ps at FF, +17.6 ps at TT, +21.9 ps at SS |
+| placed timing bound before the clock tree | WNS no worse than -53 ps | -2.0 ps (placement stage, F5) | base's |
+| slew and capacitance | 320 ps, 23.04 fF | no pin over; worst 312.7 ps and 19.3 fF | no pin over; worst 312.8 ps and 19.4 fF |
+| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | port skew 34.6 ps at FF, 27.8 ps at SS; register clock pins 52.3 ps at TT (sign-off). The project's clock report: registers spread by 61.7 ps at SS; SRAM clock pins 53.4 ps before to 17.6 ps after the register mean at SS; 13 SRAM clock pins over 60 ps at TT (77.2 ps) and 854 clock pins at SS (117.7 ps), open | tree unchanged (frozen); port skew 34.8 ps at FF, 28.2 ps at SS; 52.3 ps at TT; the project's clock report: 13 over 60 ps at TT, 874 at SS, open |
+| instances | about 48,000 placed, within a factor of two | 66,514 placed, of which 48,418 logic cells; 53,381 from synthesis | 66,533 placed, 48,402 logic cells |
+| ECO size | at most 400 cells added plus moved, at most 4 new flops | - | 315 added, 5 moved, 35 resized (355 by `scripts/eco_count.py`); 296 removed; no new flop |
+| SRAM macros | 17 | 17 (`RANKS` = 8) | 17 |
+| SLVT share | at most 28% of instances | 1.5% | 1.5% |
+| outline | about 1.6:1 at 52% starting utilization, die at most 48,700 um2 | die 278.208 x 174.960 um (48,675 um2), core 276.048 x 172.800 um (1.60:1), 55.3% utilization at the end | same outline (frozen), 55.3% |
+| keep-out | northeast, 1/4 of north by 1/5 of east, no cells, no M1 to M3 | 69.120 x 34.560 um, empty (floorplan check) | unchanged |
+| scan | full scan, 8 core chains and 1 APB chain | 9,053 scan flops in 9 chains, all traced by the shift simulation on the final netlist | the same, traced on the ECO's netlist |
+| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 842,694 um of wire; sign-off's routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins (route stage, F5) | 0 router violations, 852,810 um; routing, DRC and LVS pass |
+| static IR drop | 2.5% per rail | 0.82% on VDD, 0.81% on VSS at 114.9 mW on the workload, TT | 0.82% at 114.8 mW |
+| hit rate | at least 0.5 insertions per cycle | 0.5 in the workload run; 0.492 on traffic that lends no read (review finding D1-1, open) | 0.5 |
+| stack rate | at least 1.0 operations per cycle | 1.0 | 1.0 |
+| culling latency | at most 8 cycles | 7 | 7, and 7 from an opaque hit |
+| synthesis repeats | one netlist for one commit | two syntheses of F3's commit byte-identical; F5 and F6 repeat F4 through global routing | - |
+| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | SIGNOFF PASS (F6, and again in F7) | SIGNOFF PASS (F7) |
 
 ## What is closed and what is open
 
@@ -71,24 +83,38 @@ The clock tree meets port skew and register clock pin slew, hold is met at
 every corner, and the die stays at the frozen outline. The clamp stepping
 is specified (Interface Specification, section 10), modelled, and
 delivered as `eco/rtl.patch` and `eco/tb.patch`, whose functional sign-off
-(`make eco-function`) passes.
+(`make eco-function`) passes. The clamp ECO on `mhc`'s final routed
+database reached SIGNOFF PASS in run F7: the ECO stage estimates the
+touched nets from placement, moves new loads of input ports behind the
+port buffers, and the routed ECO is repaired in rounds inside the ECO's
+scope (`flow/eco_repair.tcl`, `runs/closure.rst`, section 15), from
+-85.19 ps routed to +6.85 ps. The hand-off views of both revisions are
+built by `make signoff` and checked by `scripts/check_views.py`.
 
 Open:
 
-- The clamp ECO's layout. `make signoff` builds it on the base's final
-  database after the base's sign-off. On F6 it added 265 cells and removed
-  296 (limit 400) and routed with no violation, but once extracted its new
-  culling update read -194.77 ps of setup at SS
-  (`u_apb.hits_n_active_q[3]` to `u_cull.write_distance_q[26]`), where
-  the estimates before repair had read +236 ps: the patch's cells stand in
-  the room beside the insertion control, far from what they drive. Its
-  sign-off was still running when these records were written: frozen,
-  bench, equivalence and LVS pass; slack fails (setup -194.77 ps, 197
-  endpoints) and electrical fails (160 slew pins at SS on the patch's
-  cells, and four APB address ports that reach its logic unbuffered)
-  (`runs/closure.rst`, section 14). `mhc_eco` therefore has no verdict
-  here and no rows in `signoff/pending`, cannot pass as built, and
-  release 1.0 is not marked.
+- Release 1.0 was not rebuilt from an empty build folder. F7 kept, by
+  content stamps, every stage whose inputs had not changed: the base's
+  from F6 (and F5's, a clean-checkout build, up to detailed routing), the
+  ECO's synthesis and patch from F6, and the ECO's placement and routing
+  from targets run in the same folder at `f31b2aa`, whose inputs to them
+  equal `23153ed`'s. A full build from an empty folder takes about 6.5
+  hours here (detailed routing alone 2 h 14 min at 14 threads) and has
+  not been run on `23153ed`; since the detailed router does not repeat
+  bit for bit at 14 threads, such a build may differ by a few picoseconds
+  from F7.
+- `flow/post_route.tcl` names the registers' larger sizes as dont-use
+  before its session reads the libraries, so that line has no effect
+  (STA-0353) and the base's post-route repair could resize registers;
+  its comment says otherwise. The base passes as built, and the script,
+  an input of the signed-off base, is left as it is until the base is
+  rebuilt. The ECO's scripts set the line after the libraries.
+- `flow/eco_repair.tcl` has its own copy of the post-route stage's Vt swap
+  procedure with a scope test, to become one procedure when the base is
+  rebuilt. The ECO adds 315 cells for a change of about 41, since
+  `scripts/eco_diff.py` takes the resynthesized cones (355 of the 400
+  allowed are used), and it removes and places again the fill of the
+  whole die, so fill names differ from the base's.
 - Clock pin slew at the SRAM clock pins. Sign-off judges the 9,065
   register clock pins at TT (52.3 ps, none over 60 ps). The project's
   clock report also reads the SRAM clock pins and the other corners: 13
