@@ -198,7 +198,7 @@ eco-rtl`` copies ``rtl/``, ``tb/`` and ``design.json`` into
 ``build/mhc_eco/source`` and applies both patches there, and the stepping's
 design file names that copy. ``make eco-function`` then runs the lock, design,
 bench, coverage and mutants checks of ``signoff/mhc_eco.toml``. The other
-checks need the ECO database and have not been run.
+checks need the ECO database; ``make signoff`` runs them all (section 4).
 
 The patch also adds ``case_clamp_lent_read`` to the opaque run. On each port,
 an opaque first hit of a ray that holds no hits must lend its read to a waiting
@@ -224,3 +224,40 @@ Mutants, control                           19 of 20 caught
 The two survivors are those of the base stepping: the configuration-missing
 synchronizer's second stage clocked on the falling edge, and the default of
 ``farther_at_n``.
+
+4. Layout Change
+================
+
+``make signoff`` builds the ECO on the base's final routed database after the
+base's sign-off, in these stages (``flow/eco.mk``):
+
+=================  ==========================================================
+Stage              What it does
+=================  ==========================================================
+``eco-synth``      synthesizes the patched RTL with the flow's script
+``eco-diff``       takes the netlist difference from the base by name and
+                   signature (``scripts/eco_diff.py``), and places each new
+                   cell at the mean of the cells it connects to
+``eco-apply``      applies the patch with database commands, moves new loads
+                   of input ports behind the port buffers, estimates the
+                   touched nets from placement beside the base's extracted
+                   parasitics, repairs slew and setup (30 ps margin) inside
+                   the ECO's scope, legalizes the new and changed cells with
+                   the rest locked, and routes the touched nets globally
+``eco-route``      routes the touched nets in detail, the other wires kept
+``eco-repair``     judges the routed ECO on its extraction and repairs it in
+                   rounds inside the scope, then fills the block
+``eco-finish``     writes the final database, netlist, DEF and parasitics
+=================  ==========================================================
+
+The scope (``eco_scope.tcl`` in the ECO's build folder) holds the new and
+changed cells, the cells whose pins the patch moved, every cell on a touched
+net, and the touched nets; the repair commands see everything else as
+dont-touch. In run F7 (``runs/closure.rst``, section 15) the patch added 265
+cells and the ``eco-apply`` repair 41 buffers, the routed repair 9 more
+buffers, and the repairs swapped or resized 35 cells, and the ECO reached
+SIGNOFF PASS on ``mhc_eco`` with +6.85 ps of setup at SS and +8.75 ps of hold
+at FF. ``scripts/eco_count.py`` counted 355 cells added, moved or resized
+against the limit of 400, and ``eco_diff.py check`` proved the 41 changed
+endpoints of the ECO netlist equal to the patched synthesis.
+

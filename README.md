@@ -163,7 +163,10 @@ rebuilds everything to GDS and the hand-off views, runs the project's checks
 (scan shift on the final netlist, four-state, SLVT share, floorplan and scan
 targets, and the clock tree report of insertion delay, skew and SRAM offsets
 at each corner) and then the full sign-off, for the base and then for the
-clamp ECO; `make signoff SIGNOFF_FLAGS=--record`
+clamp ECO, whose layout stages are `make eco-apply` (patch, repair on
+placement estimates, global routes), `eco-route` (detailed routing),
+`eco-repair` (repair of the routed ECO in rounds) and `eco-finish`
+(`flow/eco.mk`); `make signoff SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv` from that run's figures.
 
 The project needs these tools on the PATH: `signoff` (the sign-off command,
