@@ -707,6 +707,13 @@ limit), with 874 clock pins over 60 ps of slew at SS where the base had
 from the coupling of rerouted neighbours, and the clock pin slew item
 stays open as for the base.
 
+After F7, ``signoff run --release`` on F7's databases (the release bars,
+under which nothing may be open, and the record check against the renewed
+``runs/signoff.csv``) ended with SIGNOFF PASS on ``mhc`` (29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults) and on ``mhc_eco``
+(30 passed; not applicable: antenna, rebuilt, levels, faults), the record
+check passing 18 of 18 and 19 of 19 figures.
+
 15.4 Weaknesses found
 ---------------------
 

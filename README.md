@@ -29,7 +29,9 @@ SIGNOFF PASS on `mhc` (28 checks passed, none pending) and SIGNOFF PASS on
 passed, none pending), with the project's own checks passing on both
 (scan shift, four-state, SLVT share, floorplan and scan targets, clock tree
 report, ECO cell count and equivalence). `signoff/pending` is empty and
-`runs/signoff.csv` carries F7's figures for both. F7 ran in the clean
+`runs/signoff.csv` carries F7's figures for both. `signoff run --release`
+on F7's databases, under which nothing may be open and the figures must
+match `runs/signoff.csv`, also ended with SIGNOFF PASS on both. F7 ran in the clean
 clone of F6 and kept, by their content stamps, the stages whose inputs
 had not changed: the base's stages are F6's (and F5's up to detailed
 routing, F5 being a clean-checkout `make signoff`), so the release was not
