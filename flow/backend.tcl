@@ -13,8 +13,7 @@
 # spread was 86.2 and 137.6 ps.
 rename set_parasitic_estimates set_placement_estimates
 proc set_parasitic_estimates {} {
-  set_placement_estimates
-  set_wire_rc -clock -layer M4
+  set_placement_estimates M4
 }
 
 # ----------------------------------------------------------------------------

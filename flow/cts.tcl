@@ -373,8 +373,12 @@ proc mean_register_arrival {clock scene} {
 # to them, therefore drives them itself, sized up for the load, and the gate
 # balance below delays it as a whole: its clock input then comes only a gate
 # delay and a leaf wire before its registers.
+#
+# In run F7 an ICGx3 gave the status slots' 11 registers, spread over 20 to
+# 60 um, up to 80.3 ps of clock slew at SS (74 gates over 60 ps, 814 clock
+# pins); with an ICGx5 on the same extracted wires the worst was 55 ps.
 set small_gate_sinks  16
-set small_gate_size   ICGx3
+set small_gate_size   ICGx5
 
 # Registers' clock pins alone, no buffer, gate or macro
 proc is_register_clock {iterm} {
@@ -787,9 +791,31 @@ if {$worst > $best_worst} {
 
 # The buffer size then trims what the tap left over. Every size is tried on
 # all branches at once, since a swap leaves the nets to be estimated again.
-set branch_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# A size counts only if it keeps the macro clock pins within the slew
+# budget at SS. In run F7 the trim chose BUFx2 to BUFx4 for the delay, and
+# those macro pins saw 65 to 118 ps of routed slew at SS against 52 ps
+# with BUFx5 and 43 ps with BUFx6f; the cull store's two clock pins on one
+# BUFx5 saw 99 ps. In trial T14 a BUFx4 passed the budget on placement
+# estimates, so the smallest size is BUFx6f.
+set branch_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set branch_slew_budget 45.0
+
+proc branch_pin_slew {branch} {
+  set worst 0.0
+  foreach iterm [[[[dict get $branch buffer] findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set vertex [lindex [[get_pins [$iterm getName]] vertices] 0]
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge [get_scenes slow] max 0 2])}]
+    }
+  }
+  return $worst
+}
+
 proc trim_branch_buffers {targets} {
-  global branches branch_buffers
+  global branches branch_buffers branch_slew_budget
   set size_errors {}
   foreach master_name $branch_buffers {
     set master [[ord::get_db] findMaster $master_name]
@@ -798,6 +824,9 @@ proc trim_branch_buffers {targets} {
     }
     estimate_parasitics -placement
     dict for {name branch} $branches {
+      if {[branch_pin_slew $branch] > $branch_slew_budget && $master_name ne [lindex $branch_buffers end]} {
+        continue
+      }
       set error [offset_error [scene_arrivals [dict get $branch pin]] [dict get $targets [dict get $branch clock]]]
       dict set size_errors $name $master_name $error
     }

@@ -172,11 +172,12 @@ if {[lsearch -exact $steps global] >= 0} {
   repair_design
   route_changes repair_design
 
-  # Setup is repaired with a margin: on F3's netlist the global routes read
-  # 32 ps optimistic on average against the extracted routed block on the
-  # same paths, and 24 of 45 paths were more than 30 ps off
-  # (runs/correlation.rst, K2).
-  set setup_margin 30
+  # Setup is repaired with a small margin. The wire estimates now carry the
+  # coupling that made F3's and F5's global routes 32 and 60 ps optimistic
+  # (runs/correlation.rst, K2 and K3); on F5's routes they read 17 ps
+  # pessimistic on average, and 16 of 150 paths stay more than 30 ps
+  # optimistic (K4).
+  set setup_margin 10
   repair_timing -setup -setup_margin $setup_margin -max_iterations 400 -verbose
   route_changes repair_setup
 

@@ -95,12 +95,56 @@ set min_clock_routing_layer M4
 set pin_layer_horizontal    M4
 set pin_layer_vertical      M5
 
+# Signal wires are estimated above the kit's figures. On F5's routed block
+# (correlation K4) the 150 worst paths extracted 27 ps slower on average
+# than their global routes predicted and 36 ps slower than placement did,
+# and the failing ones 60 and 93 ps slower: long nets that run side by
+# side on M6 and M7 carry coupling that a layer figure averages away, and
+# routes run longer than Steiner trees. Scaled as below, the global routes
+# came within 30 ps on 134 of the 150 paths and within 11 ps of the worst.
+set wire_capacitance_factor      1.15
+set placement_resistance_factor  1.10
+set placement_capacitance_factor 1.15
+
+# The kit's signal figures, read from its RC script and scaled
+proc set_signal_estimates {} {
+  global platform_dir min_routing_layer max_routing_layer
+  global wire_capacitance_factor placement_resistance_factor placement_capacitance_factor
+  set channel [open $platform_dir/setRC.tcl]
+  set text [read $channel]
+  close $channel
+
+  set layers {}
+  for {set level 2} {$level <= 7} {incr level} {
+    lappend layers M$level
+  }
+  set scaled 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)} $line - layer resistance capacitance] &&
+        $layer in $layers} {
+      set_layer_rc -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $wire_capacitance_factor}]
+      incr scaled
+    } elseif {[regexp {^\s*set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line - resistance capacitance]} {
+      set_wire_rc -signal \
+        -resistance [expr {$resistance * $placement_resistance_factor}] \
+        -capacitance [expr {$capacitance * $placement_capacitance_factor}]
+      incr scaled
+    }
+  }
+  if {$scaled != [llength $layers] + 1} {
+    error "signal estimates: $scaled of [expr {[llength $layers] + 1}] kit figures found in setRC.tcl"
+  }
+}
+
 # Clock wires are estimated on M5, where the tree will run, and not at the
-# kit's 51 ohm/um default, which overstates insertion delay.
-proc set_parasitic_estimates {} {
+# kit's 51 ohm/um default, which overstates insertion delay. They take the
+# layer's figure before the signal figures are scaled.
+proc set_parasitic_estimates {{clock_layer M5}} {
   global platform_dir min_routing_layer max_routing_layer min_clock_routing_layer
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer $clock_layer
+  set_signal_estimates
   set_routing_layers \
     -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_routing_layer-$max_routing_layer

@@ -9,7 +9,10 @@
 # wires and the global-route guides. CORRELATION_SPEF names the extracted
 # parasitics (default 6_final_slow.spef beside it). CORRELATION_ESTIMATES
 # may name a Tcl file sourced after the flow's estimate settings, to time
-# the same paths under another estimate or a new global route. The router
+# the same paths under another estimate or a new global route; for the
+# kit's own figures it sets the three factors of flow/settings.tcl to 1
+# and calls set_signal_estimates. CORRELATION_SLACK (ps, default 0) and
+# CORRELATION_PATHS choose the extracted paths. The router
 # skips nets that already have wires, so a new route needs 5_1_grt.odb.
 
 source flow/settings.tcl
@@ -22,6 +25,7 @@ set spef       [expr {[info exists ::env(CORRELATION_SPEF)] ?
 set out_dir    $::env(CORRELATION_OUT)
 set path_count [expr {[info exists ::env(CORRELATION_PATHS)] ? $::env(CORRELATION_PATHS) : 50}]
 set net_count  [expr {[info exists ::env(CORRELATION_NETS)] ? $::env(CORRELATION_NETS) : 50}]
+set slack_max  [expr {[info exists ::env(CORRELATION_SLACK)] ? $::env(CORRELATION_SLACK) : 0}]
 file mkdir $out_dir
 
 read_db $database
@@ -188,7 +192,7 @@ read_sdc constraints/func.sdc
 set paths {}
 set index 0
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $path_count \
-                    -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+                    -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack] {
   dict set paths $index [path_record $path_end]
   if {[incr index] == $path_count} {
     break
