@@ -54,6 +54,9 @@ check                      bad input                                   output
 ``reroute.tcl`` guides     a new buffer's output net, made before      ``1 changed nets have no global route guides:
                            the incremental router started and marked   bufA_net``; with the net made again while the
                            by one pin off and on (F3's 5_route.odb)    router runs: ``all 4 changed nets have them``
+``settings.tcl``           the kit's RC script without its M6 line,    ``signal estimates: 6 of 7 kit figures found
+                           read by ``set_signal_estimates`` on a       in setRC.tcl``; on the kit's own script the
+                           one-buffer design                           figures are scaled without an error
 =========================  ==========================================  ===============================================
 
 3. A real fault

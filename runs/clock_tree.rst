@@ -298,7 +298,68 @@ What each trial showed:
   the intake check from ``hit1_valid``. Port registers lie within 53.3 ps
   of the mean at SS on these estimates, at the limit.
 
-T13 is the committed script. Its database became run F4's (section 7):
+T13 is the committed script. Its database became run F4's (``closure.rst``):
 it was made by the script in a scratch folder, the only difference being
 the paths by which the script sources the settings, and installed as
 F4's ``4_cts.odb`` with make's stamp.
+
+7. Clock pin slew of F7's tree, trials T14 and T15
+==================================================
+
+Sign-off judges clock pin slew at TT on register pins, and F7 passes it
+(52.3 ps). The project's clock report also reads the slow and fast
+corners and the macro clock pins, and on F7's extracted block it found 854
+pins over 60 ps at SS (worst 117.7 ps) and 13 at TT (77.2 ps), none at
+FF. Read pin by pin (a script on F7's final database and its SPEF), they
+have two causes:
+
+- 814 of them are the registers of 74 status slot gates. A slot's gate
+  drives its 11 registers itself (section 6, T9), sized ICGx3, and they
+  spread over 20 to 60 um of half-perimeter; the gate's slew at SS grows
+  with that span from 44 ps (under 10 um) to 80 ps (50 to 60 um).
+- The 17 macro clock pins hang on one buffer each, whose size the tree
+  script chose for delay alone. Five got BUFx2 (117 ps at SS), two BUFx3
+  (81 ps), one BUFx4 (65 ps), against 52 ps with BUFx5 and 43 ps with
+  BUFx6f. The cull store's two clock pins shared a BUFx5 and saw 99 ps.
+
+Swapping every ICGx3 for an ICGx5 and every macro clock buffer for a
+BUFx6f on F7's extracted wires left 3 pins over 60 ps at SS (the cull
+store's, 83.2 ps), none at TT or FF, and did not change the worst setup
+or hold slack. The script now sizes the small gates ICGx5 and tries only
+macro clock buffers that keep their pins within 45 ps at SS on
+placement estimates.
+
+The trials ran the script on F7's placement at 2 threads (F7's tree: 5),
+so their trees are compared with F7's stage reports rather than repeated
+byte for byte.
+
+=====  ====================================================================
+trial  change against F7's script
+=====  ====================================================================
+T14    small gates ICGx5; macro clock buffers BUFx4 to BUFx12f, each size
+       counted only within the 45 ps budget
+T15    T14 with the smallest macro clock buffer BUFx6f (the committed
+       script, d33ae6f)
+=====  ====================================================================
+
+The table gives the stage's figures on placement estimates at SS unless
+stated.
+
+=======================================  ==============  ==============  ==============
+figure                                   F7              T14             T15
+=======================================  ==============  ==============  ==============
+setup WNS / TNS at the stage's end (ps)  -15.42 / -75.6  -13.35 / -38.0  -13.35 / -38.0
+hold at the stage's end, SS / FF (ps)    +16.21/+10.41   +15.77/+13.01   +15.77/+13.01
+register spread, SS / FF (ps)            67.2 / 61.7     66.5 / 61.7     66.5 / 61.7
+macro pins from register mean, SS (ps)   -46.1..+11.9    -51.8..+30.2    -51.8..+12.1
+macro clock buffers                      BUFx2 to        BUFx4 to        BUFx6f to
+                                         BUFx6f          BUFx12f         BUFx12f
+hold buffers (at SRAM pins)              5,729 (0)       5,758 (10)      5,757 (10)
+=======================================  ==============  ==============  ==============
+
+In T14 a BUFx4 passed the budget on placement estimates at one stack
+bank (``u_stack.g_bank[5]``), where F7's routed BUFx4 had read 65 ps, and
+that bank's clock came 30.2 ps after the register mean; T15 leaves BUFx4
+out. The stronger buffers bring most macro clocks 3 to 7 ps earlier, and
+10 SRAM input pins now take one hold buffer each (F7 none). Whether the
+routed tree meets 60 ps at every corner is judged on run F8.

@@ -1,6 +1,6 @@
-=========================================================================
-Correlations K1 and K2: wire estimates against the routed blocks of F2, F3
-=========================================================================
+===========================================================================
+Correlations K1 to K4: wire estimates against the routed blocks of F2 to F5
+===========================================================================
 
 1. Setting
 ==========
@@ -316,3 +316,57 @@ repair only), and a post-route repair that works on the extracted block
 with the changed nets' new wires estimated at the same factor. F5's
 post-route repair, which starts from the extracted block, is the stage
 that closes the gap in the present flow (``closure.rst``, section 12).
+
+8. Correlation K4: scaled estimates on the routed block of F5
+=============================================================
+
+K4 times K3's database and extraction again (F5's ``5_route.odb``, which
+F6 and F7 reused, and its extraction at SS), on a wider set of paths: the
+150 worst endpoints at SS whose extracted slack is below +40 ps
+(``CORRELATION_SLACK=40 CORRELATION_PATHS=150``). It compares the kit's
+figures with signal wires scaled by a factor. Placement estimates and
+global-route estimates take separate figures (``set_wire_rc -signal`` for
+the first, the per-layer figures for the second), so each factor moves
+one column alone. Four trials on the 12 failing paths and four on the 150
+paths set the factors; the committed ones are in ``flow/settings.tcl`` and
+the table below comes from the committed ``scripts/correlation.tcl`` at
+d33ae6f, once with the flow's factors and once with factors of 1.
+
+==========================================================  ==============  ==============
+150 paths at SS, estimate less extraction (ps)              kit figures     flow (K4)
+==========================================================  ==============  ==============
+placement factors (resistance, capacitance)                 1.00, 1.00      1.10, 1.15
+global-route capacitance factor, M2 to M7                   1.00            1.15
+placement: median, paths within 30 ps                       +18.2, 95       -26.5, 59
+placement: paths over 30 ps optimistic / pessimistic        55 / 0          30 / 61
+global routes: median, paths within 30 ps                   +23.1, 113      -18.0, 134
+global routes: paths over 30 ps optimistic / pessimistic    37 / 0          2 / 14
+the 12 failing paths, global routes: mean, within 30 ps     +60.5, 0        +10.9, 10
+the 12 failing paths, placement: mean, within 30 ps         +93.1, 0        +44.0, 6
+worst slack on the 150 paths: placement / global (ps)       +12.7 / +20.9   -38.2 / -34.2
+worst slack on the 150 paths, extracted (ps)                -46.8           -46.8
+block WNS at SS: placement / global (ps)                    -14.8 / +20.9   -83.3 / -36.5
+==========================================================  ==============  ==============
+
+With a capacitance factor of 1.15 on the layer figures, global routes
+predict the extracted slack within 30 ps on 134 of the 150 paths, and the
+worst slack on the set within 12.6 ps. They now err on the pessimistic
+side (median 18 ps), since the factor is set by the long bundled nets of
+the failing paths, which carry 25% more capacitance than the layer
+figure. A factor of 1.10 gave a median of -2.4 ps and 142 paths within
+30 ps, but left the worst path 33.6 ps optimistic, and 1.25 on M4 to M7
+read the 12 failing paths within 25 ps but the block 19 ps too low.
+
+The placement estimate has a spread that no single factor removes (43 ps
+standard deviation about its mean, with or without scaling): a Steiner
+tree misses the detours and the layer that each net gets. At 1.10 and
+1.15 the worst slack on the set reads 8.6 ps from extraction, but the
+median path is 26.5 ps pessimistic and the block's placed WNS (-83.3 ps)
+lies on paths that extract with slack, the long port-data nets that the
+global router gives M5 to M7.
+
+The global-route stage now repairs setup with a margin of 10 ps instead
+of 30, since the estimate carries what the margin stood for. K4 measures
+the estimates on a routed block that was repaired against the kit's
+figures. Whether a block placed, repaired and routed on the scaled
+figures lands within 30 ps is judged on the next routed run, F8.

@@ -70,6 +70,8 @@ F7E    ECO placed, repaired          ce4dfc8+p   +31.00     n/r         +25.30  
 F7E    ECO routed, extracted         ce4dfc8+p   -85.19     -627.4      +7.81       n/a       0      n/m
 F7E    ECO repair round 1, routed    ce4dfc8+p   -13.46     -20.2       +7.81       n/a       0      n/m
 F7E    sign-off of mhc_eco           ce4dfc8+p   +6.85      0.0         +8.75       n/a       0      n/m
+T14    clock tree on F7's placement  ce4dfc8     -13.35     -38.0       +13.01      not run   n/r    26,052
+T15    clock tree on F7's placement  ce4dfc8     -13.35     -38.0       +13.01      not run   n/r    26,052
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and
@@ -83,7 +85,8 @@ section 15): SIGNOFF PASS on ``mhc`` and on ``mhc_eco``. Its rows F7E are the
 clamp ECO on F6's final database (RTL ``ce4dfc8`` with ``eco/rtl.patch``,
 written ``ce4dfc8+p``); before routing their figures are those of the paths
 through the new cells on placement estimates, hold at FF, and from routing on
-the whole block's.
+the whole block's. T14 and T15 are the clock tree trials of ``clock_tree.rst``
+section 7, on placement estimates at the stage's end.
 
 2. Records
 ==========
@@ -93,8 +96,10 @@ the whole block's.
 - ``checks.rst``: each project check seen failing on a bad input.
 - ``route.rst``: the clock tree trials C1 to C4 and the first full pass F1,
   through routing, GDS and the full sign-off.
-- ``correlation.rst``: F2's estimates against its extraction, and the causes.
-- ``clock_tree.rst``: the clock tree trials T1 to T8 and F3's tree.
+- ``correlation.rst``: F2's estimates against its extraction, and the causes;
+  K2 to K4 on the routed blocks of F3 and F5, K4 with the scaled estimates.
+- ``clock_tree.rst``: the clock tree trials T1 to T15, F3's tree and the
+  clock pin slew of F7's.
 - ``closure.rst``: runs F3 to F7, with the RTL and flow changes after F2; F6
   is the first run signed off with SIGNOFF PASS, and F7 signs off the clamp
   ECO as well (sections 14 and 15).
