@@ -132,10 +132,8 @@ if {$round eq "1"} {
 read_db $input
 read_timing_views
 set_dont_use $dont_use_cells
-# Registers keep their drive strength. post_route.tcl names these cells
-# before its session has read the libraries, so the line read from it
-# matches nothing; here it follows the libraries.
-set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_* */DFFHQNx2_* */DFFHQNx3_*}]
+# Registers keep their drive strength, as in post_route.tcl
+set_dont_use [get_lib_cells $kept_register_cells]
 set block [ord::get_db_block]
 
 source $build_dir/eco_scope.tcl

@@ -160,7 +160,7 @@ proc net_state {} {
 # kept from buffering, and a driver of one that the repair resized to
 # another footprint is put back after the repair.
 set high_fanout_pins 50
-set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_* */DFFHQNx2_* */DFFHQNx3_*}]
+set kept_register_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_* */DFFHQNx2_* */DFFHQNx3_*}
 
 # A load pin that is still over the slew limit after repair_design gets a
 # buffer of its own beside its driver, which then drives the routed wire.
@@ -681,6 +681,10 @@ if {$round eq "1"} {
 read_db $input
 read_timing_views
 set_dont_use $dont_use_cells
+
+# Until F7 this list was set before the libraries were read and matched
+# nothing (STA-0353), so the repair could resize registers.
+set_dont_use [get_lib_cells $kept_register_cells]
 set block [ord::get_db_block]
 
 proc write_status {status} {
