@@ -41,7 +41,7 @@ Supplies            ``VDD`` and ``VSS``, pins on M7             n/a
 Signal pins         953 on four edges, M4 and M5                F6
 Macros              8 hit banks, 8 stack banks, 1 culling       F6
                     store
-Standard cells      66,514 placed                              F6
+Standard cells      66,514 placed                               F6
 Logic cells         48,418, buffers and ties aside              F6
 Power               114.9 mW on the workload at TT              F6
 Static IR drop      0.82% on VDD and 0.81% on VSS, limit 2.5%   F6

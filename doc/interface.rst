@@ -716,7 +716,8 @@ Figure                   Measurement                                      Bound
                          hit ports are offered a hit every cycle, no hit
                          is discarded, at least 20 rays that hold hits
                          drain, and the insertions whose read a drain
-                         can take (section 4.6) at least match the drains
+                         can take (section 4.6) at least match the
+                         drains
 ``stack_rate``           launches, pushes and pops accepted per cycle,    >= 1.0
                          over a window in which each is offered every
                          cycle for distinct slots

@@ -695,7 +695,7 @@ wire                   852,810 um (842,694)
 power, IR drop         114.8 mW (114.9), 0.82%
 equivalence            eco_diff check: 41 changed endpoints proved equal
                        over 481 cut points; sign-off's equiv passes
-scan shift, four-state 9,053 flops traced in 9 chains; 11 of 11 outputs
+scan, four-state       9,053 flops traced in 9 chains; 11 of 11 outputs
                        known
 frozen                 5 of 5 (ports, pins, pin order, outline, clock tree)
 =====================  ======================================================
@@ -734,3 +734,95 @@ check passing 18 of 18 and 19 of 19 figures.
 - ``eco_diff.py`` resynthesizes the changed cones, so the ECO adds 315
   cells where the change itself is about 41 (``eco/README.rst``, section
   2.3); 355 of the 400 are used.
+
+16. Run F8: scaled estimates and clock pin sizes, to global routing
+====================================================================
+
+F8 is ``make grt`` in a clean clone of ``d33ae6f`` with an empty build
+folder and an empty home: the scaled wire estimates of correlation K4,
+the global-route setup margin of 10 ps, small clock gates sized ICGx5 and
+SRAM clock buffers of BUFx6f or larger (``clock_tree.rst``, section 7).
+Synthesis gave F5's netlist byte for byte (the same size, 7,657,657
+bytes, and the same stamp inputs). The table compares its stages with
+F5's, whose figures F6 and F7 kept. Each figure is on that stage's own
+estimate, so F8's are on the scaled figures and F5's on the kit's.
+
+========================================  ==================  ==================
+figure (SS unless stated)                 F5                  F8
+========================================  ==================  ==================
+placement: WNS / TNS (ps)                 -2.0 / -6.2         -1.7 / -2.0
+placement: before setup repair            87 endpoints        -231.4 ps,
+                                                              171 endpoints
+clock tree: WNS / TNS (ps)                -15.42 / -75.6      -62.45 / -1,057.7
+clock tree: hold, SS / FF (ps)            +16.21 / +10.41     +17.87 / +14.05
+register spread, SS / FF (ps)             67.2 / 61.7         34.4 / 44.8
+SRAM clocks from register mean, SS (ps)   -46.1 to +11.9      -51.0 to +0.5
+hold buffers (at SRAM pins)               5,729 (0)           5,972 (299)
+global route: after the fresh route       -86.46              -123.99
+global route: WNS / TNS (ps)              +20.89 / 0.0        -56.93 / -1,090.6
+global route: hold (ps), overflow         -3.21, 0            +3.23, 0
+global route: port registers, SS (ps)     n/m                 -36.7 to +16.3
+design area (um2)                         26,376              26,533
+========================================  ==================  ==================
+
+The clock tree's worst path is the intake entry gates' check from
+``hit1_valid`` (-62.45 ps), as in F4 and F5, now read on scaled
+estimates: the port's net crosses the die to the gate copies through
+buffers that see 71 ps of wire delay each. The register spread halved,
+while the SRAM clocks came later than F5's: four hit banks stand within
+12 ps of the register mean, and 299 SRAM input pins took a hold buffer.
+Trial T16, the script of release 1.0 on F8's placement, gave the same
+picture (-64.46 ps, 220 SRAM pins with a hold buffer, two hit banks 9 ps
+after the mean), so the late SRAM clocks follow F8's placement, in the
+tap choice and padding of the macro branches, and not the new buffer
+sizes.
+
+At global routing the 47 failing endpoints start at two registers: the
+drain's ``capture_stage_q`` (38 endpoints, the port data registers,
+-56.93 ps at ``u_drain.port_data_q[28]``) and the status slots'
+``state_q`` feeding ``u_drain.pointer_q`` (9). Timed on the kit's
+figures, the same routes read +14.2 ps with no failing endpoint. K4
+found exactly these classes pessimistic under the scaled figures: the
+drain's port data paths read 46 to 57 ps below their extraction on F5's
+routes (``port_data_q[124]``, ``[104]``, ``[210]``), and the status gates'
+enables from ``u_launch.staged_q`` up to 64 ps. A single capacitance
+factor on every net fits the bundled M6 and M7 nets of F5's failing
+paths but overstates the long drain nets, which the global router gives
+M5 to M7 with room beside them. The global-route stage therefore spent
+its repair on paths that are likely to extract with slack, and stopped at
+-56.93 ps after its 200 iterations.
+
+F8 was not detailed-routed in this record. Its extraction is what judges
+the correlation item for a block built on the scaled figures: whether
+the drain's paths extract near zero as K4 predicts, and whether the
+routed tree meets 60 ps of clock pin slew at every corner. A factor of
+1.10, which K4 found unbiased on the 150 paths, or a factor kept to the
+nets that run in bundles, are the alternatives if extraction confirms
+the pessimism.
+
+17. Run R1: release 1.0 rebuilt from an empty build folder
+==========================================================
+
+R1 is ``make signoff`` (without ``--record``) in a clean clone of
+``bf8b88e``, whose design and flow equal release 1.0's (``23153ed``; the
+commits between touch only records), with an empty build folder and an
+empty home. Synthesis, floorplan, placement, clock tree and global
+routing ran in one session; detailed routing was stopped by that
+session's end in its seventh pass and, by the content stamps, started
+again from the global-route database in the next session. The base
+then ran through the post-route repair, finish, views, the project's
+checks and sign-off.
+
+Every stage of the base repeated F5 and F6. Detailed routing ended with
+0 violations and the extracted block read -46.77 ps of setup and
+0.00 ps of hold at FF before repair, as F5's did. The post-route rounds
+read +3.21 / -0.49 ps after round 1 and +3.22 / +8.19 ps after round 2,
+as F6's did, and round 3 was clean. Sign-off: SIGNOFF PASS on ``mhc``,
+29 passed (not applicable: frozen, antenna, rebuilt, levels, faults),
+with the record check passing 18 of 18 figures against
+``runs/signoff.csv`` (F7's). Its figures equal F7's for ``mhc``: setup
++3.221 ps at SS, hold +7.728 ps at FF, 842,693.8 um of wire, 114.85 mW,
+IR drop 0.82%, port skew 34.6 ps, clock pin slew 52.3 ps at TT.
+
+The clamp ECO of R1 (``make signoff-eco``) was in its detailed routing
+when this record was written; its verdict is not recorded here.

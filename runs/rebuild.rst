@@ -1,6 +1,6 @@
-=================================================================
+=======================================================================
 Rebuild F2 from a clean checkout, and the ECO stage on the routed block
-=================================================================
+=======================================================================
 
 1. Setting
 ==========

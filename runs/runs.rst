@@ -72,6 +72,12 @@ F7E    ECO repair round 1, routed    ce4dfc8+p   -13.46     -20.2       +7.81   
 F7E    sign-off of mhc_eco           ce4dfc8+p   +6.85      0.0         +8.75       n/a       0      n/m
 T14    clock tree on F7's placement  ce4dfc8     -13.35     -38.0       +13.01      not run   n/r    26,052
 T15    clock tree on F7's placement  ce4dfc8     -13.35     -38.0       +13.01      not run   n/r    26,052
+F8     placement, repaired           ce4dfc8     -1.7       -2.0        not run     not run   n/r    n/m
+F8     clock tree, repaired          ce4dfc8     -62.45     -1,057.7    +14.05      not run   n/r    26,178
+T16    clock tree on F8's placement  ce4dfc8     -64.46     -1,511.0    +13.26      not run   n/r    26,164
+F8     global route, repaired        ce4dfc8     -56.93     -1,090.6    +3.23       0         n/r    26,533
+R1     detailed route, extracted     ce4dfc8     -46.77     n/m         0.00        n/a       0      n/m
+R1     sign-off of mhc               ce4dfc8     +3.22      0.0         +7.73       n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and
@@ -86,7 +92,12 @@ clamp ECO on F6's final database (RTL ``ce4dfc8`` with ``eco/rtl.patch``,
 written ``ce4dfc8+p``); before routing their figures are those of the paths
 through the new cells on placement estimates, hold at FF, and from routing on
 the whole block's. T14 and T15 are the clock tree trials of ``clock_tree.rst``
-section 7, on placement estimates at the stage's end.
+section 7, on placement estimates at the stage's end, and T16 runs release
+1.0's tree script on F8's placement. F8 (``closure.rst``, section 16) builds
+``d33ae6f``, whose wire estimates are scaled (correlation K4), so its
+figures before routing are on those estimates; it was stopped after global
+routing. R1 (section 17) is release 1.0 rebuilt from an empty build folder,
+with its verdict on ``mhc``.
 
 2. Records
 ==========
@@ -100,9 +111,11 @@ section 7, on placement estimates at the stage's end.
   K2 to K4 on the routed blocks of F3 and F5, K4 with the scaled estimates.
 - ``clock_tree.rst``: the clock tree trials T1 to T15, F3's tree and the
   clock pin slew of F7's.
-- ``closure.rst``: runs F3 to F7, with the RTL and flow changes after F2; F6
-  is the first run signed off with SIGNOFF PASS, and F7 signs off the clamp
-  ECO as well (sections 14 and 15).
+- ``closure.rst``: runs F3 to F8 and R1, with the RTL and flow changes
+  after F2; F6 is the first run signed off with SIGNOFF PASS, F7 signs off
+  the clamp ECO as well (sections 14 and 15), F8 builds the scaled
+  estimates to global routing (section 16), and R1 rebuilds release 1.0
+  from an empty folder (section 17).
 - ``eco_trial.rst``: the functional ECO's scripts on a toy change (X1).
 - ``rebuild.rst``: the rebuild F2 by ``make signoff`` from a clean checkout,
   and the ECO stage's trials E1 and E2 on the routed databases of F1 and F2.

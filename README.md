@@ -35,8 +35,26 @@ match `runs/signoff.csv`, also ended with SIGNOFF PASS on both. F7 ran in the cl
 clone of F6 and kept, by their content stamps, the stages whose inputs
 had not changed: the base's stages are F6's (and F5's up to detailed
 routing, F5 being a clean-checkout `make signoff`), so the release was not
-rebuilt from an empty build folder; see "What is closed and what is
-open".
+rebuilt from an empty build folder at that point. Run R1 has since rebuilt
+the base of release 1.0 from an empty build folder (`runs/closure.rst`,
+section 17): every stage repeated F5 and F6, and its sign-off ended with
+SIGNOFF PASS on `mhc` with figures equal to F7's (record check 18 of 18);
+R1's rebuild of the ECO revision has no verdict yet.
+
+**After release 1.0.** Commits `d33ae6f` and `4047b59` change the base
+flow for the two open closure items below: signal wires are estimated
+above the kit's figures (correlation K4), the global-route stage repairs
+setup with a 10 ps margin instead of 30, small clock gates are ICGx5 and
+SRAM clock buffers BUFx6f or larger within a slew budget (trials T14 and
+T15), and the post-route repair's register dont-use list now takes
+effect. Run F8 built `d33ae6f` from an empty folder to global routing
+(`runs/closure.rst`, section 16): the register clock spread halved (34.4
+ps at SS after the tree, F5 67.2), but 299 SRAM input pins took a hold
+buffer, and the global routes read -56.93 ps on the scaled estimates (the
+same routes read +14.2 ps on the kit's figures), on the drain's port data
+paths, which correlation K4 found 46 to 57 ps pessimistic under the
+scaled figures. F8 has not been routed. No design from these commits has
+been routed or signed off, so the targets table below is F7's.
 
 ## Targets and results
 
@@ -65,7 +83,7 @@ of `fd828a7`, and ran the post-route stage and everything after it afresh.
 | hit rate | at least 0.5 insertions per cycle | 0.5 in the workload run; 0.492 on traffic that lends no read (review finding D1-1, open) | 0.5 |
 | stack rate | at least 1.0 operations per cycle | 1.0 | 1.0 |
 | culling latency | at most 8 cycles | 7 | 7, and 7 from an opaque hit |
-| synthesis repeats | one netlist for one commit | two syntheses of F3's commit byte-identical; F5 and F6 repeat F4 through global routing | - |
+| synthesis repeats | one netlist for one commit | two syntheses of F3's commit byte-identical; F5 and F6 repeat F4 through global routing; R1, from an empty folder, repeats F5 and F6 to sign-off | - |
 | sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | SIGNOFF PASS (F6, and again in F7) | SIGNOFF PASS (F7) |
 
 ## What is closed and what is open
@@ -95,40 +113,38 @@ built by `make signoff` and checked by `scripts/check_views.py`.
 
 Open:
 
-- Release 1.0 was not rebuilt from an empty build folder. F7 kept, by
-  content stamps, every stage whose inputs had not changed: the base's
-  from F6 (and F5's, a clean-checkout build, up to detailed routing), the
-  ECO's synthesis and patch from F6, and the ECO's placement and routing
-  from targets run in the same folder at `f31b2aa`, whose inputs to them
-  equal `23153ed`'s. A full build from an empty folder takes about 6.5
-  hours here (detailed routing alone 2 h 14 min at 14 threads) and has
-  not been run on `23153ed`; since the detailed router does not repeat
-  bit for bit at 14 threads, such a build may differ by a few picoseconds
-  from F7.
-- `flow/post_route.tcl` names the registers' larger sizes as dont-use
-  before its session reads the libraries, so that line has no effect
-  (STA-0353) and the base's post-route repair could resize registers;
-  its comment says otherwise. The base passes as built, and the script,
-  an input of the signed-off base, is left as it is until the base is
-  rebuilt. The ECO's scripts set the line after the libraries.
+- Release 1.0's ECO revision has not been rebuilt from an empty build
+  folder. F7 kept, by content stamps, every stage whose inputs had not
+  changed, and run R1 has rebuilt the base from an empty folder with F7's
+  figures; R1's ECO stages were still running when this was written.
+- In release 1.0, `flow/post_route.tcl` names the registers' larger sizes
+  as dont-use before its session reads the libraries, so that line has no
+  effect (STA-0353) and the base's post-route repair could resize
+  registers. Fixed on main at `4047b59`, which no run has reached yet.
 - `flow/eco_repair.tcl` has its own copy of the post-route stage's Vt swap
   procedure with a scope test, to become one procedure when the base is
   rebuilt. The ECO adds 315 cells for a change of about 41, since
   `scripts/eco_diff.py` takes the resynthesized cones (355 of the 400
   allowed are used), and it removes and places again the fill of the
   whole die, so fill names differ from the base's.
-- Clock pin slew at the SRAM clock pins. Sign-off judges the 9,065
-  register clock pins at TT (52.3 ps, none over 60 ps). The project's
-  clock report also reads the SRAM clock pins and the other corners: 13
+- Clock pin slew at every corner. Sign-off judges the 9,065 register
+  clock pins at TT (52.3 ps, none over 60 ps). The project's clock report
+  also reads the SRAM clock pins and the other corners: in release 1.0, 13
   SRAM clock pins exceed 60 ps at TT (worst 77.2 ps) and 854 clock pins
   exceed it at SS (worst 117.7 ps), so the closure target of no clock pin
-  over 60 ps at any corner is not met.
-- Estimates against extraction (the correlation item). Global routes read
-  32 ps optimistic on F3's failing paths (`runs/correlation.rst`, K2) and
-  60.5 ps on F5's, 67.7 ps at the worst path, none within 30 ps (K3), so the
-  item's bar is not met. The post-route stage absorbs the difference on the
-  extracted block; a repair at global routing against raised M6 and M7
-  figures is the measure in view, not tried.
+  over 60 ps at any corner is not met. The causes are small clock gates
+  (ICGx3) driving registers spread over up to 60 um and SRAM clock
+  buffers sized for delay alone (`runs/clock_tree.rst`, section 7); the
+  same swaps as the fix of `d33ae6f` on F7's extracted wires left 3 pins
+  over 60 ps at SS. Not yet judged on a routed tree (run F8).
+- Estimates against extraction (the correlation item). In release 1.0
+  global routes read 60.5 ps optimistic on F5's failing paths, 67.7 ps at
+  the worst, none within 30 ps (`runs/correlation.rst`, K3). With the
+  scaled figures of `d33ae6f` the same routes read within 30 ps on 134 of
+  150 paths and 12.6 ps from the worst extracted slack (K4), but that is
+  a re-estimate of a block repaired on the old figures; the bar is judged
+  on a block built with the new ones (run F8). The placement estimate's
+  spread (43 ps standard deviation) stays.
 - The post-route stage works round two tool faults: in a later round,
   `repair_timing` stopped with a segmentation fault in the global router's
   database callback, and `insert_buffer` with EST-0104, on a database that
@@ -149,7 +165,13 @@ Open:
 - The SRAM macros have typical views only, so timing at their pins, power
   and IR drop are estimates.
 - The detailed router does not repeat bit for bit at 14 threads (F5
-  differed from F4 by 2 um of wire); every earlier stage repeats.
+  differed from F4 by 2 um of wire), although R1 repeated F5's extracted
+  timing exactly; every earlier stage repeats.
+- On `d33ae6f` the SRAM clock branches of F8's tree came 12 ps or less
+  before the register mean at four hit banks, and 299 SRAM input pins took
+  a hold buffer (F5: none). Release 1.0's tree script on F8's placement
+  (trial T16) did the same, so the tap choice and padding of the macro
+  branches depend on the placement; not yet fixed.
 
 ## Building and testing
 
