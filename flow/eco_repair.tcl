@@ -34,47 +34,10 @@ if {$rounds_section < 0} {
 eval [string range $post_route_text 0 $rounds_section]
 
 # Later rounds make failing setup paths faster by Vt swaps (post_route.tcl's
-# speed_up_setup_paths), which the dont-touch of everything outside the
-# scope stops with ODB-0368 (second round of the first full try of this
-# stage, on a base buffer of the failing path). Here the swaps take only
-# cells inside the scope; the rest of the procedure is the post-route
-# repair's.
-proc speed_up_setup_paths {} {
-  set swapped 0
-  for {set pass 1} {$pass <= 10} {incr pass} {
-    set path_ends [find_timing_paths -path_delay max -slack_max 0 \
-                     -group_path_count 1000 -endpoint_path_count 1]
-    if {![llength $path_ends]} {
-      break
-    }
-    set count 0
-    foreach path_end $path_ends {
-      foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" ||
-            [catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] ||
-            $inst eq "NULL" || $inst eq "" || [$inst isDoNotTouch]} {
-          continue
-        }
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*)_(L|R)$} $master -> base]} {
-          continue
-        }
-        set faster [[ord::get_db] findMaster ${base}_SL]
-        if {$faster ne "NULL"} {
-          $inst swapMaster $faster
-          incr count
-        }
-      }
-    }
-    puts "Setup pass $pass: [llength $path_ends] endpoints under 0 ps, $count cells in the scope made SLVT"
-    incr swapped $count
-    if {!$count} {
-      break
-    }
-  }
-  puts [format "Cells made SLVT on failing setup paths: %d, setup now %.2f ps" $swapped [worst_slack -max]]
-}
+# speed_up_setup_paths). The procedure leaves dont-touch cells alone, so
+# here, where every cell outside the scope is dont-touch, it swaps only
+# cells inside the scope (a swap outside stopped with ODB-0368 in the
+# second round of the first full try of this stage).
 
 set max_rounds     3
 set input_db       $build_dir/5_3_eco_route.odb

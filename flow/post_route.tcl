@@ -210,7 +210,10 @@ proc current_slew_violators {file_name} {
 # database callback on a database that an earlier round had written (F6).
 # Failing setup paths get their logic cells in the fastest flavour, which
 # keeps every footprint, pin and wire, so that the extracted parasitics stay
-# valid; registers and clock gates keep theirs.
+# valid; registers and clock gates keep theirs. Cells set dont-touch are
+# left as they are (swapMaster stops on them with ODB-0368), which bounds
+# the functional ECO's repair, where every cell outside its scope is
+# dont-touch, to the scope.
 proc speed_up_setup_paths {} {
   set swapped 0
   for {set pass 1} {$pass <= 10} {incr pass} {
@@ -225,7 +228,7 @@ proc speed_up_setup_paths {} {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output" ||
             [catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] ||
-            $inst eq "NULL" || $inst eq ""} {
+            $inst eq "NULL" || $inst eq "" || [$inst isDoNotTouch]} {
           continue
         }
         set master [[$inst getMaster] getName]
@@ -239,7 +242,7 @@ proc speed_up_setup_paths {} {
         }
       }
     }
-    puts "Setup pass $pass: [llength $path_ends] endpoints under 0 ps, $count cells made SLVT"
+    puts "Setup pass $pass: [llength $path_ends] endpoints under 0 ps, $count cells made SLVT (dont-touch cells kept)"
     incr swapped $count
     if {!$count} {
       break
