@@ -1048,47 +1048,109 @@ puts [format "Stages moved in front of gates: %d gates, %d stages; group offsets
   $hoisted_gates $hoisted_stages $early $late]
 
 
-# The gates moved the register mean, so the branch targets are taken again.
-set targets {}
-dict for {name branch} $branches {
-  set clock [dict get $branch clock]
-  foreach scene $scenes {
-    dict set targets $clock $scene [expr {[mean_register_arrival $clock $scene] - $macro_clock_offset}]
+# Branch targets: a fixed offset before the mean register arrival of each
+# clock, taken again whenever the tree changed, since the branches load
+# the tree nets that they tap and so move the registers below them too.
+proc branch_targets {} {
+  global branches scenes macro_clock_offset
+  set targets {}
+  dict for {name branch} $branches {
+    set clock [dict get $branch clock]
+    foreach scene $scenes {
+      dict set targets $clock $scene [expr {[mean_register_arrival $clock $scene] - $macro_clock_offset}]
+    }
   }
+  return $targets
+}
+
+# Pad stages in front of a branch buffer
+proc branch_pad_count {branch} {
+  set count 0
+  set driver [net_driver [[[dict get $branch buffer] findITerm A] getNet]]
+  while {$driver ne "" && [string match clkpad_* [[$driver getInst] getName]]} {
+    incr count
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  return $count
 }
 
 # Nearly every register sits under a gate, so the latest taps on the ungated
 # tree are the gate inputs, 100 ps and more above the registers. A branch
-# that its best tap leaves early gets the chain in front of its buffer that
-# brings it nearest its targets, and the sizes are trimmed again.
-for {set round 1} {$round <= 3} {incr round} {
-  set padded 0
-  dict for {name branch} $branches {
-    set arrival [scene_arrivals [dict get $branch pin]]
-    set target [dict get $targets [dict get $branch clock]]
-    set best 0
-    set best_error [offset_error $arrival $target]
-    for {set stages 1} {$stages <= $pad_stage_limit} {incr stages} {
-      set predicted [dict map {scene time} $arrival {expr {$time + $stages * [dict get $stage_delays $scene]}}]
-      set error [offset_error $predicted $target]
-      if {$error < $best_error - 2.0} {
-        set best $stages
-        set best_error $error
+# that its best tap leaves early gets a chain in front of its buffer, set
+# in rounds that add or take away stages and are measured legal after each.
+# In run F8 the chains were only ever added, on the stage delay measured at
+# the gates (23.4 ps slow, 12.8 ps fast), while a stage in front of a
+# branch buffer took 25 to 29 ps slow and 16 to 19 ps fast, and the
+# register mean came up to 11 ps earlier as the chains took the branch
+# buffers' load off the tree nets that they share with registers: four
+# hit banks ended 0.7 to 12 ps before the mean against the 35 ps wanted,
+# and 299 of their input pins took a hold buffer (trial T17). So each
+# branch's stage delay is measured from its own change, the targets are
+# taken again every round, and a round may remove stages as well.
+set branch_stage_delays {}
+proc pad_branches {max_rounds} {
+  global branches stage_delays branch_stage_delays pad_stage_limit scenes
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    set targets [branch_targets]
+    set moves {}
+    dict for {name branch} $branches {
+      set arrival [scene_arrivals [dict get $branch pin]]
+      set target [dict get $targets [dict get $branch clock]]
+      set stage [expr {[dict exists $branch_stage_delays $name] ?
+        [dict get $branch_stage_delays $name] : $stage_delays}]
+      set count [branch_pad_count $branch]
+      set best 0
+      set best_error [offset_error $arrival $target]
+      for {set delta [expr {-$count}]} {$delta <= $pad_stage_limit - $count} {incr delta} {
+        set predicted [dict map {scene time} $arrival {expr {$time + $delta * [dict get $stage $scene]}}]
+        set error [offset_error $predicted $target]
+        if {$delta != 0 && $error < $best_error - 2.0} {
+          set best $delta
+          set best_error $error
+        }
+      }
+      set input [[dict get $branch buffer] findITerm A]
+      if {$best > 0} {
+        pad_chain $input $best
+      } elseif {$best < 0} {
+        unpad_chain $input [expr {-$best}]
+      }
+      if {$best != 0} {
+        dict set moves $name [list $best $arrival]
       }
     }
-    if {$best} {
-      pad_chain [[dict get $branch buffer] findITerm A] $best
-      incr padded
+    detailed_placement
+    estimate_parasitics -placement
+    # A branch's stage delay from what its own change did
+    dict for {name move} $moves {
+      lassign $move delta before
+      set after [scene_arrivals [dict get $branches $name pin]]
+      set stage [dict map {scene time} $after {
+        expr {max(3.0, ($time - [dict get $before $scene]) / double($delta))}
+      }]
+      dict set branch_stage_delays $name $stage
+    }
+    set targets [branch_targets]
+    set worst 0.0
+    dict for {name branch} $branches {
+      set worst [expr {max($worst, [offset_error [scene_arrivals [dict get $branch pin]] \
+        [dict get $targets [dict get $branch clock]]])}]
+    }
+    puts [format "Macro clock padding round %d: %d branches changed, worst weighted offset error %.1f ps" \
+      $round [dict size $moves] $worst]
+    if {![dict size $moves]} {
+      break
     }
   }
-  detailed_placement
-  estimate_parasitics -placement
-  puts "Macro clock padding round $round: $padded branches padded"
-  if {!$padded} {
-    break
-  }
 }
+
+# Chains in rounds, then the sizes trimmed within a stage, then the chains
+# again where the trim left a branch more than a stage off.
+pad_branches 6
+set targets [branch_targets]
 trim_branch_buffers $targets
+pad_branches 2
+set targets [branch_targets]
 
 detailed_placement
 estimate_parasitics -placement

@@ -363,3 +363,60 @@ that bank's clock came 30.2 ps after the register mean; T15 leaves BUFx4
 out. The stronger buffers bring most macro clocks 3 to 7 ps earlier, and
 10 SRAM input pins now take one hold buffer each (F7 none). Whether the
 routed tree meets 60 ps at every corner is judged on run F8.
+
+8. Late SRAM clocks of F8's tree, trial T17
+===========================================
+
+In run F8 (``closure.rst``, section 16) four hit banks ended 0.7 to 12 ps
+before the register mean at SS, against the 35 ps that the script aims
+for, and 299 of their input pins took a hold buffer; release 1.0's script
+on the same placement (T16) gave 220. T17 reads why, with the tree script
+of ``d33ae6f`` cut after its macro branches and run on F8's
+``3_place.odb`` at one thread, printing each branch before every padding
+round (T17a, which repeated F8's branch table to the tenth of a
+picosecond), and then with the padding rounds of the next commit (T17b).
+
+The branch taps leave every branch early, 64 to 136 ps before the mean at
+SS, and the padding rounds then put a chain of BUFx2 in front of each
+branch buffer. In F8's script a round could only add stages, from the
+stage delay measured at the gate chains (23.4 ps slow, 12.8 ps fast).
+Read branch by branch, a stage in front of a branch buffer took 25 to 29
+ps at SS and 16 to 19 ps at FF, and the register mean came up to 11 ps
+earlier during the first round as the chains replaced the branch
+buffers' inputs on tree nets that also feed registers (eight stack banks
+tap one trunk net, four hit banks the root net of the register tree).
+Five stages on hit banks 5 to 7 and four on hit bank 3 therefore
+overshot to -12.3 to +0.7 ps at SS, and no later round could take a
+stage back.
+
+The script now measures each branch's stage delay from its own change,
+takes the branch targets again after every round, and lets a round add
+or remove stages; the sizes are trimmed afterwards and the chains set
+again where the trim left a branch more than a stage off. On F8's
+placement the rounds converged in three (worst weighted offset error
+77.2, 48.7, 21.9 ps, against F8's 76.6 after its rounds):
+
+=====================================  ==================  ==================
+figure, placement estimates            T17a (as F8)        T17b
+=====================================  ==================  ==================
+hit banks from register mean, SS (ps)  -50.7 to +0.7       -48.8 to -33.1
+hit banks from register mean, FF (ps)  -31.0 to +6.5       -31.1 to -13.5
+stack banks, SS (ps)                   -40.1 to -21.2      -48.1 to -33.7
+cull store, SS / FF (ps)               -50.0 / -32.2       -50.0 / -32.2
+SRAM input pins under 15 ps of hold    842                 829
+hold buffers added, of which at SRAM   6,463 (299)         6,180 (78)
+pins
+=====================================  ==================  ==================
+
+The hold rows come from the tree stage's hold repair (margin 15 ps, the
+delay cells freed) run on each trial's database after the branches, with
+the stage's setup repair left out to save an hour at one thread, so they
+compare the two trees and are not the stage's figures; T17a's 299 equal
+F8's. Most hit bank inputs stay under 15 ps before repair at either
+offset, since the write and address registers stand beside their bank,
+so the branch offset moves how many of them need a buffer at the pin
+rather than whether hold repair runs there. The hit banks nearest the
+trunk (ranks 2 and 3) keep the smallest fast-corner offset (-13.5 ps),
+since the offset error weighs both corners alike. The trial did not go
+on to setup repair, global or detailed routing; the next run from the
+tree stage judges the change on a routed tree.

@@ -76,6 +76,8 @@ F8     placement, repaired           ce4dfc8     -1.7       -2.0        not run 
 F8     clock tree, repaired          ce4dfc8     -62.45     -1,057.7    +14.05      not run   n/r    26,178
 T16    clock tree on F8's placement  ce4dfc8     -64.46     -1,511.0    +13.26      not run   n/r    26,164
 F8     global route, repaired        ce4dfc8     -56.93     -1,090.6    +3.23       0         n/r    26,533
+T17a   tree branches, F8 placement   ce4dfc8     n/r        n/r         n/r         not run   n/r    n/m
+T17b   tree branches, F8 placement   ce4dfc8     n/r        n/r         n/r         not run   n/r    n/m
 R1     detailed route, extracted     ce4dfc8     -46.77     n/m         0.00        n/a       0      n/m
 R1     sign-off of mhc               ce4dfc8     +3.22      0.0         +7.73       n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
@@ -93,7 +95,10 @@ written ``ce4dfc8+p``); before routing their figures are those of the paths
 through the new cells on placement estimates, hold at FF, and from routing on
 the whole block's. T14 and T15 are the clock tree trials of ``clock_tree.rst``
 section 7, on placement estimates at the stage's end, and T16 runs release
-1.0's tree script on F8's placement. F8 (``closure.rst``, section 16) builds
+1.0's tree script on F8's placement. T17a and T17b (``clock_tree.rst``, section 8)
+run the tree script up to its macro branches on F8's placement, with F8's
+padding rounds and with those of the next commit; they report branch offsets
+and hold buffers, not slack. F8 (``closure.rst``, section 16) builds
 ``d33ae6f``, whose wire estimates are scaled (correlation K4), so its
 figures before routing are on those estimates; it was stopped after global
 routing. R1 (section 17) is release 1.0 rebuilt from an empty build folder,
