@@ -370,3 +370,65 @@ of 30, since the estimate carries what the margin stood for. K4 measures
 the estimates on a routed block that was repaired against the kit's
 figures. Whether a block placed, repaired and routed on the scaled
 figures lands within 30 ps is judged on the next routed run, F8.
+
+9. Correlation K5: the routed block of F8, built on the scaled estimates
+========================================================================
+
+K5 judges the estimates on a block that was placed, repaired and routed
+on them: run F8 (``closure.rst``, section 16), ``d33ae6f`` from an empty
+build folder, detailed-routed from its ``5_1_grt.odb`` with no router
+violation. Its ``5_route.odb`` was extracted at SS by ``flow/extract.tcl``
+(the post-route stage's first round read the same -33.06 ps), and
+``scripts/correlation.tcl`` timed the 125 endpoints whose extracted slack
+is below +40 ps (``CORRELATION_SLACK=40 CORRELATION_PATHS=150``; only 125
+qualify) under three estimates: the kit's figures, the flow's (global
+routes x1.15 capacitance, placement x1.10 resistance and x1.15
+capacitance) and the flow's with a global factor of 1.10. The kit's
+column is the before, the flow's the after, on one block.
+
+==========================================================  ==============  ==============  ==============
+125 paths at SS, estimate less extraction (ps)              kit figures     flow (x1.15)    global x1.10
+==========================================================  ==============  ==============  ==============
+placement: median, paths within 30 ps                       +63.9, 1        +19.7, 105      +19.7, 105
+placement: paths over 30 ps optimistic / pessimistic        119 / 5         15 / 5          15 / 5
+global routes: median, paths within 30 ps                   +39.4, 8        +4.9, 124       +16.0, 122
+global routes: paths over 30 ps optimistic / pessimistic    117 / 0         0 / 1           3 / 0
+global routes: standard deviation                           8.5             9.4             7.5
+the 7 failing paths, global routes: mean, within 30 ps      +49.9, 0        -17.3, 7        +5.2, 7
+the 7 failing paths, placement: mean, within 30 ps          +180.7, 0       +132.2, 0       +132.2, 0
+worst slack on the set: placement / global (ps)             -11.6 / +14.2   -63.1 / -51.9   -63.1 / -29.8
+worst slack on the set, extracted (ps)                      -33.1           -33.1           -33.1
+block WNS at SS: placement / global / extracted (ps)        -11.6 / +14.2   -63.1 / -56.9   -63.1 / -32.5
+                                                            / -33.1         / -33.1         / -33.1
+==========================================================  ==============  ==============  ==============
+
+On global routes the bar is met on a block built with the scaled figures:
+124 of 125 paths lie within 30 ps of extraction, with a median of +4.9 ps
+and a spread of 9.4 ps, and the worst slack on the set reads 18.8 ps
+below the extracted one. The kit's figures read the same routes 39 ps
+optimistic on the median and put the worst slack 47 ps above extraction.
+A factor of 1.10 would read the seven failing paths within 5 ps on
+average but leave the median 16 ps optimistic. The flow keeps 1.15,
+whose median error is the smallest and whose error on the failing paths
+is pessimistic, so that the global-route stage repairs them a little
+more than they need rather than leaving them to the post-route stage.
+F8's post-route repair took the block from -33.06 ps to +15.72 ps in its
+first round.
+
+On placement estimates the bar is not met path by path. The median is
+19.7 ps optimistic and 105 of the 125 paths lie within 30 ps, but the
+seven paths that fail after extraction read 132 ps better on placement
+than extracted. All seven start at ``u_status.g_slot[23].state_q[0]``
+and end at ``u_drain.pointer_q`` (worst: ``pointer_q[7]``, +97.8 ps
+placed, -51.9 ps global, -33.1 ps extracted). Of the 130.9 ps between
+placement and extraction on that path, 54.6 ps are the clock (launch
+26.7 ps later, capture 27.9 ps earlier on the routed tree than on its
+placement estimate) and 76.3 ps the data path, led by the launching
+register's own net of five loads, routed 175 um against a Steiner tree
+of 57 um (15.0 ps of wire placed, 37.3 ps extracted). Neither a detour
+of that size nor the routed tree's skew is foreseen by a per-net factor
+on a Steiner tree. The placed block WNS (-63.1 ps) lies 30 ps from the
+extracted one, but on other paths. This is the placement estimate's
+spread that K4 found (39 ps standard deviation here, 43 ps there); the
+global-route stage, which reads the routes and the built tree, is where
+these paths are repaired.

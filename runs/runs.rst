@@ -76,6 +76,7 @@ F8     placement, repaired           ce4dfc8     -1.7       -2.0        not run 
 F8     clock tree, repaired          ce4dfc8     -62.45     -1,057.7    +14.05      not run   n/r    26,178
 T16    clock tree on F8's placement  ce4dfc8     -64.46     -1,511.0    +13.26      not run   n/r    26,164
 F8     global route, repaired        ce4dfc8     -56.93     -1,090.6    +3.23       0         n/r    26,533
+F8     detailed route, extracted     ce4dfc8     -33.06     -185.2      -1.60       n/a       0      n/m
 T17a   tree branches, F8 placement   ce4dfc8     n/r        n/r         n/r         not run   n/r    n/m
 T17b   tree branches, F8 placement   ce4dfc8     n/r        n/r         n/r         not run   n/r    n/m
 R1     detailed route, extracted     ce4dfc8     -46.77     n/m         0.00        n/a       0      n/m
