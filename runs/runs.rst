@@ -77,6 +77,7 @@ F8     clock tree, repaired          ce4dfc8     -62.45     -1,057.7    +14.05  
 T16    clock tree on F8's placement  ce4dfc8     -64.46     -1,511.0    +13.26      not run   n/r    26,164
 F8     global route, repaired        ce4dfc8     -56.93     -1,090.6    +3.23       0         n/r    26,533
 F8     detailed route, extracted     ce4dfc8     -33.06     -185.2      -1.60       n/a       0      n/m
+F8     sign-off of mhc               ce4dfc8     +15.85     0.0         +10.00      n/a       0      n/m
 T17a   tree branches, F8 placement   ce4dfc8     n/r        n/r         n/r         not run   n/r    n/m
 T17b   tree branches, F8 placement   ce4dfc8     n/r        n/r         n/r         not run   n/r    n/m
 R1     detailed route, extracted     ce4dfc8     -46.77     n/m         0.00        n/a       0      n/m
@@ -101,8 +102,8 @@ run the tree script up to its macro branches on F8's placement, with F8's
 padding rounds and with those of the next commit; they report branch offsets
 and hold buffers, not slack. F8 (``closure.rst``, section 16) builds
 ``d33ae6f``, whose wire estimates are scaled (correlation K4), so its
-figures before routing are on those estimates; it was stopped after global
-routing. R1 (section 17) is release 1.0 rebuilt from an empty build folder,
+figures before routing are on those estimates; it was then detailed-routed and
+signed off at ``4047b59`` (section 18). R1 (section 17) is release 1.0 rebuilt from an empty build folder,
 with its verdict on ``mhc``.
 
 2. Records
