@@ -856,9 +856,14 @@ foreach pin [register_clock_pins [get_clocks core_clk]] {
 }
 
 # Registers that share a net with tree buffers get a leaf buffer of their
-# own at their centre, so that they can be delayed apart from the branches.
+# own, so that they can be delayed apart from the branches: one for each
+# cluster of them within the leaf diameter, at the cluster's centre. In
+# run F8 one BUFx4 served three such registers 89 um apart
+# (u_cull.write_distance_q[12], u_launch.ready_q, u_stack.pop_entry_slot_q[15])
+# and gave them 74.2 ps of slew at SS, the only clock pins over 60 ps.
 set leaf_index 0
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set leaf_diameter 25.0
 dict for {name pins} $leaf_groups {
   set net [$block findNet $name]
   set driver [net_driver $net]
@@ -884,27 +889,45 @@ dict for {name pins} $leaf_groups {
     dict set gate_groups $input $pins
     continue
   }
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
+  # Each register joins the first cluster whose first register lies
+  # within the diameter, or starts a cluster of its own
+  set seeds {}
+  set clusters {}
+  foreach iterm $iterms pin $pins {
     lassign [iterm_location $iterm] x y
-    lappend xs $x
-    lappend ys $y
+    set home -1
+    for {set i 0} {$i < [llength $seeds]} {incr i} {
+      lassign [lindex $seeds $i] seed_x seed_y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_diameter * $microns} {
+        set home $i
+        break
+      }
+    }
+    if {$home < 0} {
+      set home [llength $seeds]
+      lappend seeds [list $x $y]
+    }
+    dict lappend clusters $home [list $iterm $pin $x $y]
   }
-  set buffer [odb::dbInst_create $block $leaf_master clkleaf_$leaf_index]
-  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set leaf_net [odb::dbNet_create $block clkleafnet_$leaf_index]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm Y] connect $leaf_net
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $leaf_net
+  dict for {home members} $clusters {
+    set xs [lmap member $members {lindex $member 2}]
+    set ys [lmap member $members {lindex $member 3}]
+    set buffer [odb::dbInst_create $block $leaf_master clkleaf_$leaf_index]
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set leaf_net [odb::dbNet_create $block clkleafnet_$leaf_index]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf_net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    dict set gate_groups [$buffer findITerm A] [lmap member $members {lindex $member 1}]
+    incr leaf_index
   }
-  dict set gate_groups [$buffer findITerm A] $pins
-  incr leaf_index
 }
 detailed_placement
 estimate_parasitics -placement
