@@ -42,19 +42,32 @@ SIGNOFF PASS on `mhc` with figures equal to F7's (record check 18 of 18);
 R1's rebuild of the ECO revision has no verdict yet.
 
 **After release 1.0.** Commits `d33ae6f` and `4047b59` change the base
-flow for the two open closure items below: signal wires are estimated
-above the kit's figures (correlation K4), the global-route stage repairs
-setup with a 10 ps margin instead of 30, small clock gates are ICGx5 and
-SRAM clock buffers BUFx6f or larger within a slew budget (trials T14 and
-T15), and the post-route repair's register dont-use list now takes
-effect. Run F8 built `d33ae6f` from an empty folder to global routing
-(`runs/closure.rst`, section 16): the register clock spread halved (34.4
-ps at SS after the tree, F5 67.2), but 299 SRAM input pins took a hold
-buffer, and the global routes read -56.93 ps on the scaled estimates (the
-same routes read +14.2 ps on the kit's figures), on the drain's port data
-paths, which correlation K4 found 46 to 57 ps pessimistic under the
-scaled figures. F8 has not been routed. No design from these commits has
-been routed or signed off, so the targets table below is F7's.
+flow for the open closure items below: signal wires are estimated above
+the kit's figures (correlation K4), the global-route stage repairs setup
+with a 10 ps margin instead of 30, small clock gates are ICGx5 and SRAM
+clock buffers BUFx6f or larger within a slew budget (trials T14 and T15),
+and the post-route repair's register dont-use list takes effect. Run F8
+built `d33ae6f` from an empty folder and was routed and signed off at
+`4047b59` (`runs/closure.rst`, sections 16 and 18): SIGNOFF PASS on `mhc`
+(29 passed, record check 18 of 18 against F7's figures), setup +15.85 ps
+at SS, hold +10.00 ps at FF, port skew 41.3 ps, and in the project's clock
+report 3 clock pins over 60 ps at SS and none at TT or FF (release 1.0:
+854 and 13). Correlation K5 on F8's routed block meets the estimate bar at
+global routing (124 of 125 paths within 30 ps of extraction) and not on
+placement estimates (`runs/correlation.rst`, section 9). The clamp ECO was
+not run on F8, and `runs/signoff.csv` still holds F7's figures.
+
+Commits `5adc40e`, `0590107` and `37384bd` then change the flow again:
+the post-route Vt swap is one procedure for the base and the ECO, the
+SRAM clock branch chains are set in rounds that can remove stages (trial
+T17: hold buffers at SRAM pins 299 to 78 on F8's placement,
+`runs/clock_tree.rst`, section 8), and registers beside tree buffers get
+a leaf buffer for each cluster (F8's three clock pins over 60 ps). Run F9,
+a clean clone of `37384bd` that takes F8's synthesis, floorplan and
+placement by their content stamps, was in its tree and global-route
+stages when this was written; no design from these three commits has
+been routed or signed off. The targets table below is F7's, the last run
+that signed off both revisions.
 
 ## Targets and results
 
@@ -116,35 +129,37 @@ Open:
 - Release 1.0's ECO revision has not been rebuilt from an empty build
   folder. F7 kept, by content stamps, every stage whose inputs had not
   changed, and run R1 has rebuilt the base from an empty folder with F7's
-  figures; R1's ECO stages were still running when this was written.
+  figures; R1's ECO stages stopped in their detailed route at a session's
+  end and were not started again (`runs/closure.rst`, section 17).
 - In release 1.0, `flow/post_route.tcl` names the registers' larger sizes
   as dont-use before its session reads the libraries, so that line has no
   effect (STA-0353) and the base's post-route repair could resize
-  registers. Fixed on main at `4047b59`, which no run has reached yet.
-- `flow/eco_repair.tcl` has its own copy of the post-route stage's Vt swap
-  procedure with a scope test, to become one procedure when the base is
-  rebuilt. The ECO adds 315 cells for a change of about 41, since
+  registers. Fixed at `4047b59`, which run F8 used.
+- The ECO adds 315 cells for a change of about 41, since
   `scripts/eco_diff.py` takes the resynthesized cones (355 of the 400
   allowed are used), and it removes and places again the fill of the
-  whole die, so fill names differ from the base's.
-- Clock pin slew at every corner. Sign-off judges the 9,065 register
-  clock pins at TT (52.3 ps, none over 60 ps). The project's clock report
-  also reads the SRAM clock pins and the other corners: in release 1.0, 13
-  SRAM clock pins exceed 60 ps at TT (worst 77.2 ps) and 854 clock pins
-  exceed it at SS (worst 117.7 ps), so the closure target of no clock pin
-  over 60 ps at any corner is not met. The causes are small clock gates
-  (ICGx3) driving registers spread over up to 60 um and SRAM clock
-  buffers sized for delay alone (`runs/clock_tree.rst`, section 7); the
-  same swaps as the fix of `d33ae6f` on F7's extracted wires left 3 pins
-  over 60 ps at SS. Not yet judged on a routed tree (run F8).
-- Estimates against extraction (the correlation item). In release 1.0
-  global routes read 60.5 ps optimistic on F5's failing paths, 67.7 ps at
-  the worst, none within 30 ps (`runs/correlation.rst`, K3). With the
-  scaled figures of `d33ae6f` the same routes read within 30 ps on 134 of
-  150 paths and 12.6 ps from the worst extracted slack (K4), but that is
-  a re-estimate of a block repaired on the old figures; the bar is judged
-  on a block built with the new ones (run F8). The placement estimate's
-  spread (43 ps standard deviation) stays.
+  whole die, so fill names differ from the base's. Its repair now uses
+  the post-route stage's Vt swap procedure (`5adc40e`, which leaves
+  dont-touch cells alone) instead of a copy; no ECO has run with it yet.
+- Clock pin slew at every corner. Sign-off judges the register clock
+  pins at TT (52.3 ps in release 1.0, 51.0 ps in F8). The project's clock
+  report also reads the SRAM clock pins and the other corners: in
+  release 1.0, 13 SRAM clock pins exceed 60 ps at TT (worst 77.2 ps) and 854
+  at SS (worst 117.7 ps), from small clock gates and SRAM clock buffers
+  sized for delay alone (`runs/clock_tree.rst`, section 7). F8, with the
+  fix of `d33ae6f`, leaves 3 pins over 60 ps at SS (74.2 ps) and none at
+  TT or FF; the three share one leaf buffer across 89 um, which
+  `37384bd` splits. The target of no clock pin over 60 ps at any corner
+  is therefore not yet met on a routed block.
+- Estimates against extraction (the correlation item). On F8, placed,
+  repaired and routed with the scaled figures of `d33ae6f`, global routes
+  read within 30 ps of extraction on 124 of 125 paths (median +4.9 ps;
+  the kit's figures +39.4 ps, 8 paths), and the worst slack on the set
+  18.8 ps below extraction, so the bar holds at global routing
+  (`runs/correlation.rst`, K5). Placement estimates meet it on 105 of the
+  125 paths only: the seven paths that fail after extraction read 132 ps
+  better on placement, from a routed detour of three times the Steiner
+  length and the routed tree's skew, which no per-net figure foresees.
 - The post-route stage works round two tool faults: in a later round,
   `repair_timing` stopped with a segmentation fault in the global router's
   database callback, and `insert_buffer` with EST-0104, on a database that
@@ -167,11 +182,14 @@ Open:
 - The detailed router does not repeat bit for bit at 14 threads (F5
   differed from F4 by 2 um of wire), although R1 repeated F5's extracted
   timing exactly; every earlier stage repeats.
-- On `d33ae6f` the SRAM clock branches of F8's tree came 12 ps or less
-  before the register mean at four hit banks, and 299 SRAM input pins took
-  a hold buffer (F5: none). Release 1.0's tree script on F8's placement
-  (trial T16) did the same, so the tap choice and padding of the macro
-  branches depend on the placement; not yet fixed.
+- SRAM hold buffers. On `d33ae6f` four hit banks of F8's tree came 12 ps
+  or less before the register mean, and 299 SRAM input pins took a hold
+  buffer (F5: none). Trial T17 found the cause in the branch padding,
+  which could only add stages, on a stage delay measured elsewhere, while
+  the chains moved the register mean; `0590107` sets the chains in rounds
+  that can remove stages, which on F8's placement put every hit bank 33
+  to 49 ps before the mean and left 78 SRAM pins with a hold buffer. Not
+  yet judged on a routed tree.
 
 ## Building and testing
 
