@@ -16,8 +16,9 @@ below, the culling store at the east end of the stack row, the northeast
 keep-out in dark green, and the clock tree's buffers in white.
 `runs/mhc_eco_route.png` shows the clamp ECO of run F7 against that base,
 its new and changed cells in magenta; `runs/mhc_place.png` shows run F3
-after its clock tree, and `runs/mhc_route_f4.png` run F4 after detailed
-routing.
+after its clock tree, `runs/mhc_route_f4.png` run F4 after detailed
+routing, and `runs/mhc_route_f8.png` the final database of run F8, drawn
+by the same script.
 
 **Release 1.0** is the design and flow of commit `23153ed`, signed off on
 both revisions by run F7, with the records of the commits after it (which
