@@ -80,6 +80,7 @@ F8     detailed route, extracted     ce4dfc8     -33.06     -185.2      -1.60   
 F8     sign-off of mhc               ce4dfc8     +15.85     0.0         +10.00      n/a       0      n/m
 T17a   tree branches, F8 placement   ce4dfc8     n/r        n/r         n/r         not run   n/r    n/m
 T17b   tree branches, F8 placement   ce4dfc8     n/r        n/r         n/r         not run   n/r    n/m
+F9     clock tree, repaired          ce4dfc8     -62.45     -644.7      +14.05      not run   n/r    26,149
 R1     detailed route, extracted     ce4dfc8     -46.77     n/m         0.00        n/a       0      n/m
 R1     sign-off of mhc               ce4dfc8     +3.22      0.0         +7.73       n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
@@ -104,7 +105,8 @@ and hold buffers, not slack. F8 (``closure.rst``, section 16) builds
 ``d33ae6f``, whose wire estimates are scaled (correlation K4), so its
 figures before routing are on those estimates; it was then detailed-routed and
 signed off at ``4047b59`` (section 18). R1 (section 17) is release 1.0 rebuilt from an empty build folder,
-with its verdict on ``mhc``.
+with its verdict on ``mhc``. F9 (section 19) builds ``37384bd`` on F8's
+placement.
 
 2. Records
 ==========
