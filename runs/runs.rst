@@ -81,6 +81,7 @@ F8     sign-off of mhc               ce4dfc8     +15.85     0.0         +10.00  
 T17a   tree branches, F8 placement   ce4dfc8     n/r        n/r         n/r         not run   n/r    n/m
 T17b   tree branches, F8 placement   ce4dfc8     n/r        n/r         n/r         not run   n/r    n/m
 F9     clock tree, repaired          ce4dfc8     -62.45     -644.7      +14.05      not run   n/r    26,149
+F9     global route, repaired        ce4dfc8     +9.91      0.0         -12.05      0         n/r    26,473
 R1     detailed route, extracted     ce4dfc8     -46.77     n/m         0.00        n/a       0      n/m
 R1     sign-off of mhc               ce4dfc8     +3.22      0.0         +7.73       n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============

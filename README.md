@@ -65,9 +65,12 @@ T17: hold buffers at SRAM pins 299 to 78 on F8's placement,
 `runs/clock_tree.rst`, section 8), and registers beside tree buffers get
 a leaf buffer for each cluster (F8's three clock pins over 60 ps). Run F9,
 a clean clone of `37384bd` that takes F8's synthesis, floorplan and
-placement by their content stamps, was in its tree and global-route
-stages when this was written; no design from these three commits has
-been routed or signed off. The targets table below is F7's, the last run
+placement by their content stamps, put every SRAM clock 33 to 50 ps
+before the register mean at SS with 78 SRAM hold buffers (F8: 299), met
+setup at global routing (+9.91 ps, F8 -56.93 ps) with no overflow and one
+hold miss of -12.05 ps at FF, and was in its detailed routing when this
+was written (`runs/closure.rst`, section 19); no design from these three
+commits has been routed or signed off. The targets table below is F7's, the last run
 that signed off both revisions.
 
 ## Targets and results
