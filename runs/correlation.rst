@@ -432,3 +432,64 @@ extracted one, but on other paths. This is the placement estimate's
 spread that K4 found (39 ps standard deviation here, 43 ps there); the
 global-route stage, which reads the routes and the built tree, is where
 these paths are repaired.
+
+The detour on ``_00544_`` belongs to one route, not to the net. The
+stored global routes of F8 (the guides that its detailed router followed)
+give it 177.8 um against a half-perimeter of 59.2 um; a fresh global
+route of the same netlist (F8's ``5_1_grt.odb`` routed again by the
+stage's own commands and layer adjustments on one thread) gives it
+62.7 um. Over the block the two routes detour about as often (94 and 111
+signal nets longer than 50 um and 2.5 times their half-perimeter), but
+only 42 of those nets are common to both, so which nets detour changes
+from route to route and no placement estimate can foresee it. On the
+scaled estimates the fresh route read -6.63 ps setup at SS (TNS
+-6.63 ps), where the stage's stored routes, made incrementally for the
+nets that its last repair changed, read -56.93 ps (TNS -1,090.6 ps). A
+fresh route after the last repair, judged again, is therefore a candidate
+for the global-route stage; no run has tried it, and F9's stage met setup
+(+9.91 ps) with the incremental routes.
+
+10. Correlation K6: the routed block of F9
+==========================================
+
+K6 repeats K5 on run F9 (``closure.rst``, section 19): F8's placement
+with the clock tree of ``37384bd``, global-routed and detailed-routed by
+the same flow. Its ``5_route.odb`` was extracted at SS by
+``flow/extract.tcl`` and ``scripts/correlation.tcl`` timed the endpoints
+whose extracted slack is below +40 ps (``CORRELATION_SLACK=40
+CORRELATION_PATHS=150``), under the kit's figures and the flow's. F9
+extracted with +20.4 ps, so only 25 endpoints qualify, against K5's 125.
+
+==========================================================  ==============  ==============
+25 paths at SS, estimate less extraction (ps)               kit figures     flow (x1.15)
+==========================================================  ==============  ==============
+placement: median, paths within 30 ps                       +68.1, 8        +11.5, 6
+placement: paths over 30 ps optimistic / pessimistic        14 / 3          11 / 8
+global routes: median, paths within 30 ps                   +54.3, 5        +0.6, 16
+global routes: paths over 30 ps optimistic / pessimistic    20 / 0          9 / 0
+global routes: standard deviation                           21.9            23.2
+worst slack on the set: placement / global (ps)             -11.6 / +17.0   -63.1 / +12.3
+block WNS at SS: placement / global / extracted (ps)        -11.6 / +17.0   -63.1 / +9.9
+                                                            / +20.4         / +20.4
+==========================================================  ==============  ==============
+
+At global routing the block's WNS reads 10.5 ps below extraction (+9.9
+against +20.4 ps) and the median path within 1 ps; the kit's figures
+read the same routes 54 ps optimistic on the median. Nine of the 25
+paths read more than 30 ps optimistic on the flow's figures, and eight
+of them are one family: the input port ``hit1_valid`` to the enables of
+port 1's entry clock gates and their copies (worst extracted +20.4 ps,
+global +57.4 ps). On the worst of them the launch and capture clocks
+move together (31 and 32 ps earlier extracted) and the data path is
+34 ps slower extracted. The family's paths cross the die on three long
+nets of 147 to 151 um on M6 (one of them, ``net14061``, on the worst
+path), whose wire delay reads 28 to 30 ps on global routes and 40 to
+54 ps extracted, although their routed length equals the Steiner length and
+their capacitance is 18% or less above the estimate (the SPEF gives
+``net20433`` 1.96 kohm for 149 um, the kit's M6 figure 1.77 kohm before
+vias). The cause of the rest of that difference was not found. The
+placement estimates read these port paths 71 ps pessimistic, since the
+placement figure (x1.10 the kit's signal resistance) is about three
+times M6's; the placed block WNS (-63.1 ps, one of them) lies 83 ps
+below extraction, so the bar is not met on placement estimates, where
+K5 found the opposite sign on other paths.

@@ -82,6 +82,8 @@ T17a   tree branches, F8 placement   ce4dfc8     n/r        n/r         n/r     
 T17b   tree branches, F8 placement   ce4dfc8     n/r        n/r         n/r         not run   n/r    n/m
 F9     clock tree, repaired          ce4dfc8     -62.45     -644.7      +14.05      not run   n/r    26,149
 F9     global route, repaired        ce4dfc8     +9.91      0.0         -12.05      0         n/r    26,473
+F9     detailed route, extracted     ce4dfc8     +19.82     0.0         -5.43       n/a       0      n/m
+F9     sign-off of mhc               ce4dfc8     +17.03     0.0         +10.26      n/a       0      n/m
 R1     detailed route, extracted     ce4dfc8     -46.77     n/m         0.00        n/a       0      n/m
 R1     sign-off of mhc               ce4dfc8     +3.22      0.0         +7.73       n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
@@ -107,7 +109,28 @@ and hold buffers, not slack. F8 (``closure.rst``, section 16) builds
 figures before routing are on those estimates; it was then detailed-routed and
 signed off at ``4047b59`` (section 18). R1 (section 17) is release 1.0 rebuilt from an empty build folder,
 with its verdict on ``mhc``. F9 (section 19) builds ``37384bd`` on F8's
-placement.
+placement and was signed off on ``mhc`` with ``--record``.
+
+The correlation studies of ``correlation.rst`` time one routed database
+under each estimate and under extraction at SS. Their rows give the paths
+compared, how many lie within 30 ps of extraction under the flow's
+estimates of the time, and the block's WNS under each.
+
+=====  ===========  =====  =============  =============  ==========================
+study  block        paths  placement,     global route,  block WNS (ps): placement
+                           within 30 ps   within 30 ps   / global / extracted
+=====  ===========  =====  =============  =============  ==========================
+K1     F2 routed    50     0              n/m            -54.6 / -403.1 / -309.6
+K2     F3 routed    45     12             21             -101.6 / -13.2 / -47.7
+K3     F5 routed    12     0              0              -14.8 / +20.9 / -46.8
+K4     F5 routed    150    59             134            -83.3 / -36.5 / -46.8
+K5     F8 routed    125    105            124            -63.1 / -56.9 / -33.1
+K6     F9 routed    25     6              16             -63.1 / +9.9 / +20.4
+=====  ===========  =====  =============  =============  ==========================
+
+K4 and later use the scaled estimates of ``d33ae6f``; K5's and K6's global
+columns are the routes stored in the database. K1 gave the range of the
+global-route error (-151 to -14 ps) and not a count.
 
 2. Records
 ==========
@@ -118,14 +141,16 @@ placement.
 - ``route.rst``: the clock tree trials C1 to C4 and the first full pass F1,
   through routing, GDS and the full sign-off.
 - ``correlation.rst``: F2's estimates against its extraction, and the causes;
-  K2 to K4 on the routed blocks of F3 and F5, K4 with the scaled estimates.
+  K2 to K4 on the routed blocks of F3 and F5, K4 with the scaled estimates,
+  K5 and K6 on the routed blocks of F8 and F9.
 - ``clock_tree.rst``: the clock tree trials T1 to T15, F3's tree and the
   clock pin slew of F7's.
 - ``closure.rst``: runs F3 to F8 and R1, with the RTL and flow changes
   after F2; F6 is the first run signed off with SIGNOFF PASS, F7 signs off
   the clamp ECO as well (sections 14 and 15), F8 builds the scaled
   estimates to global routing (section 16), and R1 rebuilds release 1.0
-  from an empty folder (section 17).
+  from an empty folder (section 17); F8 is routed and signed off in
+  section 18 and F9 in section 19.
 - ``eco_trial.rst``: the functional ECO's scripts on a toy change (X1).
 - ``rebuild.rst``: the rebuild F2 by ``make signoff`` from a clean checkout,
   and the ECO stage's trials E1 and E2 on the routed databases of F1 and F2.

@@ -8,17 +8,18 @@ traversal stack in eight 256x64 banks and prunes entries beyond the culling
 distance, and sends each finished ray to the SM in four 256-bit beats. It is
 one flat block in ASAP7 at 937.5 MHz with 17 SRAM macros.
 
-![Final database of run F6, cells coloured by unit, clock tree cells in white](runs/mhc_route.png)
+![Final database of run F9, cells coloured by unit, clock tree cells in white](runs/mhc_route_f9.png)
 
-The picture is the final database of run F6 (`runs/closure.rst`, section
-13), drawn by `scripts/layout_picture.py`: hit banks above, stack banks
+The picture is the final database of run F9 (`runs/closure.rst`, section
+19), drawn by `scripts/layout_picture.py`: hit banks above, stack banks
 below, the culling store at the east end of the stack row, the northeast
 keep-out in dark green, and the clock tree's buffers in white.
-`runs/mhc_eco_route.png` shows the clamp ECO of run F7 against that base,
-its new and changed cells in magenta; `runs/mhc_place.png` shows run F3
-after its clock tree, `runs/mhc_route_f4.png` run F4 after detailed
-routing, and `runs/mhc_route_f8.png` the final database of run F8, drawn
-by the same script.
+`runs/mhc_route.png` is release 1.0's base (run F6, section 13) and
+`runs/mhc_eco_route.png` the clamp ECO of run F7 against it, its new and
+changed cells in magenta; `runs/mhc_place.png` shows run F3 after its
+clock tree, `runs/mhc_route_f4.png` run F4 after detailed routing, and
+`runs/mhc_route_f8.png` the final database of run F8, drawn by the same
+script.
 
 **Release 1.0** is the design and flow of commit `23153ed`, signed off on
 both revisions by run F7, with the records of the commits after it (which
@@ -30,7 +31,7 @@ SIGNOFF PASS on `mhc` (28 checks passed, none pending) and SIGNOFF PASS on
 passed, none pending), with the project's own checks passing on both
 (scan shift, four-state, SLVT share, floorplan and scan targets, clock tree
 report, ECO cell count and equivalence). `signoff/pending` is empty and
-`runs/signoff.csv` carries F7's figures for both. `signoff run --release`
+`runs/signoff.csv` carried F7's figures for both at the release. `signoff run --release`
 on F7's databases, under which nothing may be open and the figures must
 match `runs/signoff.csv`, also ended with SIGNOFF PASS on both. F7 ran in the clean
 clone of F6 and kept, by their content stamps, the stages whose inputs
@@ -56,52 +57,61 @@ report 3 clock pins over 60 ps at SS and none at TT or FF (release 1.0:
 854 and 13). Correlation K5 on F8's routed block meets the estimate bar at
 global routing (124 of 125 paths within 30 ps of extraction) and not on
 placement estimates (`runs/correlation.rst`, section 9). The clamp ECO was
-not run on F8, and `runs/signoff.csv` still holds F7's figures.
+not run on F8, and `runs/signoff.csv` kept F7's figures.
 
 Commits `5adc40e`, `0590107` and `37384bd` then change the flow again:
 the post-route Vt swap is one procedure for the base and the ECO, the
 SRAM clock branch chains are set in rounds that can remove stages (trial
 T17: hold buffers at SRAM pins 299 to 78 on F8's placement,
 `runs/clock_tree.rst`, section 8), and registers beside tree buffers get
-a leaf buffer for each cluster (F8's three clock pins over 60 ps). Run F9,
-a clean clone of `37384bd` that takes F8's synthesis, floorplan and
-placement by their content stamps, put every SRAM clock 33 to 50 ps
-before the register mean at SS with 78 SRAM hold buffers (F8: 299), met
-setup at global routing (+9.91 ps, F8 -56.93 ps) with no overflow and one
-hold miss of -12.05 ps at FF, and was in its detailed routing when this
-was written (`runs/closure.rst`, section 19); no design from these three
-commits has been routed or signed off. The targets table below is F7's, the last run
-that signed off both revisions.
+a leaf buffer for each cluster (F8's three clock pins over 60 ps). Run F9
+is `make route` and `make signoff-mhc SIGNOFF_FLAGS=--record` in a clean
+clone of `37384bd` that takes F8's synthesis, floorplan and placement by
+their content stamps (no input of those stages changed after `d33ae6f`,
+which F8 built from an empty folder); every later stage ran afresh
+(`runs/closure.rst`, section 19). It met setup at global routing
+(+9.91 ps) and on the extracted block before any repair (+19.82 ps),
+and reached SIGNOFF PASS on `mhc` (28 passed): setup +17.03 ps at SS,
+hold +10.26 ps at FF, port skew 43.5 ps, and in the project's clock
+report no clock pin over 60 ps at any corner (worst 51.8 ps at SS),
+every SRAM clock 31 to 54 ps before the register mean at SS, and 78 SRAM
+input pins with a hold buffer (F8: 299). Its `mhc` rows replace F7's in
+`runs/signoff.csv`. F9's clamp ECO was running when this was written
+and has no verdict; the `mhc_eco` rows of `runs/signoff.csv` are still
+F7's. Correlation K6 on F9's routed block puts the global-route WNS
+10.5 ps below extraction (`runs/correlation.rst`, section 10).
 
 ## Targets and results
 
-The figures are run F7's (`runs/closure.rst`, section 15), from its
-sign-off unless the row says otherwise, at commit `23153ed`. For `mhc`
-they equal F6's (section 13), whose database F7 signed off again; F6 kept
-the stages up to detailed routing of F5, a clean-checkout `make signoff`
-of `fd828a7`, and ran the post-route stage and everything after it afresh.
+The figures come from sign-off unless the row says otherwise. The first
+`mhc` column is run F9 at commit `37384bd` (`runs/closure.rst`, section
+19), whose ECO has no verdict yet. The other two are run F7 at commit
+`23153ed`, release 1.0 (section 15): for `mhc` they equal F6's (section
+13), whose database F7 signed off again; F6 kept the stages up to
+detailed routing of F5, a clean-checkout `make signoff` of `fd828a7`,
+and ran the post-route stage and everything after it afresh.
 
-| target | specification | `mhc` (F7, F6's database) | `mhc_eco` (F7) |
-|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +3.22 ps at SS, +156.2 ps at TT, +215.4 ps at FF; shift mode +386.3 ps at SS | +6.85 ps at SS, +154.1 ps at TT, +216.5 ps at FF; shift mode +386.6 ps at SS |
-| hold, 8 ps uncertainty | no violation at any corner | +7.73 ps at FF, +17.6 ps at TT, +21.3 ps at SS | +8.75 ps at FF, +17.6 ps at TT, +21.9 ps at SS |
-| placed timing bound before the clock tree | WNS no worse than -53 ps | -2.0 ps (placement stage, F5) | base's |
-| slew and capacitance | 320 ps, 23.04 fF | no pin over; worst 312.7 ps and 19.3 fF | no pin over; worst 312.8 ps and 19.4 fF |
-| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | port skew 34.6 ps at FF, 27.8 ps at SS; register clock pins 52.3 ps at TT (sign-off). The project's clock report: registers spread by 61.7 ps at SS; SRAM clock pins 53.4 ps before to 17.6 ps after the register mean at SS; 13 SRAM clock pins over 60 ps at TT (77.2 ps) and 854 clock pins at SS (117.7 ps), open | tree unchanged (frozen); port skew 34.8 ps at FF, 28.2 ps at SS; 52.3 ps at TT; the project's clock report: 13 over 60 ps at TT, 874 at SS, open |
-| instances | about 48,000 placed, within a factor of two | 66,514 placed, of which 48,418 logic cells; 53,381 from synthesis | 66,533 placed, 48,402 logic cells |
-| ECO size | at most 400 cells added plus moved, at most 4 new flops | - | 315 added, 5 moved, 35 resized (355 by `scripts/eco_count.py`); 296 removed; no new flop |
-| SRAM macros | 17 | 17 (`RANKS` = 8) | 17 |
-| SLVT share | at most 28% of instances | 1.5% | 1.5% |
-| outline | about 1.6:1 at 52% starting utilization, die at most 48,700 um2 | die 278.208 x 174.960 um (48,675 um2), core 276.048 x 172.800 um (1.60:1), 55.3% utilization at the end | same outline (frozen), 55.3% |
-| keep-out | northeast, 1/4 of north by 1/5 of east, no cells, no M1 to M3 | 69.120 x 34.560 um, empty (floorplan check) | unchanged |
-| scan | full scan, 8 core chains and 1 APB chain | 9,053 scan flops in 9 chains, all traced by the shift simulation on the final netlist | the same, traced on the ECO's netlist |
-| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 842,694 um of wire; sign-off's routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins (route stage, F5) | 0 router violations, 852,810 um; routing, DRC and LVS pass |
-| static IR drop | 2.5% per rail | 0.82% on VDD, 0.81% on VSS at 114.9 mW on the workload, TT | 0.82% at 114.8 mW |
-| hit rate | at least 0.5 insertions per cycle | 0.5 in the workload run; 0.492 on traffic that lends no read (review finding D1-1, open) | 0.5 |
-| stack rate | at least 1.0 operations per cycle | 1.0 | 1.0 |
-| culling latency | at most 8 cycles | 7 | 7, and 7 from an opaque hit |
-| synthesis repeats | one netlist for one commit | two syntheses of F3's commit byte-identical; F5 and F6 repeat F4 through global routing; R1, from an empty folder, repeats F5 and F6 to sign-off | - |
-| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | SIGNOFF PASS (F6, and again in F7) | SIGNOFF PASS (F7) |
+| target | specification | `mhc` (F9, `37384bd`) | `mhc` (F7, release 1.0) | `mhc_eco` (F7) |
+|---|---|---|---|---|
+| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +17.03 ps at SS, +151.1 ps at TT, +225.0 ps at FF; shift mode +430.1 ps at SS | setup +3.22 ps at SS, +156.2 ps at TT, +215.4 ps at FF; shift mode +386.3 ps at SS | +6.85 ps at SS, +154.1 ps at TT, +216.5 ps at FF; shift mode +386.6 ps at SS |
+| hold, 8 ps uncertainty | no violation at any corner | +10.26 ps at FF, +14.11 ps at TT, +13.26 ps at SS | +7.73 ps at FF, +17.6 ps at TT, +21.3 ps at SS | +8.75 ps at FF, +17.6 ps at TT, +21.9 ps at SS |
+| placed timing bound before the clock tree | WNS no worse than -53 ps | -1.7 ps (placement stage, F8) | -2.0 ps (placement stage, F5) | base's |
+| slew and capacitance | 320 ps, 23.04 fF | no pin over; worst 287.5 ps and 16.7 fF | no pin over; worst 312.7 ps and 19.3 fF | no pin over; worst 312.8 ps and 19.4 fF |
+| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | port skew 43.5 ps at SS, 20.6 ps at FF; register clock pins 37.7 ps at TT (sign-off). The project's clock report: no clock pin over 60 ps at any corner (worst 51.8 ps at SS, 37.7 ps at TT, 33.9 ps at FF); registers spread by 72.1 ps at SS; SRAM clock pins 31.0 to 54.4 ps before the register mean at SS, 18.4 to 31.2 ps at FF; 78 SRAM input pins with a hold buffer | port skew 34.6 ps at FF, 27.8 ps at SS; register clock pins 52.3 ps at TT (sign-off). The project's clock report: registers spread by 61.7 ps at SS; SRAM clock pins 53.4 ps before to 17.6 ps after the register mean at SS; 13 SRAM clock pins over 60 ps at TT (77.2 ps) and 854 clock pins at SS (117.7 ps), open | tree unchanged (frozen); port skew 34.8 ps at FF, 28.2 ps at SS; 52.3 ps at TT; the project's clock report: 13 over 60 ps at TT, 874 at SS, open |
+| instances | about 48,000 placed, within a factor of two | 67,361 placed, of which 48,418 logic cells; 53,381 from synthesis | 66,514 placed, of which 48,418 logic cells; 53,381 from synthesis | 66,533 placed, 48,402 logic cells |
+| ECO size | at most 400 cells added plus moved, at most 4 new flops | not yet run | - | 315 added, 5 moved, 35 resized (355 by `scripts/eco_count.py`); 296 removed; no new flop |
+| SRAM macros | 17 | 17 | 17 (`RANKS` = 8) | 17 |
+| SLVT share | at most 28% of instances | 2.0% | 1.5% | 1.5% |
+| outline | about 1.6:1 at 52% starting utilization, die at most 48,700 um2 | same outline (frozen), 55.5% utilization at the end | die 278.208 x 174.960 um (48,675 um2), core 276.048 x 172.800 um (1.60:1), 55.3% utilization at the end | same outline (frozen), 55.3% |
+| keep-out | northeast, 1/4 of north by 1/5 of east, no cells, no M1 to M3 | unchanged, empty (floorplan check) | 69.120 x 34.560 um, empty (floorplan check) | unchanged |
+| scan | full scan, 8 core chains and 1 APB chain | 9,053 scan flops in 9 chains, all traced by the shift simulation on the final netlist | 9,053 scan flops in 9 chains, all traced by the shift simulation on the final netlist | the same, traced on the ECO's netlist |
+| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 838,903 um of wire; routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins | 0 router violations, 842,694 um of wire; sign-off's routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins (route stage, F5) | 0 router violations, 852,810 um; routing, DRC and LVS pass |
+| static IR drop | 2.5% per rail | 0.83% on VDD, 0.81% on VSS at 114.95 mW | 0.82% on VDD, 0.81% on VSS at 114.9 mW on the workload, TT | 0.82% at 114.8 mW |
+| hit rate | at least 0.5 insertions per cycle | 0.5 in the workload run; 0.492 on traffic that lends no read, as in release 1.0 (D1-1, open) | 0.5 in the workload run; 0.492 on traffic that lends no read (review finding D1-1, open) | 0.5 |
+| stack rate | at least 1.0 operations per cycle | 1.0 | 1.0 | 1.0 |
+| culling latency | at most 8 cycles | 7 | 7 | 7, and 7 from an opaque hit |
+| synthesis repeats | one netlist for one commit | F8's synthesis, kept by content stamps | two syntheses of F3's commit byte-identical; F5 and F6 repeat F4 through global routing; R1, from an empty folder, repeats F5 and F6 to sign-off | - |
+| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | SIGNOFF PASS on `mhc` (F9); `mhc_eco` not yet | SIGNOFF PASS (F6, and again in F7) | SIGNOFF PASS (F7) |
 
 ## What is closed and what is open
 
@@ -117,7 +127,10 @@ Liberty and SPEF for SS, TT and FF, netlist, SDC for both modes, checked by
 PASS from a clean clone, with the post-route stage repairing the extracted
 block in rounds (`flow/post_route.tcl`, `runs/closure.rst`, section 13).
 The clock tree meets port skew and register clock pin slew, hold is met at
-every corner, and the die stays at the frozen outline. The clamp stepping
+every corner, and the die stays at the frozen outline. Run F9 at
+`37384bd` reached SIGNOFF PASS on `mhc` with setup met before any
+post-route repair and no clock pin over 60 ps at any corner in the
+project's clock report (`runs/closure.rst`, section 19). The clamp stepping
 is specified (Interface Specification, section 10), modelled, and
 delivered as `eco/rtl.patch` and `eco/tb.patch`, whose functional sign-off
 (`make eco-function`) passes. The clamp ECO on `mhc`'s final routed
@@ -130,6 +143,9 @@ built by `make signoff` and checked by `scripts/check_views.py`.
 
 Open:
 
+- Run F9's clamp ECO (on F9's final database) was in its layout stages
+  when this was written; until it signs off, the closing run has no
+  verdict on `mhc_eco`, and that revision's figures are F7's.
 - Release 1.0's ECO revision has not been rebuilt from an empty build
   folder. F7 kept, by content stamps, every stage whose inputs had not
   changed, and run R1 has rebuilt the base from an empty folder with F7's
@@ -146,24 +162,36 @@ Open:
   the post-route stage's Vt swap procedure (`5adc40e`, which leaves
   dont-touch cells alone) instead of a copy; no ECO has run with it yet.
 - Clock pin slew at every corner. Sign-off judges the register clock
-  pins at TT (52.3 ps in release 1.0, 51.0 ps in F8). The project's clock
+  pins at TT (52.3 ps in release 1.0, 37.7 ps in F9). The project's clock
   report also reads the SRAM clock pins and the other corners: in
   release 1.0, 13 SRAM clock pins exceed 60 ps at TT (worst 77.2 ps) and 854
   at SS (worst 117.7 ps), from small clock gates and SRAM clock buffers
   sized for delay alone (`runs/clock_tree.rst`, section 7). F8, with the
-  fix of `d33ae6f`, leaves 3 pins over 60 ps at SS (74.2 ps) and none at
-  TT or FF; the three share one leaf buffer across 89 um, which
-  `37384bd` splits. The target of no clock pin over 60 ps at any corner
-  is therefore not yet met on a routed block.
+  fix of `d33ae6f`, left 3 pins over 60 ps at SS (74.2 ps), which shared
+  one leaf buffer across 89 um; F9, with `37384bd`, has no clock pin over
+  60 ps at any corner (51.8 ps at SS). Met on F9's base; release 1.0
+  and F9's ECO revision (whose tree is the base's) are not yet judged
+  so on a routed ECO.
 - Estimates against extraction (the correlation item). On F8, placed,
   repaired and routed with the scaled figures of `d33ae6f`, global routes
   read within 30 ps of extraction on 124 of 125 paths (median +4.9 ps;
   the kit's figures +39.4 ps, 8 paths), and the worst slack on the set
-  18.8 ps below extraction, so the bar holds at global routing
-  (`runs/correlation.rst`, K5). Placement estimates meet it on 105 of the
-  125 paths only: the seven paths that fail after extraction read 132 ps
-  better on placement, from a routed detour of three times the Steiner
-  length and the routed tree's skew, which no per-net figure foresees.
+  18.8 ps below extraction (`runs/correlation.rst`, K5); on F9 the
+  global-route WNS lies 10.5 ps below extraction (K6). The bar holds at
+  global routing. It is not met on placement estimates: on F8 the seven
+  paths that failed after extraction read 132 ps better placed, from a
+  global-route detour of three times the Steiner length (a fresh route
+  of the same netlist does not detour that net, so which nets detour
+  changes from route to route) and the routed tree's skew; on F9 the
+  placed WNS lies 83 ps below extraction, on input port paths whose long
+  M6 nets the placement figure (about three times M6's resistance)
+  overstates. On those port paths global routes also read 34 ps
+  optimistic in their data path, with routed length and capacitance
+  close to the estimate; the cause was not found (K6).
+- A fresh global route of F8's final netlist read -6.63 ps at SS where
+  the stage's own routes, made incrementally after its last repair, read
+  -56.93 ps (K5's note). Ending the global-route stage with a fresh route
+  is a candidate that no run has tried.
 - The post-route stage works round two tool faults: in a later round,
   `repair_timing` stopped with a segmentation fault in the global router's
   database callback, and `insert_buffer` with EST-0104, on a database that
@@ -191,9 +219,9 @@ Open:
   buffer (F5: none). Trial T17 found the cause in the branch padding,
   which could only add stages, on a stage delay measured elsewhere, while
   the chains moved the register mean; `0590107` sets the chains in rounds
-  that can remove stages, which on F8's placement put every hit bank 33
-  to 49 ps before the mean and left 78 SRAM pins with a hold buffer. Not
-  yet judged on a routed tree.
+  that can remove stages. On F9's routed block every SRAM clock comes 31
+  to 54 ps before the register mean at SS, and 78 SRAM input pins carry a
+  hold buffer in the final database. These 78 are not explained here.
 
 ## Building and testing
 
