@@ -221,7 +221,13 @@ Open:
   the chains moved the register mean; `0590107` sets the chains in rounds
   that can remove stages. On F9's routed block every SRAM clock comes 31
   to 54 ps before the register mean at SS, and 78 SRAM input pins carry a
-  hold buffer in the final database. These 78 are not explained here.
+  hold buffer in the final database: the write data pins of hit banks 2
+  and 3, whose shared branch (a BUFx12f) the tree stage read 35 ps early
+  at SS but only 13.5 ps at FF on placement estimates, within its 15 ps
+  hold margin. On the routed tree the same two banks are 28 ps early at
+  FF and the buffers are spare (their write data pins hold with +16.4 and
+  +21.9 ps at the worse corner, bank 4's with +11.8 ps and no buffer). The branch rounds set
+  the SS offset alone.
 
 ## Building and testing
 
