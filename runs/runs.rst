@@ -84,6 +84,11 @@ F9     clock tree, repaired          ce4dfc8     -62.45     -644.7      +14.05  
 F9     global route, repaired        ce4dfc8     +9.91      0.0         -12.05      0         n/r    26,473
 F9     detailed route, extracted     ce4dfc8     +19.82     0.0         -5.43       n/a       0      n/m
 F9     sign-off of mhc               ce4dfc8     +17.03     0.0         +10.26      n/a       0      n/m
+F9E    ECO placed, before repair     ce4dfc8+p   -216.64    n/r         +44.57      not run   n/r    n/m
+F9E    ECO placed, repaired          ce4dfc8+p   +24.59     n/r         +44.48      n/r       n/r    n/m
+F9E    ECO routed, extracted         ce4dfc8+p   +1.69      0.0         +10.55      n/a       0      n/m
+F9E    ECO repair round 1, routed    ce4dfc8+p   +19.12     0.0         +10.47      n/a       0      n/m
+F9E    sign-off of mhc_eco           ce4dfc8+p   +19.12     0.0         +10.47      n/a       0      n/m
 R1     detailed route, extracted     ce4dfc8     -46.77     n/m         0.00        n/a       0      n/m
 R1     sign-off of mhc               ce4dfc8     +3.22      0.0         +7.73       n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
@@ -109,7 +114,9 @@ and hold buffers, not slack. F8 (``closure.rst``, section 16) builds
 figures before routing are on those estimates; it was then detailed-routed and
 signed off at ``4047b59`` (section 18). R1 (section 17) is release 1.0 rebuilt from an empty build folder,
 with its verdict on ``mhc``. F9 (section 19) builds ``37384bd`` on F8's
-placement and was signed off on ``mhc`` with ``--record``.
+placement and was signed off on ``mhc`` with ``--record``; its rows F9E are
+the clamp ECO on F9's final database, read as F7E's, signed off on ``mhc_eco``
+with ``--record``.
 
 The correlation studies of ``correlation.rst`` time one routed database
 under each estimate and under extraction at SS. Their rows give the paths

@@ -14,9 +14,10 @@ The picture is the final database of run F9 (`runs/closure.rst`, section
 19), drawn by `scripts/layout_picture.py`: hit banks above, stack banks
 below, the culling store at the east end of the stack row, the northeast
 keep-out in dark green, and the clock tree's buffers in white.
-`runs/mhc_route.png` is release 1.0's base (run F6, section 13) and
-`runs/mhc_eco_route.png` the clamp ECO of run F7 against it, its new and
-changed cells in magenta; `runs/mhc_place.png` shows run F3 after its
+`runs/mhc_eco_route_f9.png` shows F9's clamp ECO against that base, its
+new and changed cells in magenta. `runs/mhc_route.png` is release 1.0's
+base (run F6, section 13) and `runs/mhc_eco_route.png` release 1.0's
+clamp ECO (run F7) against it; `runs/mhc_place.png` shows run F3 after its
 clock tree, `runs/mhc_route_f4.png` run F4 after detailed routing, and
 `runs/mhc_route_f8.png` the final database of run F8, drawn by the same
 script.
@@ -75,43 +76,53 @@ and reached SIGNOFF PASS on `mhc` (28 passed): setup +17.03 ps at SS,
 hold +10.26 ps at FF, port skew 43.5 ps, and in the project's clock
 report no clock pin over 60 ps at any corner (worst 51.8 ps at SS),
 every SRAM clock 31 to 54 ps before the register mean at SS, and 78 SRAM
-input pins with a hold buffer (F8: 299). Its `mhc` rows replace F7's in
-`runs/signoff.csv`. F9's clamp ECO was running when this was written
-and has no verdict; the `mhc_eco` rows of `runs/signoff.csv` are still
-F7's. Correlation K6 on F9's routed block puts the global-route WNS
+input pins with a hold buffer (F8: 299). Its clamp ECO (`make
+signoff-eco SIGNOFF_FLAGS=--record` on F9's final database) met setup
+once routed, before any repair (+1.69 ps; release 1.0's -85.19 ps), and
+reached SIGNOFF PASS on `mhc_eco` (29 passed): setup +19.12 ps at SS,
+hold +10.47 ps at FF, 339 cells added, 2 moved and 41 resized (382 of
+the 400 allowed), no clock pin over 60 ps at any corner. Both verdicts
+were recorded: `runs/signoff.csv` holds F9's figures for `mhc` and
+`mhc_eco`. Correlation K6 on F9's routed block puts the global-route WNS
 10.5 ps below extraction (`runs/correlation.rst`, section 10).
+
+**Closing run.** F9 is the run of the closing flow, `37384bd`; the
+commits after it change only records, this file and `runs/`. It was not
+one `make signoff` from an empty build folder: its synthesis, floorplan
+and placement are run F8's, which built `d33ae6f` from an empty folder,
+taken into F9's empty folder and kept by their content stamps because no
+input of those stages changed between `d33ae6f` and `37384bd` (a stamp
+that differs makes the stage run again). Every stage from the clock tree
+on, both sign-offs and the ECO ran afresh in F9.
 
 ## Targets and results
 
-The figures come from sign-off unless the row says otherwise. The first
-`mhc` column is run F9 at commit `37384bd` (`runs/closure.rst`, section
-19), whose ECO has no verdict yet. The other two are run F7 at commit
-`23153ed`, release 1.0 (section 15): for `mhc` they equal F6's (section
-13), whose database F7 signed off again; F6 kept the stages up to
-detailed routing of F5, a clean-checkout `make signoff` of `fd828a7`,
-and ran the post-route stage and everything after it afresh.
+The figures are run F9's at commit `37384bd` (`runs/closure.rst`,
+section 19), from its sign-off unless the row says otherwise, and equal
+`runs/signoff.csv`. Release 1.0's figures (run F7 at `23153ed`) are in
+`runs/closure.rst`, section 15.
 
-| target | specification | `mhc` (F9, `37384bd`) | `mhc` (F7, release 1.0) | `mhc_eco` (F7) |
-|---|---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +17.03 ps at SS, +151.1 ps at TT, +225.0 ps at FF; shift mode +430.1 ps at SS | setup +3.22 ps at SS, +156.2 ps at TT, +215.4 ps at FF; shift mode +386.3 ps at SS | +6.85 ps at SS, +154.1 ps at TT, +216.5 ps at FF; shift mode +386.6 ps at SS |
-| hold, 8 ps uncertainty | no violation at any corner | +10.26 ps at FF, +14.11 ps at TT, +13.26 ps at SS | +7.73 ps at FF, +17.6 ps at TT, +21.3 ps at SS | +8.75 ps at FF, +17.6 ps at TT, +21.9 ps at SS |
-| placed timing bound before the clock tree | WNS no worse than -53 ps | -1.7 ps (placement stage, F8) | -2.0 ps (placement stage, F5) | base's |
-| slew and capacitance | 320 ps, 23.04 fF | no pin over; worst 287.5 ps and 16.7 fF | no pin over; worst 312.7 ps and 19.3 fF | no pin over; worst 312.8 ps and 19.4 fF |
-| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | port skew 43.5 ps at SS, 20.6 ps at FF; register clock pins 37.7 ps at TT (sign-off). The project's clock report: no clock pin over 60 ps at any corner (worst 51.8 ps at SS, 37.7 ps at TT, 33.9 ps at FF); registers spread by 72.1 ps at SS; SRAM clock pins 31.0 to 54.4 ps before the register mean at SS, 18.4 to 31.2 ps at FF; 78 SRAM input pins with a hold buffer | port skew 34.6 ps at FF, 27.8 ps at SS; register clock pins 52.3 ps at TT (sign-off). The project's clock report: registers spread by 61.7 ps at SS; SRAM clock pins 53.4 ps before to 17.6 ps after the register mean at SS; 13 SRAM clock pins over 60 ps at TT (77.2 ps) and 854 clock pins at SS (117.7 ps), open | tree unchanged (frozen); port skew 34.8 ps at FF, 28.2 ps at SS; 52.3 ps at TT; the project's clock report: 13 over 60 ps at TT, 874 at SS, open |
-| instances | about 48,000 placed, within a factor of two | 67,361 placed, of which 48,418 logic cells; 53,381 from synthesis | 66,514 placed, of which 48,418 logic cells; 53,381 from synthesis | 66,533 placed, 48,402 logic cells |
-| ECO size | at most 400 cells added plus moved, at most 4 new flops | not yet run | - | 315 added, 5 moved, 35 resized (355 by `scripts/eco_count.py`); 296 removed; no new flop |
-| SRAM macros | 17 | 17 | 17 (`RANKS` = 8) | 17 |
-| SLVT share | at most 28% of instances | 2.0% | 1.5% | 1.5% |
-| outline | about 1.6:1 at 52% starting utilization, die at most 48,700 um2 | same outline (frozen), 55.5% utilization at the end | die 278.208 x 174.960 um (48,675 um2), core 276.048 x 172.800 um (1.60:1), 55.3% utilization at the end | same outline (frozen), 55.3% |
-| keep-out | northeast, 1/4 of north by 1/5 of east, no cells, no M1 to M3 | unchanged, empty (floorplan check) | 69.120 x 34.560 um, empty (floorplan check) | unchanged |
-| scan | full scan, 8 core chains and 1 APB chain | 9,053 scan flops in 9 chains, all traced by the shift simulation on the final netlist | 9,053 scan flops in 9 chains, all traced by the shift simulation on the final netlist | the same, traced on the ECO's netlist |
-| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 838,903 um of wire; routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins | 0 router violations, 842,694 um of wire; sign-off's routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins (route stage, F5) | 0 router violations, 852,810 um; routing, DRC and LVS pass |
-| static IR drop | 2.5% per rail | 0.83% on VDD, 0.81% on VSS at 114.95 mW | 0.82% on VDD, 0.81% on VSS at 114.9 mW on the workload, TT | 0.82% at 114.8 mW |
-| hit rate | at least 0.5 insertions per cycle | 0.5 in the workload run; 0.492 on traffic that lends no read, as in release 1.0 (D1-1, open) | 0.5 in the workload run; 0.492 on traffic that lends no read (review finding D1-1, open) | 0.5 |
-| stack rate | at least 1.0 operations per cycle | 1.0 | 1.0 | 1.0 |
-| culling latency | at most 8 cycles | 7 | 7 | 7, and 7 from an opaque hit |
-| synthesis repeats | one netlist for one commit | F8's synthesis, kept by content stamps | two syntheses of F3's commit byte-identical; F5 and F6 repeat F4 through global routing; R1, from an empty folder, repeats F5 and F6 to sign-off | - |
-| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | SIGNOFF PASS on `mhc` (F9); `mhc_eco` not yet | SIGNOFF PASS (F6, and again in F7) | SIGNOFF PASS (F7) |
+| target | specification | `mhc` (F9) | `mhc_eco` (F9) |
+|---|---|---|---|
+| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +17.03 ps at SS, +151.1 ps at TT, +225.0 ps at FF; shift mode +430.1 ps at SS | setup +19.12 ps at SS, +149.6 ps at TT, +225.7 ps at FF; shift mode +429.9 ps at SS |
+| hold, 8 ps uncertainty | no violation at any corner | +10.26 ps at FF, +14.11 ps at TT, +13.26 ps at SS | +10.47 ps at FF, +12.73 ps at TT, +11.23 ps at SS |
+| placed timing bound before the clock tree | WNS no worse than -53 ps | -1.7 ps (placement stage, F8) | base's |
+| slew and capacitance | 320 ps, 23.04 fF | no pin over; worst 287.5 ps and 16.7 fF | no pin over; worst 300.7 ps and 14.5 fF |
+| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | port skew 43.5 ps at SS, 20.6 ps at FF; register clock pins 37.7 ps at TT (sign-off). The project's clock report: no clock pin over 60 ps at any corner (worst 51.8 ps at SS, 37.7 ps at TT, 33.9 ps at FF); registers spread by 72.1 ps at SS; SRAM clock pins 31.0 to 54.4 ps before the register mean at SS, 18.4 to 31.2 ps at FF; 78 SRAM input pins with a hold buffer | tree unchanged (frozen); port skew 43.0 ps at SS, 20.3 ps at FF; register clock pins 37.7 ps at TT; the project's clock report: no clock pin over 60 ps at any corner (51.8 ps at SS) |
+| instances | about 48,000 placed, within a factor of two | 67,361 placed, of which 48,418 logic cells; 53,381 from synthesis | 67,400 placed, 48,402 logic cells |
+| ECO size | at most 400 cells added plus moved, at most 4 new flops | - | 339 added, 2 moved, 41 resized (382 by `scripts/eco_count.py`); 300 removed; no new flop |
+| SRAM macros | 17 | 17 | 17 |
+| SLVT share | at most 28% of instances | 2.0% | 2.1% |
+| outline | about 1.6:1 at 52% starting utilization, die at most 48,700 um2 | same outline (frozen), 55.5% utilization at the end | same outline (frozen) |
+| keep-out | northeast, 1/4 of north by 1/5 of east, no cells, no M1 to M3 | unchanged, empty (floorplan check) | unchanged |
+| scan | full scan, 8 core chains and 1 APB chain | 9,053 scan flops in 9 chains, all traced by the shift simulation on the final netlist | the same, traced on the ECO's netlist |
+| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 838,903 um of wire; routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins | 0 router violations, 847,820 um; routing, DRC and LVS pass |
+| static IR drop | 2.5% per rail | 0.83% on VDD, 0.81% on VSS at 114.95 mW | 0.83% at 114.89 mW |
+| hit rate | at least 0.5 insertions per cycle | 0.5 in the workload run; 0.492 on traffic that lends no read, as in release 1.0 (D1-1, open) | 0.5 |
+| stack rate | at least 1.0 operations per cycle | 1.0 | 1.0 |
+| culling latency | at most 8 cycles | 7 | 7, and 7 from an opaque hit |
+| synthesis repeats | one netlist for one commit | F8's synthesis, kept by content stamps; two syntheses of F3's commit byte-identical; R1, from an empty folder, repeated F5 and F6 to sign-off | - |
+| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | SIGNOFF PASS on `mhc` (F9) | SIGNOFF PASS on `mhc_eco` (F9) |
 
 ## What is closed and what is open
 
@@ -138,14 +149,14 @@ database reached SIGNOFF PASS in run F7: the ECO stage estimates the
 touched nets from placement, moves new loads of input ports behind the
 port buffers, and the routed ECO is repaired in rounds inside the ECO's
 scope (`flow/eco_repair.tcl`, `runs/closure.rst`, section 15), from
--85.19 ps routed to +6.85 ps. The hand-off views of both revisions are
+-85.19 ps routed to +6.85 ps; in run F9 the routed ECO met setup before
+repair (+1.69 ps) and signed off at +19.12 ps. The clock tree target of
+no clock pin over 60 ps at any corner is met on F9's base and ECO. The
+hand-off views of both revisions are
 built by `make signoff` and checked by `scripts/check_views.py`.
 
 Open:
 
-- Run F9's clamp ECO (on F9's final database) was in its layout stages
-  when this was written; until it signs off, the closing run has no
-  verdict on `mhc_eco`, and that revision's figures are F7's.
 - Release 1.0's ECO revision has not been rebuilt from an empty build
   folder. F7 kept, by content stamps, every stage whose inputs had not
   changed, and run R1 has rebuilt the base from an empty folder with F7's
@@ -155,12 +166,11 @@ Open:
   as dont-use before its session reads the libraries, so that line has no
   effect (STA-0353) and the base's post-route repair could resize
   registers. Fixed at `4047b59`, which run F8 used.
-- The ECO adds 315 cells for a change of about 41, since
-  `scripts/eco_diff.py` takes the resynthesized cones (355 of the 400
-  allowed are used), and it removes and places again the fill of the
-  whole die, so fill names differ from the base's. Its repair now uses
-  the post-route stage's Vt swap procedure (`5adc40e`, which leaves
-  dont-touch cells alone) instead of a copy; no ECO has run with it yet.
+- The ECO adds 339 cells for a change of about 41 endpoints (F9; 315 in
+  release 1.0), since `scripts/eco_diff.py` takes the resynthesized cones
+  (382 of the 400 allowed are used in F9, 355 in release 1.0), and it
+  removes and places again the fill of the whole die, so fill names
+  differ from the base's. The margin to the limit is 18 cells.
 - Clock pin slew at every corner. Sign-off judges the register clock
   pins at TT (52.3 ps in release 1.0, 37.7 ps in F9). The project's clock
   report also reads the SRAM clock pins and the other corners: in
@@ -169,9 +179,8 @@ Open:
   sized for delay alone (`runs/clock_tree.rst`, section 7). F8, with the
   fix of `d33ae6f`, left 3 pins over 60 ps at SS (74.2 ps), which shared
   one leaf buffer across 89 um; F9, with `37384bd`, has no clock pin over
-  60 ps at any corner (51.8 ps at SS). Met on F9's base; release 1.0
-  and F9's ECO revision (whose tree is the base's) are not yet judged
-  so on a routed ECO.
+  60 ps at any corner (51.8 ps at SS), nor does its ECO revision. Met in
+  F9; release 1.0 keeps its figures.
 - Estimates against extraction (the correlation item). On F8, placed,
   repaired and routed with the scaled figures of `d33ae6f`, global routes
   read within 30 ps of extraction on 124 of 125 paths (median +4.9 ps;
