@@ -93,7 +93,9 @@ and placement are run F8's, which built `d33ae6f` from an empty folder,
 taken into F9's empty folder and kept by their content stamps because no
 input of those stages changed between `d33ae6f` and `37384bd` (a stamp
 that differs makes the stage run again). Every stage from the clock tree
-on, both sign-offs and the ECO ran afresh in F9.
+on, both sign-offs and the ECO ran afresh in F9. No single `make signoff`
+of `37384bd` or a later commit from an empty build folder has been
+completed.
 
 ## Targets and results
 
