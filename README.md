@@ -93,9 +93,12 @@ and placement are run F8's, which built `d33ae6f` from an empty folder,
 taken into F9's empty folder and kept by their content stamps because no
 input of those stages changed between `d33ae6f` and `37384bd` (a stamp
 that differs makes the stage run again). Every stage from the clock tree
-on, both sign-offs and the ECO ran afresh in F9. No single `make signoff`
-of `37384bd` or a later commit from an empty build folder has been
-completed.
+on, both sign-offs and the ECO ran afresh in F9. Run R2, `make signoff`
+of `2044e7e` (the flow of `37384bd`) from an empty build folder, made a
+synthesis netlist, floorplan and placement database byte-identical to
+F8's, that is to F9's; R2 had not finished when this was written, so no
+single `make signoff` of the closing flow from an empty build folder has
+been completed.
 
 ## Targets and results
 
