@@ -118,8 +118,8 @@ with its verdict on ``mhc``. F9 (section 19) builds ``37384bd`` on F8's
 placement and was signed off on ``mhc`` with ``--record``; its rows F9E are
 the clamp ECO on F9's final database, read as F7E's, signed off on ``mhc_eco``
 with ``--record``. R2 (section 19) is ``make signoff`` of
-``2044e7e`` from an empty build folder; its placement equals F8's byte
-for byte.
+``2044e7e`` from an empty build folder; its placement equals F8's and its
+clock tree database F9's, byte for byte.
 
 The correlation studies of ``correlation.rst`` time one routed database
 under each estimate and under extraction at SS. Their rows give the paths

@@ -96,7 +96,8 @@ that differs makes the stage run again). Every stage from the clock tree
 on, both sign-offs and the ECO ran afresh in F9. Run R2, `make signoff`
 of `2044e7e` (the flow of `37384bd`) from an empty build folder, made a
 synthesis netlist, floorplan and placement database byte-identical to
-F8's, that is to F9's; R2 had not finished when this was written, so no
+F8's, that is to F9's, and a clock tree database byte-identical to F9's;
+R2 was in its global routing when this was written, so no
 single `make signoff` of the closing flow from an empty build folder has
 been completed.
 
