@@ -35,12 +35,12 @@ ROUTE_THREADS ?= 14
 
 # The clock tree stage has a thread count of its own, fixed so that it repeats.
 CTS_THREADS ?= 5
-$(eval $(call backend_stage,cts,cts.tcl,4_cts.odb,$(BUILD_DIR)/3_place.odb flow/backend.tcl,4_cts,,$(CTS_THREADS)))
+$(eval $(call backend_stage,cts,cts.tcl,4_cts.odb,$(BUILD_DIR)/3_place.odb flow/backend.tcl flow/global_route.tcl,4_cts,,$(CTS_THREADS)))
 
 # Global routing is a target of its own, so that its overflow and timing can
 # be judged before detailed routing starts.
-$(eval $(call backend_stage,grt,route.tcl,5_1_grt.odb,$(BUILD_DIR)/4_cts.odb flow/backend.tcl,5_1_grt,ROUTE_STEP=global))
-$(eval $(call backend_stage,route,route.tcl,5_route.odb,$(BUILD_DIR)/5_1_grt.odb flow/backend.tcl,5_2_route,ROUTE_STEP=detailed,$(ROUTE_THREADS)))
+$(eval $(call backend_stage,grt,route.tcl,5_1_grt.odb,$(BUILD_DIR)/4_cts.odb flow/backend.tcl flow/global_route.tcl,5_1_grt,ROUTE_STEP=global))
+$(eval $(call backend_stage,route,route.tcl,5_route.odb,$(BUILD_DIR)/5_1_grt.odb flow/backend.tcl flow/global_route.tcl,5_2_route,ROUTE_STEP=detailed,$(ROUTE_THREADS)))
 
 # Repair on the extracted routed block. Its detailed routing runs alone on
 # the machine, like the route stage's, with a thread count of its own,

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] global_route.tcl]
 
 read_db $build_dir/3_place.odb
 read_timing_views
@@ -1209,13 +1210,23 @@ report_clock_arrivals $report_dir/4_cts_clock_before_repair.rpt
 report_scene_slack
 
 # ----------------------------------------------------------------------------
-# Timing repair
+# Timing repair on a trial global route
 # ----------------------------------------------------------------------------
+
+# flow/global_route.tcl says why timing is repaired on a trial route. The
+# tree's nets are routed with the rest, and the port delays follow the
+# register arrivals on their routes. Each repair's cells are legalized and
+# their nets routed again before the next.
+trial_route $report_dir/4_cts_congestion.rpt 0
+read_constraints
+report_scene_slack
 
 # Repair gives up after this many iterations, about an hour here. A setup
 # miss that outlasts it goes back to synthesis.
 repair_design
+route_changes 4_cts repair_design
 repair_timing -setup -max_iterations 400 -verbose
+route_changes 4_cts repair_setup
 
 set before_hold {}
 foreach inst [$block getInsts] {
@@ -1228,13 +1239,11 @@ set hold_margin 15
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells */HB*]
-detailed_placement
-estimate_parasitics -placement
+route_changes 4_cts repair_hold
 
 # Legalizing the hold buffers stretches some nets past the slew limit
 repair_design
-detailed_placement
-estimate_parasitics -placement
+route_changes 4_cts repair_final
 
 # Hold repair leaves a few scan inputs behind (RSZ-0064): a flop's output
 # that feeds the next flop's scan input beside functional loads, under a
@@ -1260,8 +1269,7 @@ for {set round 1} {$round <= 3} {incr round} {
     pad_chain [sta::sta_to_db_pin [get_pins $name]] $stages $scan_hold_cell scanhold
     incr fixed
   }
-  detailed_placement
-  estimate_parasitics -placement
+  route_changes 4_cts scan_hold_$round
   puts "Scan hold round $round: $fixed scan inputs given delay cells"
   if {!$fixed} {
     break
@@ -1269,7 +1277,6 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 check_placement -verbose
-estimate_parasitics -placement
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -1334,4 +1341,5 @@ report_checks -path_delay min -format full_clock_expanded -fields {slew cap inpu
   > $report_dir/4_cts_hold.rpt
 report_design_area
 
+end_trial_route
 write_db $build_dir/4_cts.odb

@@ -73,7 +73,9 @@ endef
 # floorplan.tcl builds the power grid by sourcing pdn.tcl, and reads the RTL
 # for the synchronizer flops that stay out of scan
 $(eval $(call openroad_stage,floorplan,floorplan,2_floorplan.odb,$(BUILD_DIR)/1_synth.v flow/pdn.tcl $(RTL_FILES)))
-$(eval $(call openroad_stage,place,place,3_place.odb,$(BUILD_DIR)/2_floorplan.odb))
+# place.tcl repairs timing on a trial route, with the route stage's global
+# routing settings from global_route.tcl
+$(eval $(call openroad_stage,place,place,3_place.odb,$(BUILD_DIR)/2_floorplan.odb flow/global_route.tcl))
 
 # The clock tree, routing, finish, GDS and hand-off view rules are in
 # flow/backend.mk, which the top Makefile includes.

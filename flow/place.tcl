@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] global_route.tcl]
 
 read_db $build_dir/2_floorplan.odb
 read_timing_views
@@ -246,40 +247,59 @@ if {[llength $problems]} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing repair
+# Design rules on the placement's estimates
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
 repair_design
 stage_time "repair design"
 
-repair_timing -setup
-stage_time "repair timing"
-
 detailed_placement
 optimize_mirroring
 stage_time "detailed placement"
 
-# Legalization stretches some nets past the slew and capacitance limits
-estimate_parasitics -placement
+# ----------------------------------------------------------------------------
+# Timing repair on a trial global route
+# ----------------------------------------------------------------------------
+
+# flow/global_route.tcl says why setup is judged on a trial route. Each
+# repair's cells are legalized and their nets routed again before the next.
+set trial_overflow [trial_route $report_dir/3_place_congestion.rpt 1]
+stage_time "trial route"
+
 repair_design
-detailed_placement
+route_changes 3_place repair_design
+repair_timing -setup
+route_changes 3_place repair_setup
+stage_time "repair timing"
+
+# Legalization stretches some nets past the slew and capacitance limits
+repair_design
+route_changes 3_place repair_final
 check_placement -verbose
 stage_time "repair after legalization"
 
-estimate_parasitics -placement
 check_supplies
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
+# Timing is reported on the trial route, with the single signal figure's
+# reading of the same netlist beside it.
+proc report_setup_summary {report label} {
+  foreach corner {slow fast} {
+    puts $report [format "%-6s worst setup slack %9.1f ps  TNS %11.1f ps  (%s)" $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] $label]
+  }
+}
 set timing_report $report_dir/place_timing.rpt
 set report [open $timing_report w]
-foreach corner {slow fast} {
-  puts $report [format "%-6s worst setup slack %9.1f ps  TNS %11.1f ps" $corner \
-    [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max]]
-}
+puts $report "Trial global route: [llength [overflow_cells]] cells with overflow ($trial_overflow before repair)"
+report_setup_summary $report "trial global route"
+estimate_parasitics -placement
+report_setup_summary $report "single signal figure"
+estimate_parasitics -global_routing
 close $report
 
 # Worst paths at the slow corner, grouped by startpoint
@@ -353,4 +373,5 @@ puts $report [format "%-32s %8.1f %%" "utilization, whole core" \
 close $report
 puts [exec cat $timing_report | head -60]
 
+end_trial_route
 write_db $build_dir/3_place.odb

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] global_route.tcl]
 
 # ROUTE_STEP names one step (global or detailed), so that global routing
 # can be judged before the long detailed run; unset, both steps run.
@@ -42,23 +43,13 @@ if {[lsearch -exact $steps global] >= 0} {
   # Global routing
   # ----------------------------------------------------------------------------
 
-  # M2 carries the cell pins and their escapes, and the macro buses leave the
-  # channels on M3 and M4, so those layers keep more room than the upper ones.
-  set layer_adjustments {M2 0.45 M3 0.30 M4 0.25 M5 0.20 M6 0.15 M7 0.15}
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  # flow/global_route.tcl sets the layers' room and routes critical nets
+  # first on the low-resistance layers.
+  set_global_routing_adjustments
 
   pin_access
   set congestion_file $report_dir/5_1_congestion.rpt
   file delete $congestion_file
-  # Critical nets are routed first and on the low-resistance layers. On F2's
-  # netlist a fresh route read -231.8 ps WNS plain and -57.6 ps so, with no
-  # overflow, where placement estimates read -54.6 ps (runs/correlation.rst).
-  proc route_timing_driven {congestion_file} {
-    global_route -congestion_report_file $congestion_file -allow_congestion -verbose \
-      -critical_nets_percentage 10 -resistance_aware
-  }
   route_timing_driven $congestion_file
 
   # ----------------------------------------------------------------------------
@@ -89,24 +80,6 @@ if {[lsearch -exact $steps global] >= 0} {
       }
     }
     return $channels
-  }
-
-  # The router leaves a marker on every global-route cell with overflow
-  proc overflow_cells {} {
-    global block
-    set cells {}
-    set category [$block findMarkerCategory "Global route"]
-    if {$category eq "NULL"} {
-      return $cells
-    }
-    foreach direction [$category getMarkerCategories] {
-      foreach marker [$direction getMarkers] {
-        set box [$marker getBBox]
-        regexp {overflow:(-?[0-9]+)} [$marker getComment] -> overflow
-        lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $overflow]
-      }
-    }
-    return $cells
   }
 
   # Writes the overflow in each macro channel and returns its total
@@ -153,24 +126,10 @@ if {[lsearch -exact $steps global] >= 0} {
   report_clock_arrivals $report_dir/5_1_grt_clock.rpt
 
   # Each repair is followed by legalization and new routes for the nets
-  # that it changed, and then judged again on global-route parasitics: in
-  # run F2 setup read -90.9 ps after its repair and -403.1 ps once the hold
-  # buffers were legalized and their nets routed, with 441 slew misses that
-  # no later repair saw.
-  proc route_changes {name} {
-    global report_dir
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_$name.rpt
-    estimate_parasitics -global_routing
-    puts "After $name:"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-  }
+  # that it changed (route_changes, flow/global_route.tcl).
 
   repair_design
-  route_changes repair_design
+  route_changes 5_1 repair_design
 
   # Setup is repaired with a small margin. The wire estimates now carry the
   # coupling that made F3's and F5's global routes 32 and 60 ps optimistic
@@ -179,7 +138,7 @@ if {[lsearch -exact $steps global] >= 0} {
   # optimistic (K4).
   set setup_margin 10
   repair_timing -setup -setup_margin $setup_margin -max_iterations 400 -verbose
-  route_changes repair_setup
+  route_changes 5_1 repair_setup
 
   set hold_margin 20
   set existing {}
@@ -233,7 +192,7 @@ if {[lsearch -exact $steps global] >= 0} {
   # The setup repair may not remove buffers, since those are now hold cells.
   repair_design
   repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -max_iterations 200 -verbose
-  route_changes repair_final
+  route_changes 5_1 repair_final
 
   # The repair's buffers can leave a few cells over capacity. The macro
   # channels must stay clear, since their pins have no other way out; a few
