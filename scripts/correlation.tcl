@@ -14,6 +14,14 @@
 # and calls set_signal_estimates. CORRELATION_SLACK (ps, default 0) and
 # CORRELATION_PATHS choose the extracted paths. The router
 # skips nets that already have wires, so a new route needs 5_1_grt.odb.
+#
+# The placement and clock tree stages time the block on a trial global
+# route (flow/global_route.tcl). With CORRELATION_PLACEMENT=trial the
+# placement column is such a route of the same placement: once the global
+# column is measured on the stored guides, and the routed geometry read,
+# every wire and guide is dropped and the block routed afresh as those
+# stages route it. Unset or "figure", the placement column is the single
+# signal figure of flow/settings.tcl.
 
 source flow/settings.tcl
 source flow/backend.tcl
@@ -26,6 +34,11 @@ set out_dir    $::env(CORRELATION_OUT)
 set path_count [expr {[info exists ::env(CORRELATION_PATHS)] ? $::env(CORRELATION_PATHS) : 50}]
 set net_count  [expr {[info exists ::env(CORRELATION_NETS)] ? $::env(CORRELATION_NETS) : 50}]
 set slack_max  [expr {[info exists ::env(CORRELATION_SLACK)] ? $::env(CORRELATION_SLACK) : 0}]
+set placement_source [expr {[info exists ::env(CORRELATION_PLACEMENT)] && $::env(CORRELATION_PLACEMENT) ne "" ?
+                            $::env(CORRELATION_PLACEMENT) : "figure"}]
+if {$placement_source ni {figure trial}} {
+  error "CORRELATION_PLACEMENT must be figure or trial, not $placement_source"
+}
 file mkdir $out_dir
 
 read_db $database
@@ -130,8 +143,14 @@ proc measure_source {source} {
   }
 }
 
-# Routed length per layer and via count per cut layer, from the wire
+# Routed length per layer and via count per cut layer, from the wire. A
+# trial route drops the wires, so their geometry is read before it.
+set layer_cache {}
 proc routed_layers {net_name} {
+  global layer_cache
+  if {[dict exists $layer_cache $net_name]} {
+    return [dict get $layer_cache $net_name]
+  }
   set lengths {}
   set vias {}
   set net [sta::sta_to_db_net [get_nets $net_name]]
@@ -210,13 +229,44 @@ set cut_names {V1 V2 V3 V4 V5 V6}
 # Estimates on the same placement
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
-read_sdc constraints/func.sdc
-measure_source placement
+if {$placement_source eq "figure"} {
+  estimate_parasitics -placement
+  read_sdc constraints/func.sdc
+  measure_source placement
+}
 
 estimate_parasitics -global_routing
 read_sdc constraints/func.sdc
 measure_source global
+
+utl::teeStringBegin
+report_wire_length -summary -detailed_route
+set wire_summary [utl::teeStringEnd]
+
+if {$placement_source eq "trial"} {
+  foreach index [dict keys $paths] {
+    foreach hop [dict get $paths $index hops] {
+      set net [lindex $hop 0]
+      if {![dict exists $layer_cache $net]} {
+        dict set layer_cache $net [routed_layers $net]
+      }
+    }
+  }
+  set dropped 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  grt::clear_route_guides
+  puts "Trial route: wires of $dropped nets dropped"
+  source flow/global_route.tcl
+  trial_route $out_dir/trial_congestion.rpt 0
+  read_sdc constraints/func.sdc
+  measure_source placement
+}
 
 # ----------------------------------------------------------------------------
 # Net table
@@ -356,11 +406,10 @@ set steiner_total 0.0
 dict for {driver length} $steiner {
   set steiner_total [expr {$steiner_total + $length}]
 }
-utl::teeStringBegin
-report_wire_length -summary -detailed_route
-set summary [utl::teeStringEnd]
+lappend lines "" [format "Placement column: %s" [expr {$placement_source eq "trial" ?
+  "a trial global route of the same placement" : "the single signal figure"}]]
 lappend lines "" [format "Steiner length of every net %.0f um, routed length by layer:" $steiner_total] \
-  {*}[lrange [split [string trim $summary] \n] 1 end]
+  {*}[lrange [split [string trim $wire_summary] \n] 1 end]
 
 set channel [open $out_dir/correlation.rpt w]
 puts $channel [join $lines \n]
