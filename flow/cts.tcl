@@ -1213,6 +1213,13 @@ report_scene_slack
 # Timing repair on a trial global route
 # ----------------------------------------------------------------------------
 
+# Freed here, scan_en reaches 9,508 scan flops and takes some 460 buffers.
+# Design rules are therefore repaired on the placement's estimates first:
+# on a trial route every buffer costs a new route of a net of that size,
+# and the repair had made no progress after 20 minutes (run R3).
+repair_design
+detailed_placement
+
 # flow/global_route.tcl says why timing is repaired on a trial route. The
 # tree's nets are routed with the rest, and the port delays follow the
 # register arrivals on their routes. Each repair's cells are legalized and
