@@ -1,6 +1,6 @@
-===========================================================================
-Correlations K1 to K7: wire estimates against the routed blocks of F2 to F9
-===========================================================================
+=======================================================================================
+Correlations K1 to K8: wire estimates against the routed blocks of F2 to F9 and R3
+=======================================================================================
 
 1. Setting
 ==========
@@ -600,3 +600,60 @@ above it, against 83.5 ps below with the flow's x1.10: the bar's WNS
 form would hold on this netlist, its path-by-path form would not. The
 factor also steers placement-stage repair, so its effect on a block
 placed with it needs a run of its own; no run has used it.
+
+12. Correlation K8: a trial global route as the placement estimate
+==================================================================
+
+K6 and K7 left the placement bar open on one cause that no factor
+removes: a single signal figure reads long M6 runs slow and detoured
+high-fanout nets fast. Commit ``2974d5a`` therefore stops timing the
+placement and clock tree stages on that figure. Each of the two stages
+now routes the block globally as the route stage does (same layer
+adjustments, timing-driven and resistance-aware, ``flow/global_route.tcl``),
+repairs setup on those routes, and routes the nets of every repair again
+before the next. Before the tree the ideal clock nets stay out of the
+trial route, and each stage drops its guides before it writes its
+database, so the route stage still starts from a fresh route.
+``scripts/correlation.tcl`` gained ``CORRELATION_PLACEMENT=trial``. With
+it the placement column is a trial route of the same placement, made
+after the stored guides have been measured and the routed geometry read.
+
+K8a times K6's database and paths (F9's ``5_route.odb``, its SS
+extraction, the 25 endpoints under +40 ps) with the trial route in the
+placement column. The single figure's column is K6's, on the same
+netlist and placement:
+
+==========================================================  ==============  ==============
+K6's 25 paths at SS, estimate less extraction (ps)          single figure   trial route
+==========================================================  ==============  ==============
+placement: median, paths within 30 ps                       +11.5, 6        +23.7, 13
+placement: paths over 30 ps optimistic / pessimistic        11 / 8          12 / 0
+placement: standard deviation                               67.7            32.2
+worst slack on the set: placement / extracted               -63.1 / +20.4   +9.9 / +20.4
+block WNS at SS: placement / extracted                      -63.1 / +20.4   -9.2 / +20.4
+==========================================================  ==============  ==============
+
+(global routes stored in the database, unchanged: median +0.6 ps, 16
+within 30 ps, 9 optimistic, worst on the set +12.3 ps, block +9.9 ps.)
+
+On the trial route the set's worst slack lies 10.5 ps and the block's
+WNS 29.6 ps below extraction, where the single figure read both 83.5 ps
+below, so the bar's WNS form holds for placement on this netlist. No
+path reads pessimistic any more. The trial route and the stored routes
+agree within 15 ps on 19 of the 25 paths, the port family's 34 to 37 ps
+of optimism included (K7's coupling lumping, which no estimate reads).
+The other six differ by 15 to 115 ps. On five of them the trial route
+reads better, and their worst nets are the stored routes' detours:
+``net8332`` routes 170 um on a Steiner tree of 90 um and reads 43.4 ps
+stored, 42.1 ps extracted and 12.8 ps on the trial route, and
+``net10215``, ``net6870`` and ``net9692`` (routed 1.6 to 2.7 times their
+Steiner length) read 17 to 31 ps less on the trial route. The detours
+are in the stored routes, which the global-route stage left after the
+incremental routes of its last repair, and the detailed router followed
+them; a fresh route of the same placement does not make them. On the
+sixth (to
+``u_cull.write_distance_q[0]``) the trial route reads 20 ps worse, from
+its route of ``net7000`` (50.9 ps against 27.7 ps stored). The worst
+detour of K7, ``net10212`` (71 loads, 98 um on a Steiner tree of 36 um),
+reads 47.9 ps on the trial route, 37.1 ps stored and 61.2 ps extracted.
+
