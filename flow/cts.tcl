@@ -1244,7 +1244,10 @@ set hold_margin 15
 # is there for congestion. One of them replaces two or three BUFx2 on a
 # hold path, so they are freed for hold repair alone.
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $hold_margin -verbose
+# On the trial route the repair stalled at one scan input 0.6 ps short of
+# its margin, adding a buffer at every iteration from the 2,160th on (run
+# R3), so it is bounded as in the route stage.
+repair_timing -hold -hold_margin $hold_margin -max_iterations 2000 -verbose
 set_dont_use [get_lib_cells */HB*]
 route_changes 4_cts repair_hold
 
