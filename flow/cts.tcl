@@ -1244,12 +1244,15 @@ set hold_margin 15
 # is there for congestion. One of them replaces two or three BUFx2 on a
 # hold path, so they are freed for hold repair alone.
 unset_dont_use [get_lib_cells */HB*]
-# On the trial route the repair stalled at one scan input 0.6 ps short of
-# its margin, adding a buffer at every iteration from the 2,160th on (run
-# R3), so it is bounded as in the route stage.
-repair_timing -hold -hold_margin $hold_margin -max_iterations 2000 -verbose
+# Hold is repaired on placement estimates. On the trial route the repair
+# stalled at one scan input 0.6 ps short of its margin and added a buffer
+# at every iteration, past 3,850 iterations with a bound of 2,000 (run R3).
+estimate_parasitics -placement
+read_constraints
+repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells */HB*]
 route_changes 4_cts repair_hold
+read_constraints
 
 # Legalizing the hold buffers stretches some nets past the slew limit
 repair_design
