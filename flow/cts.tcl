@@ -1244,19 +1244,23 @@ set hold_margin 15
 # is there for congestion. One of them replaces two or three BUFx2 on a
 # hold path, so they are freed for hold repair alone.
 unset_dont_use [get_lib_cells */HB*]
-# Hold is repaired on placement estimates. On the trial route the repair
-# stalled at one scan input 0.6 ps short of its margin and added a buffer
-# at every iteration, past 3,850 iterations with a bound of 2,000 (run R3).
+# Hold and what follows it are repaired on placement estimates. On the
+# trial route the hold repair stalled at one scan input 0.6 ps short of its
+# margin, past 3,850 iterations with a bound of 2,000, and an incremental
+# route after a repair on placement estimates stopped the session in the
+# router's callback for a net new to it (run R3). The block is routed
+# afresh for the reports.
 estimate_parasitics -placement
 read_constraints
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells */HB*]
-route_changes 4_cts repair_hold
-read_constraints
+detailed_placement
+estimate_parasitics -placement
 
 # Legalizing the hold buffers stretches some nets past the slew limit
 repair_design
-route_changes 4_cts repair_final
+detailed_placement
+estimate_parasitics -placement
 
 # Hold repair leaves a few scan inputs behind (RSZ-0064): a flop's output
 # that feeds the next flop's scan input beside functional loads, under a
@@ -1282,7 +1286,8 @@ for {set round 1} {$round <= 3} {incr round} {
     pad_chain [sta::sta_to_db_pin [get_pins $name]] $stages $scan_hold_cell scanhold
     incr fixed
   }
-  route_changes 4_cts scan_hold_$round
+  detailed_placement
+  estimate_parasitics -placement
   puts "Scan hold round $round: $fixed scan inputs given delay cells"
   if {!$fixed} {
     break
@@ -1295,6 +1300,10 @@ global_connect
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+
+grt::clear_route_guides
+trial_route $report_dir/4_cts_congestion_final.rpt 0
+read_constraints
 
 report_clock_arrivals $report_dir/4_cts_clock.rpt
 
