@@ -95,6 +95,12 @@ R2     global route, repaired        ce4dfc8     +9.91      0.0         -12.05  
 R2     detailed route, extracted     ce4dfc8     +19.82     0.0         -5.43       n/a       0      n/m
 R2     sign-off of mhc               ce4dfc8     +17.03     0.0         +10.26      n/a       0      n/m
 R2E    sign-off of mhc_eco           ce4dfc8+p   +19.12     0.0         +10.47      n/a       0      n/m
+R3     placement (empty folder)      ce4dfc8     -18.4      -168.9      not run     0         n/r    24,963
+R3c1   clock tree, stopped           ce4dfc8     n/m        n/m         n/m         0         n/r    n/m
+R3c2   clock tree, stopped           ce4dfc8     -0.23      -0.23       n/m         0         n/r    n/m
+R3c3   clock tree, stopped           ce4dfc8     -0.23      -0.23       n/m         0         n/r    n/m
+R3c4   clock tree, tool fault        ce4dfc8     -0.23      -0.23       n/m         0         n/r    n/m
+R3     clock tree, repaired          ce4dfc8     -179.82    -37,745.7   -4.08       0         n/r    26,223
 R1     detailed route, extracted     ce4dfc8     -46.77     n/m         0.00        n/a       0      n/m
 R1     sign-off of mhc               ce4dfc8     +3.22      0.0         +7.73       n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
@@ -128,6 +134,13 @@ its clock tree, routed, post-route and final databases F9's, byte for
 byte, and it reached SIGNOFF PASS on ``mhc``; its row R2E is the clamp
 ECO that the same ``make signoff`` ran on R2's final database, whose ECO
 databases equal F9E's and which reached SIGNOFF PASS on ``mhc_eco``.
+R3 (section 20) is ``make signoff`` from an empty build folder of the flow
+that times placement and the clock tree on trial global routes
+(``2974d5a`` on), so its figures before global routing are on those
+routes; R3c1 to R3c4 are its clock tree tries that were stopped or ended by
+a tool fault, with the setup reached after their setup repair, and the
+flow was fixed after each (``1fa5281``, ``6618dd4``, ``c270dbb``,
+``518a2d8``).
 
 The correlation studies of ``correlation.rst`` time one routed database
 under each estimate and under extraction at SS. Their rows give the paths
@@ -146,6 +159,8 @@ K5     F8 routed    125    105             124              -63.1 / -56.9 / -33.
 K6     F9 routed    25     6               16               -63.1 / +9.9 / +20.4
 K7     F9 routed    25     6; 11 at x0.65  16; 25 coupling  -63.1 / +9.9 / +20.4;
                                            split            +25.8 at x0.65, +28.3 split
+K8a    F9 routed    25     13 on a trial   16               -9.2 / +9.9 / +20.4
+                           route                            (trial route)
 =====  ===========  =====  ==============  ===============  ==========================
 
 K4 and later use the scaled estimates of ``d33ae6f``; K5's to K7's global
@@ -154,7 +169,9 @@ global-route error (-151 to -14 ps) and not a count. K7 times K6's paths
 with the placement resistance at x0.65 of the kit's figure instead of
 x1.10, and against a what-if copy of the extraction in which each long
 segment's coupling is split between its two ends (``correlation.rst``,
-section 11).
+section 11). K8a times the placement column on a trial global route of the
+same placement, the estimate that the placement and clock tree stages use
+from ``2974d5a`` on (section 12).
 
 2. Records
 ==========
@@ -168,7 +185,7 @@ section 11).
   K2 to K4 on the routed blocks of F3 and F5, K4 with the scaled estimates,
   K5 and K6 on the routed blocks of F8 and F9, K7 on where F9's
   extraction puts the coupling of long segments and on the placement
-  figure.
+  figure, K8a on a trial global route as the placement estimate.
 - ``clock_tree.rst``: the clock tree trials T1 to T15, F3's tree and the
   clock pin slew of F7's.
 - ``closure.rst``: runs F3 to F8 and R1, with the RTL and flow changes
@@ -176,7 +193,8 @@ section 11).
   the clamp ECO as well (sections 14 and 15), F8 builds the scaled
   estimates to global routing (section 16), and R1 rebuilds release 1.0
   from an empty folder (section 17); F8 is routed and signed off in
-  section 18 and F9 in section 19.
+  section 18 and F9 (with R2) in section 19; R3 builds the flow with trial
+  global routes in section 20.
 - ``eco_trial.rst``: the functional ECO's scripts on a toy change (X1).
 - ``rebuild.rst``: the rebuild F2 by ``make signoff`` from a clean checkout,
   and the ECO stage's trials E1 and E2 on the routed databases of F1 and F2.

@@ -88,8 +88,10 @@ were recorded: `runs/signoff.csv` holds F9's figures for `mhc` and
 traces its nine optimistic paths to the extraction, which puts the
 coupling of each long straight run on its far end (section 11).
 
-**Closing run.** F9 is the run of the closing flow, `37384bd`; the
-commits after it change only records, this file and `runs/`. It was not
+**Closing run.** F9 is the run of the signed-off flow, `37384bd`; the
+commits after it up to `9137690` change only records, this file, `runs/`
+and one analysis script, and those from `2974d5a` on change the flow
+(trial routes, below). It was not
 one `make signoff` from an empty build folder: its synthesis, floorplan
 and placement are run F8's, which built `d33ae6f` from an empty folder,
 taken into F9's empty folder and kept by their content stamps because no
@@ -106,12 +108,32 @@ the second going on from its clock tree database by the content stamps.
 R2 reached
 SIGNOFF PASS on `mhc` (29 passed, its record check 18 of 18 against F9's
 figures in `runs/signoff.csv`), with every project check in `make
-signoff-mhc` passing (`runs/closure.rst`, section 19). The closing flow
-is therefore signed off on `mhc` from an empty build folder. The same
+signoff-mhc` passing (`runs/closure.rst`, section 19). The flow of
+`37384bd` is therefore signed off on `mhc` from an empty build folder. The same
 `make signoff` ran the clamp ECO on R2's final database: its ECO
 databases equal F9's byte for byte, every check in `make signoff-eco`
 passed, and sign-off read SIGNOFF PASS on `mhc_eco` (30 passed, record
 check 19 of 19 against F9's figures).
+
+**Trial routes (after R2).** Commits `2974d5a` to `518a2d8` change the
+placement and clock tree stages: each times the block on a trial global
+route, routed as the route stage routes it
+(`flow/global_route.tcl`), instead of one signal figure for every net,
+and repairs setup on it (the clock tree stage repairs hold on placement
+estimates, as before). On F9's routed block that estimate reads the
+worst paths within 30 ps of extraction where the single figure read them
+83.5 ps low (correlation K8a, `runs/correlation.rst`, section 12). The
+flow at the head of the repository is therefore not the signed-off flow
+of `37384bd`. Its own `make signoff` from an empty build folder, run R3
+(`runs/closure.rst`, section 20), had not reached sign-off at this
+commit. Its synthesis, floorplan and placement ran once; its clock tree
+stage needed five tries, the first four stopped or ended by a tool fault
+and the flow fixed after each (`1fa5281`, `6618dd4`, `c270dbb`,
+`518a2d8`). The placement stage reads -18.4 ps on its trial route (the
+single figure reads the same netlist -83.6 ps); the clock tree stage
+reads -179.82 ps at its end, from a delay cell that its hold repair on
+placement estimates put on an input port path, and its global-route
+stage was running when this was written.
 
 ## Targets and results
 
@@ -177,6 +199,11 @@ built by `make signoff` and checked by `scripts/check_views.py`.
 
 Open:
 
+- The flow at the head of the repository (trial routes, from `2974d5a`)
+  has no sign-off yet. Its `make signoff` from an empty build folder, run
+  R3, is recorded in `runs/closure.rst`, section 20, up to the stage it
+  had reached; every figure of the table above is the signed-off flow's
+  (`37384bd`, runs F9 and R2).
 - Release 1.0's ECO revision has not been rebuilt from an empty build
   folder. F7 kept, by content stamps, every stage whose inputs had not
   changed, and run R1 has rebuilt the base from an empty folder with F7's
@@ -201,37 +228,23 @@ Open:
   one leaf buffer across 89 um; F9, with `37384bd`, has no clock pin over
   60 ps at any corner (51.8 ps at SS), nor does its ECO revision. Met in
   F9; release 1.0 keeps its figures.
-- Estimates against extraction (the correlation item). On F8, placed,
-  repaired and routed with the scaled figures of `d33ae6f`, global routes
-  read within 30 ps of extraction on 124 of 125 paths (median +4.9 ps;
-  the kit's figures +39.4 ps, 8 paths), and the worst slack on the set
-  18.8 ps below extraction (`runs/correlation.rst`, K5); on F9 the
-  global-route WNS lies 10.5 ps below extraction (K6). The bar holds at
-  global routing. It is not met on placement estimates: on F8 the seven
-  paths that failed after extraction read 132 ps better placed, from a
-  global-route detour of three times the Steiner length (a fresh route
-  of the same netlist does not detour that net, so which nets detour
-  changes from route to route) and the routed tree's skew; on F9 the
-  placed WNS lies 83 ps below extraction, on input port paths whose long
-  M6 nets the placement figure (about three times M6's resistance)
-  overstates. On those port paths global routes also read 34 ps
-  optimistic in their data path, with routed length and capacitance
-  close to the estimate (K6). Correlation K7 found the cause in the
-  extraction: of the block's 30,280 wire segments of 100 ohm or more,
-  26,236 carry all their coupling on the end away from the driver, so a
-  long straight run reads R x Cc where a wire carrying its coupling along
-  its length reads R x Cc / 2 (25.6 ps on the port family's 149 um M6
-  net). On a what-if copy of the extraction with that coupling split
-  between the two ends, all 25 of K6's paths lie within 30 ps of their
-  global routes (16 as extracted). Sign-off reads the block as the
-  project's extraction does, so this stays open: a uniform layer factor
-  does not model it (x1.4 reads the block 77 ps low), and a bound on the
-  length of a net between repeaters is the candidate that no run has
-  tried. No single placement figure brings more than 11 of the 25 paths
-  within 30 ps, since detoured high-fanout nets read optimistic and long
-  M6 nets pessimistic; at x0.65 of the kit's signal resistance (the flow
-  uses x1.10) the placed WNS on the set lies 12 ps from extraction, a
-  figure that no run has placed with (`runs/correlation.rst`, section 11).
+- Estimates against extraction (the correlation item). Global routes
+  meet the bar: on F8 124 of 125 paths lie within 30 ps of extraction
+  (K5), and on F9 the global-route WNS lies 10.5 ps below it (K6). The
+  single placement figure of the signed-off flow does not: on F9 it reads
+  the worst paths' WNS 83.5 ps below extraction, since it overstates long
+  M6 runs and understates detoured high-fanout nets, and no factor brings
+  more than 11 of the 25 paths within 30 ps (K6, K7). The head's flow
+  therefore times placement and the clock tree on a trial global route;
+  on F9's routed block that estimate reads the set's worst slack 10.5 ps
+  and the block's WNS 29.6 ps below extraction, with 13 of the 25 paths
+  within 30 ps and none pessimistic (K8a, `runs/correlation.rst`,
+  section 12). What stays optimistic on it is the extraction's coupling
+  lumping on long straight runs (K7: 25.6 ps on the port family's 149 um
+  M6 net, which no estimate reads) and the detours of the global-route
+  stage's stored routes, which a fresh route does not make. The bar on a
+  block placed and repaired with the trial routes (R3) is not measured
+  yet.
 - A fresh global route of F8's final netlist read -6.63 ps at SS where
   the stage's own routes, made incrementally after its last repair, read
   -56.93 ps (K5's note). Ending the global-route stage with a fresh route
@@ -240,7 +253,11 @@ Open:
   `repair_timing` stopped with a segmentation fault in the global router's
   database callback, and `insert_buffer` with EST-0104, on a database that
   an earlier round had written; later rounds therefore use database
-  commands alone (Vt swaps, delay cells, slew buffers). The tree's
+  commands alone (Vt swaps, delay cells, slew buffers). In run R3 an
+  incremental global route after a hold repair on placement estimates
+  stopped the clock tree stage with a segmentation fault in the global
+  router's callback (`GlobalRouter::addDirtyNet`), so that stage repairs
+  hold on placement estimates and routes afresh. The tree's
   non-default clock rules are taken off while the incremental router runs,
   since a second router session reads their M1 spacing as violations.
 - `hit_rate` is 0.5 only while insertions whose read a drain can take keep
@@ -282,7 +299,11 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the reference model's cases, `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through placement (synthesis, floorplan, placement at 8 threads),
 `signoff run --early` on the placed database, the floorplan and scan target
-check, the SLVT share check and the four-state simulation. `make signoff`
+check, the SLVT share check and the four-state simulation. It takes
+about 45 minutes, above the 20 that CI aims at: the placement stage
+repairs timing on a trial global route, which adds some 25 minutes to
+it (a clean-clone run of `.ci/run` at `ed25602` took 2,693 s on a shared
+machine; at `9137690`, before the trial routes, 1,619 s). `make signoff`
 rebuilds everything to GDS and the hand-off views, runs the project's checks
 (scan shift on the final netlist, four-state, SLVT share, floorplan and scan
 targets, and the clock tree report of insertion delay, skew and SRAM offsets
