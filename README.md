@@ -132,8 +132,13 @@ and the flow fixed after each (`1fa5281`, `6618dd4`, `c270dbb`,
 `518a2d8`). The placement stage reads -18.4 ps on its trial route (the
 single figure reads the same netlist -83.6 ps); the clock tree stage
 reads -179.82 ps at its end, from a delay cell that its hold repair on
-placement estimates put on an input port path, and its global-route
-stage was running when this was written.
+placement estimates put on an input port path. The global-route stage's
+first route of that netlist reads -182.06 ps, within 2.2 ps of the clock
+tree stage's trial route but 150 ps below R2's (-31.56 ps); the stage's
+first setup repair took it to +10.02 ps (its 10 ps margin) with 399 Vt
+swaps, and the stage was in its hold repair when this was written
+(`runs/closure.rst`, section 20, names candidate fixes for the clock tree
+stage's hold repair).
 
 ## Targets and results
 
