@@ -136,7 +136,7 @@ placement estimates put on an input port path. The global-route stage's
 first route of that netlist reads -182.06 ps, within 2.2 ps of the clock
 tree stage's trial route but 150 ps below R2's (-31.56 ps); the stage's
 first setup repair took it to +10.02 ps (its 10 ps margin) with 399 Vt
-swaps, and the stage was in its hold repair when this was written
+swaps, and the stage was past its hold repair when this was written
 (`runs/closure.rst`, section 20, names candidate fixes for the clock tree
 stage's hold repair).
 
