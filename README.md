@@ -307,8 +307,8 @@ the flow through placement (synthesis, floorplan, placement at 8 threads),
 check, the SLVT share check and the four-state simulation. It takes
 about 45 minutes, above the 20 that CI aims at: the placement stage
 repairs timing on a trial global route, which adds some 25 minutes to
-it (a clean-clone run of `.ci/run` at `ed25602` took 2,693 s on a shared
-machine; at `9137690`, before the trial routes, 1,619 s). `make signoff`
+it (a clean-clone run of `.ci/run` at `ed25602` took 2,693 s on a machine
+busy with run R3; at `9137690`, before the trial routes, 1,619 s). `make signoff`
 rebuilds everything to GDS and the hand-off views, runs the project's checks
 (scan shift on the final netlist, four-state, SLVT share, floorplan and scan
 targets, and the clock tree report of insertion delay, skew and SRAM offsets
