@@ -657,3 +657,92 @@ its route of ``net7000`` (50.9 ps against 27.7 ps stored). The worst
 detour of K7, ``net10212`` (71 loads, 98 um on a Steiner tree of 36 um),
 reads 47.9 ps on the trial route, 37.1 ps stored and 61.2 ps extracted.
 
+
+13. Correlation K8b: R3's routed block, placed and repaired on trial routes
+===========================================================================
+
+K8a measured the trial route on F9, a block placed and repaired on the
+single figure. K8b measures it on run R3 (``runs/closure.rst``, section
+20), the first block whose placement and clock tree stages repaired
+setup on trial global routes. It times R3's ``5_route.odb`` (detailed
+routes and the global-route stage's stored guides, before the
+post-route repair) against its SS extraction by ``flow/extract.tcl``,
+on the worst 150 endpoints under +40 ps, of which 88 exist::
+
+    EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_route_slow.spef \
+      openroad -no_init -no_splash -threads 4 -exit flow/extract.tcl
+    CORRELATION_DB=5_route.odb CORRELATION_SPEF=5_route_slow.spef \
+    CORRELATION_PLACEMENT=trial CORRELATION_PATHS=150 CORRELATION_SLACK=40 \
+      openroad -no_init -no_splash -threads 4 -exit scripts/correlation.tcl
+
+with ``BUILD_DIR`` a scratch folder and ``RANKS=8``. The placement
+column is a fresh trial route of R3's routed placement, made as the
+placement and clock tree stages make it; the global column is the
+stored guides. Before and after, on the block's WNS at SS (K1 on F2's
+routed block with F2's placement estimate; K8b on R3's):
+
+=====================================================  ==================  ==================
+block WNS at SS, one netlist and placement (ps)        F2 (K1)             R3 (K8b)
+=====================================================  ==================  ==================
+placement estimate                                     -54.6 (figure)      -9.2 (trial route)
+global-route estimate (stored guides)                  -403.1              -19.4
+extracted                                              -309.6              -42.6
+placement less extraction                              +255.0              +33.4
+global route less extraction                           -93.5               +23.2
+=====================================================  ==================  ==================
+
+and path by path on K8b's 88 paths (estimate less extraction):
+
+==========================================================  ==============  ==============
+R3's 88 paths at SS, estimate less extraction (ps)          trial route     stored guides
+==========================================================  ==============  ==============
+median                                                      +20.9           +13.0
+paths within 30 ps                                          76              87
+paths over 30 ps optimistic / pessimistic                   12 / 0          1 / 0
+standard deviation                                          17.3            18.1
+worst slack on the set: estimate / extracted                +6.6 / -42.6    -19.4 / -42.6
+==========================================================  ==============  ==============
+
+The stages read the same way: R3's global-route stage ended at
+-19.41 ps and the routed block of the same netlist extracts at
+-42.64 ps (23.2 ps), and the clock tree stage's closing trial route
+read -179.82 ps where the global-route stage's first route of the same
+netlist read -182.06 ps (2.2 ps).
+
+So on R3 the global-route estimate meets the bar, at the stage and path
+by path (87 of 88 within 30 ps, worst on the set 23.2 ps above
+extraction). The trial route does not quite: the block's WNS reads
+33.4 ps and the set's worst 49.2 ps above extraction, although 76 of the
+88 paths lie within 30 ps and none reads pessimistic. Its optimism has
+two parts:
+
+- The port family and the long M6 runs (the ``write_q`` paths of rank 7
+  and the intake gate enables): trial route and stored guides agree
+  within 6 ps there, and extraction reads 18 to 39 ps more wire delay,
+  K7's coupling lumping on the far end of long straight runs, which no
+  estimate reads.
+- The worst paths (``u_status.g_slot[24].state_q[0]`` to
+  ``u_drain.pointer_q``): the trial route reads +10.9 ps, the stored
+  guides -19.4 ps and extraction -42.6 ps on the worst of them. Of the
+  trial route's 30.3 ps over the stored guides, 19.0 ps is the wire
+  delay of one net, ``net8241`` (``place8241`` to three loads): 13.7 fF
+  on the trial route, 20.7 fF stored and 20.0 fF extracted, routed
+  100.3 um on a Steiner tree of 59.4 um; the path's cells read 19.2 ps
+  slower on the stored guides, and its launch and capture clocks 3.7 and
+  11.8 ps later. As in K8a, the detour is in the stored routes,
+  which the detailed router follows, and a fresh route of the same
+  placement does not make it.
+
+The trial route thus predicts the routed block to within the detours
+that later routes give the nets of the critical paths. Those detours
+are not a property of the placement: the same global-route stage read
++10.02 ps on its incremental routes and -143.17 ps on a fresh route of
+the same netlist, so a fresh route can err either way by more than
+100 ps on single paths, and on R3's worst paths it erred fast. What the
+placement estimate lacks is a median of about 21 ps (K8a: 24 ps) on the
+worst paths. Candidates for the next run, none tried: a setup margin of
+that size on the placement and clock tree stages' trial-route repairs
+(the global-route stage repairs to 10 ps), and finding why the
+stored routes detour on nets that the router, routing afresh, takes
+straight (the incremental routes after each repair are one candidate
+cause, not shown).

@@ -162,6 +162,8 @@ K7     F9 routed    25     6; 11 at x0.65  16; 25 coupling  -63.1 / +9.9 / +20.4
                                            split            +25.8 at x0.65, +28.3 split
 K8a    F9 routed    25     13 on a trial   16               -9.2 / +9.9 / +20.4
                            route                            (trial route)
+K8b    R3 routed    88     76 on a trial   87               -9.2 / -19.4 / -42.6
+                           route                            (trial route)
 =====  ===========  =====  ==============  ===============  ==========================
 
 K4 and later use the scaled estimates of ``d33ae6f``; K5's to K7's global
@@ -172,7 +174,8 @@ x1.10, and against a what-if copy of the extraction in which each long
 segment's coupling is split between its two ends (``correlation.rst``,
 section 11). K8a times the placement column on a trial global route of the
 same placement, the estimate that the placement and clock tree stages use
-from ``2974d5a`` on (section 12).
+from ``2974d5a`` on (section 12); K8b does the same on R3's routed block,
+the first placed and repaired on trial routes (section 13).
 
 2. Records
 ==========
@@ -186,7 +189,7 @@ from ``2974d5a`` on (section 12).
   K2 to K4 on the routed blocks of F3 and F5, K4 with the scaled estimates,
   K5 and K6 on the routed blocks of F8 and F9, K7 on where F9's
   extraction puts the coupling of long segments and on the placement
-  figure, K8a on a trial global route as the placement estimate.
+  figure, K8a and K8b on a trial global route as the placement estimate.
 - ``clock_tree.rst``: the clock tree trials T1 to T15, F3's tree and the
   clock pin slew of F7's.
 - ``closure.rst``: runs F3 to F8 and R1, with the RTL and flow changes
