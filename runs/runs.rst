@@ -102,6 +102,8 @@ R3c3   clock tree, stopped           ce4dfc8     -0.23      -0.23       n/m     
 R3c4   clock tree, tool fault        ce4dfc8     -0.23      -0.23       n/m         0         n/r    n/m
 R3     clock tree, repaired          ce4dfc8     -179.82    -37,745.7   -4.08       0         n/r    26,223
 R3     global route, repaired        ce4dfc8     -19.41     -40.6       +9.47       0         n/r    26,526
+R3     detailed route, extracted     ce4dfc8     -42.64     -207.4      +4.42       n/a       0      n/m
+R3     sign-off of mhc               ce4dfc8     +16.62     0.0         +8.53       n/a       0      n/m
 R1     detailed route, extracted     ce4dfc8     -46.77     n/m         0.00        n/a       0      n/m
 R1     sign-off of mhc               ce4dfc8     +3.22      0.0         +7.73       n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
