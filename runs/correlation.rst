@@ -744,5 +744,13 @@ worst paths. Candidates for the next run, none tried: a setup margin of
 that size on the placement and clock tree stages' trial-route repairs
 (the global-route stage repairs to 10 ps), and finding why the
 stored routes detour on nets that the router, routing afresh, takes
-straight (the incremental routes after each repair are one candidate
-cause, not shown).
+straight. The incremental routes after each repair are not the whole
+cause: of the four nets with the largest gap between trial route and
+stored guides in the nets table (``net8241``, ``net8342``, ``net6981``,
+``net8658``), two had a cell moved or Vt-swapped in the global-route
+stage (``_65929_`` one row down, ``_55710_`` to SLVT), and two kept
+every cell and place from the clock tree database through the stage
+(``net6981``, routed 143.6 um between two pins 70.5 um apart, and
+``net8658``), so their detours come from the stage's own fresh route
+(compared by ``dbInst`` masters and locations in ``4_cts.odb`` and
+``5_1_grt.odb``).

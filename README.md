@@ -8,13 +8,15 @@ traversal stack in eight 256x64 banks and prunes entries beyond the culling
 distance, and sends each finished ray to the SM in four 256-bit beats. It is
 one flat block in ASAP7 at 937.5 MHz with 17 SRAM macros.
 
-![Final database of run F9, cells coloured by unit, clock tree cells in white](runs/mhc_route_f9.png)
+![Final database of run R3, cells coloured by unit, clock tree cells in white](runs/mhc_route_r3.png)
 
-The picture is the final database of run F9 (`runs/closure.rst`, section
-19), drawn by `scripts/layout_picture.py`: hit banks above, stack banks
-below, the culling store at the east end of the stack row, the northeast
-keep-out in dark green, and the clock tree's buffers in white.
-`runs/mhc_eco_route_f9.png` shows F9's clamp ECO against that base, its
+The picture is the final database of run R3 (`runs/closure.rst`, section
+20), the closing run of the flow at the head, drawn by
+`scripts/layout_picture.py`: hit banks above, stack banks below, the
+culling store at the east end of the stack row, the northeast keep-out in
+dark green, and the clock tree's buffers in white. `runs/mhc_route_f9.png`
+is run F9's final database (section 19), and
+`runs/mhc_eco_route_f9.png` shows F9's clamp ECO against it, its
 new and changed cells in magenta. `runs/mhc_route.png` is release 1.0's
 base (run F6, section 13) and `runs/mhc_eco_route.png` release 1.0's
 clamp ECO (run F7) against it; `runs/mhc_place.png` shows run F3 after its
@@ -88,7 +90,7 @@ were recorded: `runs/signoff.csv` holds F9's figures for `mhc` and
 traces its nine optimistic paths to the extraction, which puts the
 coupling of each long straight run on its far end (section 11).
 
-**Closing run.** F9 is the run of the signed-off flow, `37384bd`; the
+**Flow of `37384bd`.** F9 is the run of the signed-off flow, `37384bd`; the
 commits after it up to `9137690` change only records, this file, `runs/`
 and one analysis script, and those from `2974d5a` on change the flow
 (trial routes, below). It was not
@@ -122,52 +124,65 @@ route, routed as the route stage routes it
 and repairs setup on it (the clock tree stage repairs hold on placement
 estimates, as before). On F9's routed block that estimate reads the
 worst paths within 30 ps of extraction where the single figure read them
-83.5 ps low (correlation K8a, `runs/correlation.rst`, section 12). The
-flow at the head of the repository is therefore not the signed-off flow
-of `37384bd`. Its own `make signoff` from an empty build folder, run R3
-(`runs/closure.rst`, section 20), had not reached sign-off at this
-commit. Its synthesis, floorplan and placement ran once; its clock tree
-stage needed five tries, the first four stopped or ended by a tool fault
-and the flow fixed after each (`1fa5281`, `6618dd4`, `c270dbb`,
-`518a2d8`). The placement stage reads -18.4 ps on its trial route (the
-single figure reads the same netlist -83.6 ps); the clock tree stage
-reads -179.82 ps at its end, from a delay cell that its hold repair on
-placement estimates put on an input port path. The global-route stage's
-first route of that netlist reads -182.06 ps, within 2.2 ps of the clock
-tree stage's trial route but 150 ps below R2's (-31.56 ps); the stage's
-first setup repair took it to +10.02 ps (its 10 ps margin) with 399 Vt
-swaps, and the stage was past its hold repair when this was written
-(`runs/closure.rst`, section 20, names candidate fixes for the clock tree
-stage's hold repair).
+83.5 ps low (correlation K8a, `runs/correlation.rst`, section 12).
+Commits after `518a2d8` change only records, this file and the layout
+picture, so the flow at the head is that of `518a2d8`.
+
+**Closing run.** Run R3 is `make signoff SIGNOFF_FLAGS=--record` of that
+flow in a clean clone with an empty build folder (`runs/closure.rst`,
+section 20). It was started at `2974d5a` and went on by content stamps
+in the same clone at each fix: its synthesis, floorplan and placement
+ran once at `2974d5a` (no input of those stages changed after it), its
+clock tree stage needed five tries, the first four stopped or ended by a
+tool fault and the flow fixed after each (`1fa5281`, `6618dd4`,
+`c270dbb`, `518a2d8`), its global-route stage was stopped once by the
+end of a session and started again from the clock tree database, and
+every later stage ran once, in the clone at `19e3f1b` (the flow of
+`518a2d8`). So R3 is not one uninterrupted `make signoff` of one commit,
+but every one of its databases was made by the flow of the head from
+inputs that the head would give it, and R2 showed that the flow repeats
+its databases byte for byte from an empty folder. The placement stage
+reads -18.4 ps on its trial route (the single figure reads the same
+netlist -83.6 ps); the clock tree stage -179.82 ps at its end, from a
+delay cell that its hold repair on placement estimates put on an input
+port path; the global-route stage's first route of that netlist
+-182.06 ps (2.2 ps from the tree stage's trial route) and -19.41 ps at
+its end, with hold met at FF (+9.47 ps) and no overflow; the extracted
+block -42.64 ps before one post-route round (+14.44 ps). R3 reached
+SIGNOFF PASS on `mhc` (28 passed) with every project check in `make
+signoff-mhc` passing, and `--record` wrote its figures to
+`runs/signoff.csv`. The flow of the head is therefore signed off on
+`mhc` from an empty build folder.
 
 ## Targets and results
 
-The figures are run F9's at commit `37384bd` (`runs/closure.rst`,
-section 19), from its sign-off unless the row says otherwise, and equal
-`runs/signoff.csv`. Release 1.0's figures (run F7 at `23153ed`) are in
-`runs/closure.rst`, section 15.
+The `mhc` figures are run R3's, the closing run of the flow at the head
+(`runs/closure.rst`, section 20), from its sign-off unless the row says
+otherwise, and equal `runs/signoff.csv`. The `mhc_eco` figures are run
+F9's clamp ECO at `37384bd` (section 19). Run F9's base figures are in
+section 19 and release 1.0's (run F7 at `23153ed`) in section 15.
 
-| target | specification | `mhc` (F9) | `mhc_eco` (F9) |
+| target | specification | `mhc` (R3) | `mhc_eco` (F9) |
 |---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +17.03 ps at SS, +151.1 ps at TT, +225.0 ps at FF; shift mode +430.1 ps at SS | setup +19.12 ps at SS, +149.6 ps at TT, +225.7 ps at FF; shift mode +429.9 ps at SS |
-| hold, 8 ps uncertainty | no violation at any corner | +10.26 ps at FF, +14.11 ps at TT, +13.26 ps at SS | +10.47 ps at FF, +12.73 ps at TT, +11.23 ps at SS |
-| placed timing bound before the clock tree | WNS no worse than -53 ps | -1.7 ps (placement stage, F8) | base's |
-| slew and capacitance | 320 ps, 23.04 fF | no pin over; worst 287.5 ps and 16.7 fF | no pin over; worst 300.7 ps and 14.5 fF |
-| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | port skew 43.5 ps at SS, 20.6 ps at FF; register clock pins 37.7 ps at TT (sign-off). The project's clock report: no clock pin over 60 ps at any corner (worst 51.8 ps at SS, 37.7 ps at TT, 33.9 ps at FF); registers spread by 72.1 ps at SS; SRAM clock pins 31.0 to 54.4 ps before the register mean at SS, 18.4 to 31.2 ps at FF; 78 SRAM input pins with a hold buffer | tree unchanged (frozen); port skew 43.0 ps at SS, 20.3 ps at FF; register clock pins 37.7 ps at TT; the project's clock report: no clock pin over 60 ps at any corner (51.8 ps at SS) |
-| instances | about 48,000 placed, within a factor of two | 67,361 placed, of which 48,418 logic cells; 53,381 from synthesis | 67,400 placed, 48,402 logic cells |
+| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +16.62 ps at SS, +158.6 ps at TT, +234.1 ps at FF; shift mode +417.0 ps at SS | setup +19.12 ps at SS, +149.6 ps at TT, +225.7 ps at FF; shift mode +429.9 ps at SS |
+| hold, 8 ps uncertainty | no violation at any corner | +8.53 ps at FF, +13.96 ps at TT, +13.47 ps at SS | +10.47 ps at FF, +12.73 ps at TT, +11.23 ps at SS |
+| placed timing bound before the clock tree | WNS no worse than -53 ps | -18.4 ps on the placement stage's trial global route (the single signal figure reads the same netlist -83.6 ps) | base's |
+| slew and capacitance | 320 ps, 23.04 fF | no pin over; worst 289.1 ps and 16.9 fF | no pin over; worst 300.7 ps and 14.5 fF |
+| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | port skew 43.7 ps at SS, 33.0 ps at FF; register clock pins 40.2 ps at TT (sign-off). The project's clock report: no clock pin over 60 ps at any corner (worst 52.4 ps at SS, 40.2 ps at TT, 35.9 ps at FF); registers spread by 76.3 ps at SS; SRAM clock pins 18.3 to 57.6 ps before the register mean at SS, 15.0 to 31.7 ps at FF; 56 SRAM input pins with a hold buffer | tree unchanged (frozen); port skew 43.0 ps at SS, 20.3 ps at FF; register clock pins 37.7 ps at TT; the project's clock report: no clock pin over 60 ps at any corner (51.8 ps at SS) |
+| instances | about 48,000 placed, within a factor of two | 67,425 placed, of which 48,418 logic cells; 53,381 from synthesis | 67,400 placed, 48,402 logic cells |
 | ECO size | at most 400 cells added plus moved, at most 4 new flops | - | 339 added, 2 moved, 41 resized (382 by `scripts/eco_count.py`); 300 removed; no new flop |
 | SRAM macros | 17 | 17 | 17 |
-| SLVT share | at most 28% of instances | 2.0% | 2.1% |
-| outline | about 1.6:1 at 52% starting utilization, die at most 48,700 um2 | same outline (frozen), 55.5% utilization at the end | same outline (frozen) |
+| SLVT share | at most 28% of instances | 1.3% | 2.1% |
+| outline | about 1.6:1 at 52% starting utilization, die at most 48,700 um2 | same outline (frozen), 55.6% utilization at the end | same outline (frozen) |
 | keep-out | northeast, 1/4 of north by 1/5 of east, no cells, no M1 to M3 | unchanged, empty (floorplan check) | unchanged |
 | scan | full scan, 8 core chains and 1 APB chain | 9,053 scan flops in 9 chains, all traced by the shift simulation on the final netlist | the same, traced on the ECO's netlist |
-| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 838,903 um of wire; routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins | 0 router violations, 847,820 um; routing, DRC and LVS pass |
-| static IR drop | 2.5% per rail | 0.83% on VDD, 0.81% on VSS at 114.95 mW | 0.83% at 114.89 mW |
+| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 838,385 um of wire; routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins | 0 router violations, 847,820 um; routing, DRC and LVS pass |
+| static IR drop | 2.5% per rail | 0.83% on VDD, 0.81% on VSS at 114.68 mW | 0.83% at 114.89 mW |
 | hit rate | at least 0.5 insertions per cycle | 0.5 in the workload run; 0.492 on traffic that lends no read, as in release 1.0 (D1-1, open) | 0.5 |
 | stack rate | at least 1.0 operations per cycle | 1.0 | 1.0 |
 | culling latency | at most 8 cycles | 7 | 7, and 7 from an opaque hit |
-| synthesis repeats | one netlist for one commit | F8's synthesis, kept by content stamps; two syntheses of F3's commit byte-identical; R1, from an empty folder, repeated F5 and F6 to sign-off; R2, from an empty folder, repeated F8's synthesis and placement and F9's later databases to sign-off | - |
-| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | SIGNOFF PASS on `mhc` (F9) | SIGNOFF PASS on `mhc_eco` (F9) |
+| synthesis repeats | one netlist for one commit | R3's synthesis netlist and floorplan, from an empty folder, are byte-identical to F8's, F9's and R2's; two syntheses of F3's commit byte-identical; R1, from an empty folder, repeated F5 and F6 to sign-off; R2, from an empty folder, repeated F8's synthesis and placement and F9's later databases to sign-off | - |
+| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | SIGNOFF PASS on `mhc` (R3) | SIGNOFF PASS on `mhc_eco` (F9) |
 
 ## What is closed and what is open
 
@@ -188,7 +203,11 @@ every corner, and the die stays at the frozen outline. Run F9 at
 post-route repair and no clock pin over 60 ps at any corner in the
 project's clock report (`runs/closure.rst`, section 19), and run R2,
 `make signoff` of the same flow from an empty build folder, repeated F9's
-databases and reached SIGNOFF PASS on `mhc` and `mhc_eco` too. The clamp stepping
+databases and reached SIGNOFF PASS on `mhc` and `mhc_eco` too. Run R3,
+`make signoff` of the head's flow (placement and clock tree timed on
+trial global routes) from an empty build folder, reached SIGNOFF PASS on
+`mhc` with every project check passing (`runs/closure.rst`, section 20).
+The clamp stepping
 is specified (Interface Specification, section 10), modelled, and
 delivered as `eco/rtl.patch` and `eco/tb.patch`, whose functional sign-off
 (`make eco-function`) passes. The clamp ECO on `mhc`'s final routed
@@ -204,11 +223,10 @@ built by `make signoff` and checked by `scripts/check_views.py`.
 
 Open:
 
-- The flow at the head of the repository (trial routes, from `2974d5a`)
-  has no sign-off yet. Its `make signoff` from an empty build folder, run
-  R3, is recorded in `runs/closure.rst`, section 20, up to the stage it
-  had reached; every figure of the table above is the signed-off flow's
-  (`37384bd`, runs F9 and R2).
+- The clamp ECO revision of the head's flow. R3 signed off `mhc`; the
+  same `make signoff` was running the clamp ECO on R3's final database at
+  this commit, so the `mhc_eco` column and the `mhc_eco` rows of
+  `runs/signoff.csv` are still F9's (`37384bd`).
 - Release 1.0's ECO revision has not been rebuilt from an empty build
   folder. F7 kept, by content stamps, every stage whose inputs had not
   changed, and run R1 has rebuilt the base from an empty folder with F7's
@@ -233,27 +251,33 @@ Open:
   one leaf buffer across 89 um; F9, with `37384bd`, has no clock pin over
   60 ps at any corner (51.8 ps at SS), nor does its ECO revision. Met in
   F9; release 1.0 keeps its figures.
-- Estimates against extraction (the correlation item). Global routes
-  meet the bar: on F8 124 of 125 paths lie within 30 ps of extraction
-  (K5), and on F9 the global-route WNS lies 10.5 ps below it (K6). The
-  single placement figure of the signed-off flow does not: on F9 it reads
-  the worst paths' WNS 83.5 ps below extraction, since it overstates long
-  M6 runs and understates detoured high-fanout nets, and no factor brings
-  more than 11 of the 25 paths within 30 ps (K6, K7). The head's flow
-  therefore times placement and the clock tree on a trial global route;
-  on F9's routed block that estimate reads the set's worst slack 10.5 ps
-  and the block's WNS 29.6 ps below extraction, with 13 of the 25 paths
-  within 30 ps and none pessimistic (K8a, `runs/correlation.rst`,
-  section 12). What stays optimistic on it is the extraction's coupling
-  lumping on long straight runs (K7: 25.6 ps on the port family's 149 um
-  M6 net, which no estimate reads) and the detours of the global-route
-  stage's stored routes, which a fresh route does not make. The bar on a
-  block placed and repaired with the trial routes (R3) is not measured
-  yet.
-- A fresh global route of F8's final netlist read -6.63 ps at SS where
-  the stage's own routes, made incrementally after its last repair, read
-  -56.93 ps (K5's note). Ending the global-route stage with a fresh route
-  is a candidate that no run has tried.
+- Estimates against extraction (the correlation item). Open for the
+  placement estimate. Global routes meet the bar: on F8 124 of 125 paths
+  lie within 30 ps of extraction (K5), on F9 the global-route WNS lies
+  10.5 ps below it (K6), and on R3, the first block placed and repaired
+  on trial routes, 23.2 ps above it with 87 of 88 paths within 30 ps
+  (K8b, `runs/correlation.rst`, section 13; F2's global routes read
+  93.5 ps below it, K1). The single placement figure of the earlier
+  flow read F9's worst paths 83.5 ps below extraction (K6, K7), so the
+  head's flow times placement and the clock tree on a trial global route.
+  On R3's routed block that estimate reads the block's WNS 33.4 ps and
+  the worst slack of K8b's 88 paths 49.2 ps above extraction (F2's
+  placement estimate: 255 ps), with 76 of the 88 paths within 30 ps,
+  none pessimistic and a median of +20.9 ps. Its optimism is the
+  extraction's coupling lumping on long straight runs (K7), which no
+  estimate reads, and detours that the stored routes give nets of the
+  critical paths and a fresh route does not (on R3's worst path one net,
+  19 ps of wire delay). Candidates, none tried: a setup margin of about
+  20 ps on the trial-route repairs, and finding why the stored routes
+  detour (two of the four worst such nets kept every cell and place
+  through the global-route stage, so its fresh route detours too).
+- A fresh global route can read a netlist very differently from the
+  incremental routes that the stage made after its repairs: on F8's
+  final netlist -6.63 ps against -56.93 ps (K5's note), in R3's
+  global-route stage -143.17 ps against +10.02 ps, and on R3's routed
+  block -9.2 ps against the stored routes' -19.4 ps (K8b). The stage's
+  final repair is judged on incremental routes, and the detailed router
+  follows them.
 - The post-route stage works round two tool faults: in a later round,
   `repair_timing` stopped with a segmentation fault in the global router's
   database callback, and `insert_buffer` with EST-0104, on a database that
@@ -293,7 +317,9 @@ Open:
   hold margin. On the routed tree the same two banks are 28 ps early at
   FF and the buffers are spare (their write data pins hold with +16.4 and
   +21.9 ps at the worse corner, bank 4's with +11.8 ps and no buffer). The branch rounds set
-  the SS offset alone.
+  the SS offset alone. R3's final database has 56 SRAM input pins with a
+  hold buffer, its SRAM clocks 18.3 to 57.6 ps before the register mean
+  at SS.
 
 ## Building and testing
 
@@ -305,10 +331,11 @@ It runs the reference model's cases, `signoff run --only lock,design,bench,cover
 the flow through placement (synthesis, floorplan, placement at 8 threads),
 `signoff run --early` on the placed database, the floorplan and scan target
 check, the SLVT share check and the four-state simulation. It takes
-about 45 minutes, above the 20 that CI aims at: the placement stage
-repairs timing on a trial global route, which adds some 25 minutes to
-it (a clean-clone run of `.ci/run` at `ed25602` took 2,693 s on a machine
-busy with run R3; at `9137690`, before the trial routes, 1,619 s). `make signoff`
+about 40 minutes, above the 20 that CI aims at: the placement stage
+repairs timing on a trial global route, which adds some 20 minutes to
+it (CI of `19e3f1b` passed in 2,363 s; a clean-clone run of `.ci/run`
+at `ed25602` took 2,693 s on a machine busy with run R3; at `9137690`,
+before the trial routes, 1,619 s). `make signoff`
 rebuilds everything to GDS and the hand-off views, runs the project's checks
 (scan shift on the final netlist, four-state, SLVT share, floorplan and scan
 targets, and the clock tree report of insertion delay, skew and SRAM offsets
