@@ -140,8 +140,11 @@ end of a session and started again from the clock tree database, and
 every later stage ran once, in the clone at `19e3f1b` (the flow of
 `518a2d8`). So R3 is not one uninterrupted `make signoff` of one commit,
 but every one of its databases was made by the flow of the head from
-inputs that the head would give it, and R2 showed that the flow repeats
-its databases byte for byte from an empty folder. The placement stage
+inputs that the head would give it. R2 showed that the flow of `37384bd`
+repeats its databases byte for byte from an empty folder; of the head's
+stages, the placement stage repeated (a clean-clone dry run of `.ci/run`
+at `ed25602` made a placement database byte-identical to R3's), and the
+global-route stage's two starts read the same figures. The placement stage
 reads -18.4 ps on its trial route (the single figure reads the same
 netlist -83.6 ps); the clock tree stage -179.82 ps at its end, from a
 delay cell that its hold repair on placement estimates put on an input
