@@ -619,8 +619,26 @@ macro derate and the variation on the unshared clock path add about 10 ps. From
 30 ps on, the roughly 1,840 SRAM inputs (8 x 138 + 8 x 74 + 144) meet hold with
 at most one or two buffers. The read paths gain the same time. Above 40 ps the
 address and write paths, which lose the offset from their setup time, would pay
-for hold margin that is not needed. The offset is checked by fast-corner hold
-at sign-off, which has not run yet.
+for hold margin that is not needed.
+
+The offset is a means, not a target in itself. The clock tree stage aims each
+macro clock branch 35 ps before the mean register arrival at SS and at FF
+(``flow/cts.tcl``); the stage delays shrink at FF, so one offset cannot hold at
+both corners. What the offset is judged by is the slack at the macro pins and
+the hold cells on them:
+
+- at SS, the paths into the macros (write data, address, enables), which lose
+  the offset from their setup time, and the read paths from the macro outputs,
+  which gain it, must meet setup;
+- at FF, the paths into the macros must meet hold with the 8 ps uncertainty,
+  with few hold cells at the macro inputs.
+
+In run R3's sign-off (``runs/closure.rst``, section 20) the macro clocks come
+18.3 to 57.6 ps before the register mean at SS and 15.0 to 31.7 ps at FF; the
+worst setup slack into a macro input is +57.8 ps at SS and from a macro output
++38.3 ps; the worst hold slack at a macro input is +8.5 ps at FF (the block's
+worst hold), and 56 of the 1,840 macro inputs carry a hold cell. These figures
+were read from R3's final database and extracted parasitics with OpenSTA.
 
 9.4 Crossings
 -------------
