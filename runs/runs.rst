@@ -104,6 +104,11 @@ R3     clock tree, repaired          ce4dfc8     -179.82    -37,745.7   -4.08   
 R3     global route, repaired        ce4dfc8     -19.41     -40.6       +9.47       0         n/r    26,526
 R3     detailed route, extracted     ce4dfc8     -42.64     -207.4      +4.42       n/a       0      n/m
 R3     sign-off of mhc               ce4dfc8     +16.62     0.0         +8.53       n/a       0      n/m
+R3E    ECO placed, before repair     ce4dfc8+p   -228.11    n/r         n/m         not run   n/r    n/m
+R3E    ECO placed, repaired          ce4dfc8+p   +31.74     n/r         +8.53       n/r       n/r    n/m
+R3E    ECO routed, extracted         ce4dfc8+p   -34.46     n/m         +8.16       n/a       0      n/m
+R3E    ECO repair round 1, routed    ce4dfc8+p   +15.14     n/m         +8.14       n/a       0      n/m
+R3E    sign-off of mhc_eco           ce4dfc8+p   +13.86     0.0         +8.14       n/a       0      n/m
 R1     detailed route, extracted     ce4dfc8     -46.77     n/m         0.00        n/a       0      n/m
 R1     sign-off of mhc               ce4dfc8     +3.22      0.0         +7.73       n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
@@ -143,7 +148,9 @@ that times placement and the clock tree on trial global routes
 routes; R3c1 to R3c4 are its clock tree tries that were stopped or ended by
 a tool fault, with the setup reached after their setup repair, and the
 flow was fixed after each (``1fa5281``, ``6618dd4``, ``c270dbb``,
-``518a2d8``).
+``518a2d8``). It reached SIGNOFF PASS on ``mhc``, and its rows R3E are
+the clamp ECO that the same ``make signoff`` ran on R3's final database,
+which reached SIGNOFF PASS on ``mhc_eco``.
 
 The correlation studies of ``correlation.rst`` time one routed database
 under each estimate and under extraction at SS. Their rows give the paths
