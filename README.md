@@ -14,7 +14,9 @@ The picture is the final database of run R3 (`runs/closure.rst`, section
 20), the closing run of the flow at the head, drawn by
 `scripts/layout_picture.py`: hit banks above, stack banks below, the
 culling store at the east end of the stack row, the northeast keep-out in
-dark green, and the clock tree's buffers in white. `runs/mhc_route_f9.png`
+dark green, and the clock tree's buffers in white.
+`runs/mhc_eco_route_r3.png` shows R3's clamp ECO against that base, its
+new and changed cells in magenta. `runs/mhc_route_f9.png`
 is run F9's final database (section 19), and
 `runs/mhc_eco_route_f9.png` shows F9's clamp ECO against it, its
 new and changed cells in magenta. `runs/mhc_route.png` is release 1.0's
@@ -154,38 +156,44 @@ its end, with hold met at FF (+9.47 ps) and no overflow; the extracted
 block -42.64 ps before one post-route round (+14.44 ps). R3 reached
 SIGNOFF PASS on `mhc` (28 passed) with every project check in `make
 signoff-mhc` passing, and `--record` wrote its figures to
-`runs/signoff.csv`. The flow of the head is therefore signed off on
-`mhc` from an empty build folder.
+`runs/signoff.csv`. The same `make signoff` then ran the clamp ECO on
+R3's final database: the routed ECO read -34.46 ps before repair and
++15.14 ps after one round, the project's checks in `make signoff-eco`
+passed (386 of the 400 cells allowed, 41 changed endpoints proved
+equal), and sign-off read SIGNOFF PASS on `mhc_eco` (29 passed), its
+figures recorded too. The flow of the head is therefore signed off on
+both revisions from an empty build folder.
 
 ## Targets and results
 
 The `mhc` figures are run R3's, the closing run of the flow at the head
 (`runs/closure.rst`, section 20), from its sign-off unless the row says
-otherwise, and equal `runs/signoff.csv`. The `mhc_eco` figures are run
-F9's clamp ECO at `37384bd` (section 19). Run F9's base figures are in
-section 19 and release 1.0's (run F7 at `23153ed`) in section 15.
+otherwise, and equal `runs/signoff.csv`; the `mhc_eco` figures are R3's
+clamp ECO, run by the same `make signoff` on R3's final database. Run
+F9's figures (flow of `37384bd`) are in section 19 and release 1.0's
+(run F7 at `23153ed`) in section 15.
 
-| target | specification | `mhc` (R3) | `mhc_eco` (F9) |
+| target | specification | `mhc` (R3) | `mhc_eco` (R3) |
 |---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +16.62 ps at SS, +158.6 ps at TT, +234.1 ps at FF; shift mode +417.0 ps at SS | setup +19.12 ps at SS, +149.6 ps at TT, +225.7 ps at FF; shift mode +429.9 ps at SS |
-| hold, 8 ps uncertainty | no violation at any corner | +8.53 ps at FF, +13.96 ps at TT, +13.47 ps at SS | +10.47 ps at FF, +12.73 ps at TT, +11.23 ps at SS |
+| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +16.62 ps at SS, +158.6 ps at TT, +234.1 ps at FF; shift mode +417.0 ps at SS | setup +13.86 ps at SS, +158.7 ps at TT, +233.9 ps at FF; shift mode +413.7 ps at SS |
+| hold, 8 ps uncertainty | no violation at any corner | +8.53 ps at FF, +13.96 ps at TT, +13.47 ps at SS | +8.14 ps at FF, +14.25 ps at TT, +11.61 ps at SS |
 | placed timing bound before the clock tree | WNS no worse than -53 ps | -18.4 ps on the placement stage's trial global route (the single signal figure reads the same netlist -83.6 ps) | base's |
-| slew and capacitance | 320 ps, 23.04 fF | no pin over; worst 289.1 ps and 16.9 fF | no pin over; worst 300.7 ps and 14.5 fF |
-| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | port skew 43.7 ps at SS, 33.0 ps at FF; register clock pins 40.2 ps at TT (sign-off). The project's clock report: no clock pin over 60 ps at any corner (worst 52.4 ps at SS, 40.2 ps at TT, 35.9 ps at FF); registers spread by 76.3 ps at SS; SRAM clock pins 18.3 to 57.6 ps before the register mean at SS, 15.0 to 31.7 ps at FF; 56 SRAM input pins with a hold buffer | tree unchanged (frozen); port skew 43.0 ps at SS, 20.3 ps at FF; register clock pins 37.7 ps at TT; the project's clock report: no clock pin over 60 ps at any corner (51.8 ps at SS) |
-| instances | about 48,000 placed, within a factor of two | 67,425 placed, of which 48,418 logic cells; 53,381 from synthesis | 67,400 placed, 48,402 logic cells |
-| ECO size | at most 400 cells added plus moved, at most 4 new flops | - | 339 added, 2 moved, 41 resized (382 by `scripts/eco_count.py`); 300 removed; no new flop |
+| slew and capacitance | 320 ps, 23.04 fF | no pin over; worst 289.1 ps and 16.9 fF | no pin over; worst 294.4 ps and 16.9 fF |
+| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | port skew 43.7 ps at SS, 33.0 ps at FF; register clock pins 40.2 ps at TT (sign-off). The project's clock report: no clock pin over 60 ps at any corner (worst 52.4 ps at SS, 40.2 ps at TT, 35.9 ps at FF); registers spread by 76.3 ps at SS; SRAM clock pins 18.3 to 57.6 ps before the register mean at SS, 15.0 to 31.7 ps at FF; 56 SRAM input pins with a hold buffer | tree unchanged (frozen); port skew 43.9 ps at SS, 32.6 ps at FF; register clock pins 40.2 ps at TT; the project's clock report: no clock pin over 60 ps at any corner (57.3 ps at SS, 40.2 ps at TT, 35.9 ps at FF) |
+| instances | about 48,000 placed, within a factor of two | 67,425 placed, of which 48,418 logic cells; 53,381 from synthesis | 67,469 placed, 48,402 logic cells |
+| ECO size | at most 400 cells added plus moved, at most 4 new flops | - | 345 added, 8 moved, 33 resized (386 by `scripts/eco_count.py`); 301 removed; no new flop |
 | SRAM macros | 17 | 17 | 17 |
-| SLVT share | at most 28% of instances | 1.3% | 2.1% |
+| SLVT share | at most 28% of instances | 1.3% | 1.5% |
 | outline | about 1.6:1 at 52% starting utilization, die at most 48,700 um2 | same outline (frozen), 55.6% utilization at the end | same outline (frozen) |
 | keep-out | northeast, 1/4 of north by 1/5 of east, no cells, no M1 to M3 | unchanged, empty (floorplan check) | unchanged |
 | scan | full scan, 8 core chains and 1 APB chain | 9,053 scan flops in 9 chains, all traced by the shift simulation on the final netlist | the same, traced on the ECO's netlist |
-| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 838,385 um of wire; routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins | 0 router violations, 847,820 um; routing, DRC and LVS pass |
-| static IR drop | 2.5% per rail | 0.83% on VDD, 0.81% on VSS at 114.68 mW | 0.83% at 114.89 mW |
+| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 838,385 um of wire; routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins | 0 router violations, 847,598 um; routing, DRC and LVS pass |
+| static IR drop | 2.5% per rail | 0.83% on VDD, 0.81% on VSS at 114.68 mW | 0.83% at 114.61 mW |
 | hit rate | at least 0.5 insertions per cycle | 0.5 in the workload run; 0.492 on traffic that lends no read, as in release 1.0 (D1-1, open) | 0.5 |
 | stack rate | at least 1.0 operations per cycle | 1.0 | 1.0 |
 | culling latency | at most 8 cycles | 7 | 7, and 7 from an opaque hit |
 | synthesis repeats | one netlist for one commit | R3's synthesis netlist and floorplan, from an empty folder, are byte-identical to F8's, F9's and R2's; two syntheses of F3's commit byte-identical; R1, from an empty folder, repeated F5 and F6 to sign-off; R2, from an empty folder, repeated F8's synthesis and placement and F9's later databases to sign-off | - |
-| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | SIGNOFF PASS on `mhc` (R3) | SIGNOFF PASS on `mhc_eco` (F9) |
+| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | SIGNOFF PASS on `mhc` (R3) | SIGNOFF PASS on `mhc_eco` (R3) |
 
 ## What is closed and what is open
 
@@ -209,7 +217,9 @@ project's clock report (`runs/closure.rst`, section 19), and run R2,
 databases and reached SIGNOFF PASS on `mhc` and `mhc_eco` too. Run R3,
 `make signoff` of the head's flow (placement and clock tree timed on
 trial global routes) from an empty build folder, reached SIGNOFF PASS on
-`mhc` with every project check passing (`runs/closure.rst`, section 20).
+`mhc` and on its clamp ECO, `mhc_eco`, with every project check passing
+(`runs/closure.rst`, section 20), and `runs/signoff.csv` holds its
+figures for both.
 The clamp stepping
 is specified (Interface Specification, section 10), modelled, and
 delivered as `eco/rtl.patch` and `eco/tb.patch`, whose functional sign-off
@@ -220,16 +230,12 @@ port buffers, and the routed ECO is repaired in rounds inside the ECO's
 scope (`flow/eco_repair.tcl`, `runs/closure.rst`, section 15), from
 -85.19 ps routed to +6.85 ps; in run F9 the routed ECO met setup before
 repair (+1.69 ps) and signed off at +19.12 ps. The clock tree target of
-no clock pin over 60 ps at any corner is met on F9's base and ECO. The
+no clock pin over 60 ps at any corner is met on F9's and R3's bases and ECOs. The
 hand-off views of both revisions are
 built by `make signoff` and checked by `scripts/check_views.py`.
 
 Open:
 
-- The clamp ECO revision of the head's flow. R3 signed off `mhc`; the
-  same `make signoff` was running the clamp ECO on R3's final database at
-  this commit, so the `mhc_eco` column and the `mhc_eco` rows of
-  `runs/signoff.csv` are still F9's (`37384bd`).
 - Release 1.0's ECO revision has not been rebuilt from an empty build
   folder. F7 kept, by content stamps, every stage whose inputs had not
   changed, and run R1 has rebuilt the base from an empty folder with F7's
@@ -239,11 +245,12 @@ Open:
   as dont-use before its session reads the libraries, so that line has no
   effect (STA-0353) and the base's post-route repair could resize
   registers. Fixed at `4047b59`, which run F8 used.
-- The ECO adds 339 cells for a change of about 41 endpoints (F9; 315 in
-  release 1.0), since `scripts/eco_diff.py` takes the resynthesized cones
-  (382 of the 400 allowed are used in F9, 355 in release 1.0), and it
-  removes and places again the fill of the whole die, so fill names
-  differ from the base's. The margin to the limit is 18 cells.
+- The ECO adds 345 cells for a change of about 41 endpoints (R3; 339 in
+  F9, 315 in release 1.0), since `scripts/eco_diff.py` takes the
+  resynthesized cones (386 of the 400 allowed are used in R3, 382 in F9,
+  355 in release 1.0), and it removes and places again the fill of the
+  whole die, so fill names differ from the base's. The margin to the
+  limit is 14 cells.
 - Clock pin slew at every corner. Sign-off judges the register clock
   pins at TT (52.3 ps in release 1.0, 37.7 ps in F9). The project's clock
   report also reads the SRAM clock pins and the other corners: in
