@@ -259,8 +259,9 @@ Open:
   sized for delay alone (`runs/clock_tree.rst`, section 7). F8, with the
   fix of `d33ae6f`, left 3 pins over 60 ps at SS (74.2 ps), which shared
   one leaf buffer across 89 um; F9, with `37384bd`, has no clock pin over
-  60 ps at any corner (51.8 ps at SS), nor does its ECO revision. Met in
-  F9; release 1.0 keeps its figures.
+  60 ps at any corner (51.8 ps at SS), nor does its ECO revision, nor
+  does R3 (52.4 ps at SS; its ECO revision 57.3 ps, 2.7 ps inside the
+  limit). Met in F9 and R3; release 1.0 keeps its figures.
 - Estimates against extraction (the correlation item). Open for the
   placement estimate. Global routes meet the bar: on F8 124 of 125 paths
   lie within 30 ps of extraction (K5), on F9 the global-route WNS lies
@@ -288,6 +289,20 @@ Open:
   block -9.2 ps against the stored routes' -19.4 ps (K8b). The stage's
   final repair is judged on incremental routes, and the detailed router
   follows them.
+- The clock tree stage of the head's flow repairs setup on a trial route
+  but hold on placement estimates (an incremental route after the hold
+  repair crashed, below). In R3 that hold repair put a 178 ps delay cell
+  on the input port path `pop_ready` to a stack clock gate enable, which
+  had the setup slack on placement estimates and not on the routes; the
+  stage ended at -179.82 ps and the global-route stage repaired it. Two
+  candidates, none tried: hold repair on the trial route with the route
+  stage's bound (`-max_passes 10 -max_iterations 2000`), or letting the
+  global-route stage's removal of costly hold cells take the tree stage's
+  cells too (`runs/closure.rst`, section 20).
+- The trial routes cost time and did not buy sign-off slack: R3's
+  placement stage takes 40 minutes (R2: 18), CI some 40 minutes, and R3
+  signed off within 0.4 ps of R2's setup and 1.7 ps of its hold. What
+  they bought is the estimate (K8b).
 - The post-route stage works round two tool faults: in a later round,
   `repair_timing` stopped with a segmentation fault in the global router's
   database callback, and `insert_buffer` with EST-0104, on a database that
