@@ -359,8 +359,8 @@ check, the SLVT share check and the four-state simulation. It takes
 about 40 minutes, above the 20 that CI aims at: the placement stage
 repairs timing on a trial global route, which adds some 20 minutes to
 it (CI of `19e3f1b` passed in 2,363 s; a clean-clone run of `.ci/run`
-at `ed25602` took 2,693 s on a machine busy with run R3; at `9137690`,
-before the trial routes, 1,619 s). `make signoff`
+at `608fa0e` with an empty home took 2,514 s and made R3's placement
+database byte for byte; at `9137690`, before the trial routes, 1,619 s). `make signoff`
 rebuilds everything to GDS and the hand-off views, runs the project's checks
 (scan shift on the final netlist, four-state, SLVT share, floorplan and scan
 targets, and the clock tree report of insertion delay, skew and SRAM offsets
