@@ -104,6 +104,7 @@ module mhc #(
 
   // Launch
   logic                    launch_in_flight;
+  logic                    launch_slot_idle;
   logic                    launch_pending;
   logic [7:0]              launch_pending_slot;
   logic                    launch_take;
@@ -230,6 +231,8 @@ module mhc #(
     .test_lookup_slot      (test_lookup_slot),
     .test_lookup_state     (test_lookup_state),
     .test_lookup_depth     (test_lookup_depth),
+    .launch_lookup_slot    (launch_pending_slot),
+    .launch_lookup_idle    (launch_slot_idle),
     .finished              (finished),
     .busy                  (rays_busy)
   );
@@ -279,6 +282,9 @@ module mhc #(
     .collect_enable      (collect_enable),
     .launch_in_flight    (launch_in_flight),
     .launch_slot         (launch_pending_slot),
+    .launch_slot_idle    (launch_slot_idle),
+    .closing_valid       (drain_write && !drain_write_idle),
+    .closing_slot        (drain_write_slot),
     .lookup_slot         (hit_lookup_slot),
     .lookup_open         (hit_lookup_open),
     .lookup_empty        (hit_lookup_empty),

@@ -75,6 +75,7 @@ module mhc_apb #(
 
   logic [1:0]  channel_q;
   logic        request_q;
+  logic        flag_ack_q;
   logic        sending_config_q;
   logic        config_pending_q;
 
@@ -85,7 +86,7 @@ module mhc_apb #(
   logic [2:0]  op_enable_q;
 
   logic        ack_sync;
-  logic        core_reset_sync_n;
+  logic        core_reset_seen;
   logic        config_missing_sync;
 
   logic [9:0]  word;
@@ -101,6 +102,7 @@ module mhc_apb #(
   logic [31:0] read_data_q;
   logic        read_error_q;
   logic        ack_q;
+  logic        reset_flag_q;
   logic        config_missing_q;
 
   mhc_sync u_ack_sync (
@@ -109,10 +111,10 @@ module mhc_apb #(
     .data_out (ack_sync)
   );
 
-  mhc_sync u_core_reset_sync (
+  mhc_sync u_reset_flag_sync (
     .clk      (apb_clk),
-    .data_in  (core_reset_n),
-    .data_out (core_reset_sync_n)
+    .data_in  (reset_flag_q),
+    .data_out (core_reset_seen)
   );
 
   mhc_sync u_config_missing_sync (
@@ -133,7 +135,7 @@ module mhc_apb #(
   // --------------------------------------------------------------------------
   assign read_answered = channel_q == CHANNEL_REQUEST && ack_sync && op_read_q &&
                          read_started_q && read_waiting_q;
-  assign read_abort    = read_waiting_q && !core_reset_sync_n;
+  assign read_abort    = read_waiting_q && core_reset_seen;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_reset_n) begin
@@ -146,7 +148,11 @@ module mhc_apb #(
       read_index_q     <= 4'd0;
       config_pending_q <= 1'b1;
       taken_q          <= 1'b0;
+      flag_ack_q       <= 1'b0;
     end else begin
+      if (core_reset_seen)
+        flag_ack_q <= !flag_ack_q;
+
       if (complete || !psel)
         taken_q <= 1'b0;
       else if (take_access)
@@ -169,7 +175,7 @@ module mhc_apb #(
         if (counter_access) begin
           if (pwrite) begin
             pslverr_q <= 1'b1;
-          end else if (!core_reset_sync_n) begin
+          end else if (core_reset_seen) begin
             pslverr_q <= 1'b1;
           end else begin
             pready_q       <= 1'b0;
@@ -209,7 +215,7 @@ module mhc_apb #(
               // The core's own request counts too, since it is taken only
               // once the channel is idle
               prdata_q  <= pwrite ? 32'd0 :
-                           {30'd0, sending_config_q || config_pending_q || config_missing_sync, !core_reset_sync_n};
+                           {30'd0, sending_config_q || config_pending_q || config_missing_sync, core_reset_seen};
             end
             default: begin
               pslverr_q <= 1'b1;
@@ -218,17 +224,17 @@ module mhc_apb #(
         end
       end
 
-      // Counter reads end with the core's answer, or at once when the core
-      // domain enters reset, in which case the handshake finishes unobserved
-      if (read_answered) begin
-        pready_q       <= 1'b1;
-        pslverr_q      <= read_error_q;
-        prdata_q       <= read_error_q ? 32'd0 : read_data_q;
-        read_waiting_q <= 1'b0;
-      end else if (read_abort) begin
+      // Counter reads end with the core's answer, or with an error once a
+      // core reset is seen, even if an answer arrives on the same edge
+      if (read_abort) begin
         pready_q       <= 1'b1;
         pslverr_q      <= 1'b1;
         prdata_q       <= 32'd0;
+        read_waiting_q <= 1'b0;
+      end else if (read_answered) begin
+        pready_q       <= 1'b1;
+        pslverr_q      <= read_error_q;
+        prdata_q       <= read_error_q ? 32'd0 : read_data_q;
         read_waiting_q <= 1'b0;
       end
     end
@@ -244,11 +250,13 @@ module mhc_apb #(
   // After a reset the channel first waits for the acknowledge to fall. The
   // reset lasts at least four APB cycles, which is long enough for the core
   // to see the request drop, so a stale acknowledge cannot be taken for a new one.
-  // Requests start only while the core is seen out of reset, so that the
-  // core never holds a configuration before this side knows it left reset
-  assign start_config = channel_q == CHANNEL_IDLE && config_pending_q && core_reset_sync_n;
+  // Requests start only while no core reset is flagged, so that the core
+  // never holds a configuration before this side knows it left reset. The
+  // core never answers a read request that was high across its reset, so
+  // such a request is dropped once the reset is seen.
+  assign start_config = channel_q == CHANNEL_IDLE && config_pending_q && !core_reset_seen;
   assign start_read   = channel_q == CHANNEL_IDLE && !config_pending_q && read_waiting_q &&
-                        !read_started_q && core_reset_sync_n;
+                        !read_started_q && !core_reset_seen;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_reset_n) begin
@@ -271,7 +279,7 @@ module mhc_apb #(
           end
         end
         CHANNEL_REQUEST: begin
-          if (ack_sync) begin
+          if (ack_sync || (core_reset_seen && op_read_q)) begin
             request_q <= 1'b0;
             channel_q <= CHANNEL_RELEASE;
           end
@@ -301,6 +309,10 @@ module mhc_apb #(
   logic                       request_sync;
   logic                       answer;
   logic                       missed_q;
+  logic                       request_low_seen_q;
+  logic                       flag_ack_sync;
+  logic                       flag_ack_seen_q;
+  logic [1:0]                 flag_turns_q;
   logic [3:0]                 hits_n_active_q;
   logic [3:0]                 hits_n_next_q;
   logic                       n_pending_q;
@@ -328,21 +340,57 @@ module mhc_apb #(
     .data_out (request_sync)
   );
 
+  mhc_sync u_flag_ack_sync (
+    .clk      (core_clk),
+    .data_in  (flag_ack_q),
+    .data_out (flag_ack_sync)
+  );
+
   // --------------------------------------------------------------------------
-  // Request answer
+  // Core reset flag
   // --------------------------------------------------------------------------
-  // The acknowledge follows the request, and the answer is taken on its rising
-  // edge. An answer to a request that may predate a core reset carries an error.
-  assign answer = request_sync && !ack_q && core_reset_n;
+  // Set in reset and cleared after the third turn of the APB side's
+  // acknowledge after the reset. The APB side turns it only while it sees the
+  // flag, so the flag is sampled there after the reset however short the
+  // reset was. The last turn seen follows the acknowledge in reset too, so
+  // that turns made before the reset ends are never counted.
+  always_ff @(posedge core_clk) begin
+    flag_ack_seen_q <= flag_ack_sync;
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
-      ack_q    <= 1'b0;
-      missed_q <= 1'b1;
-    end else begin
-      ack_q <= request_sync;
-      if (!request_sync)
-        missed_q <= 1'b0;
+      reset_flag_q <= 1'b1;
+      flag_turns_q <= 2'd0;
+    end else if (reset_flag_q && flag_ack_sync != flag_ack_seen_q) begin
+      flag_turns_q <= flag_turns_q + 2'd1;
+      if (flag_turns_q == 2'd2)
+        reset_flag_q <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request answer
+  // --------------------------------------------------------------------------
+  // The acknowledge rises with the answer and falls with the request. A read
+  // request that was high across a core reset may have been answered before
+  // it, so it is never answered again and the payload stays as the APB side
+  // may be taking it. A configuration request is answered after the reset,
+  // since it writes no payload back. The first answer after a core reset
+  // carries an error.
+  assign answer = request_sync && !ack_q && core_reset_n && (request_low_seen_q || !op_read_q);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      ack_q              <= 1'b0;
+      request_low_seen_q <= 1'b0;
+      missed_q           <= 1'b1;
+    end else if (!request_sync) begin
+      ack_q              <= 1'b0;
+      request_low_seen_q <= 1'b1;
+    end else if (answer) begin
+      ack_q    <= 1'b1;
+      missed_q <= 1'b0;
     end
   end
 

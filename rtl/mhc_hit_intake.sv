@@ -22,6 +22,11 @@ module mhc_hit_intake (
   // Launch not yet in the status table
   input  logic         launch_in_flight,
   input  logic [7:0]   launch_slot,
+  input  logic         launch_slot_idle,
+
+  // Status write of the next edge that ends a ray's hits
+  input  logic         closing_valid,
+  input  logic [7:0]   closing_slot,
 
   // Status lookups of both heads
   output logic [15:0]  lookup_slot,
@@ -189,10 +194,15 @@ module mhc_hit_intake (
     assign not_a_number   = distance[30:23] == 8'hff && distance[22:0] != 23'd0;
     assign head_bad[port] = negative || not_a_number;
 
-    // A hit may follow its launch before the ray shows as active
+    // The check is registered on the edge that may write the slot's state,
+    // so it takes the state after that edge. A ray whose drain read was just
+    // granted becomes draining there. A hit may follow its launch before the
+    // ray shows as active, but only a launch to an idle slot will start one.
     assign lookup_slot[8*port +: 8] = head_slot[port];
-    assign head_open[port]          = lookup_open[port] ||
-                                      (launch_in_flight && launch_slot == head_slot[port]);
+    assign head_open[port]          = (lookup_open[port] &&
+                                       !(closing_valid && closing_slot == head_slot[port])) ||
+                                      (launch_in_flight && launch_slot_idle &&
+                                       launch_slot == head_slot[port]);
 
     assign drain_match[port] = (entry_valid_q[0] && entry_slot[0] == drain_slot) ||
                                (entry_valid_q[1] && entry_slot[1] == drain_slot);

@@ -43,6 +43,8 @@ module mhc_status (
   input  logic [7:0]       test_lookup_slot,
   output logic [1:0]       test_lookup_state,
   output logic [3:0]       test_lookup_depth,
+  input  logic [7:0]       launch_lookup_slot,
+  output logic             launch_lookup_idle,
 
   // Summaries
   output logic [255:0]     finished,
@@ -57,6 +59,7 @@ module mhc_status (
 
   logic [255:0][1:0] state_table;
   logic [255:0]      open_table;
+  logic [255:0]      idle_table;
   logic [255:0]      empty_table;
   logic [255:0][3:0] count_table;
   logic [255:0][3:0] depth_table;
@@ -70,6 +73,7 @@ module mhc_status (
   logic [255:0]      count_lookup_select;
   logic [255:0]      stage_lookup_select;
   logic [255:0]      test_lookup_select;
+  logic [255:0]      launch_lookup_select;
 
   // Two one-hot nibbles, so each slot needs a single AND per source
   function automatic logic [255:0] decode(input logic enable, input logic [7:0] slot);
@@ -142,6 +146,7 @@ module mhc_status (
 
     assign state_table[slot]    = state_q;
     assign open_table[slot]     = state_q[0];
+    assign idle_table[slot]     = state_q == IDLE;
     assign empty_table[slot]    = count_q == 4'd0;
     assign count_table[slot]    = count_q;
     assign depth_table[slot]    = depth_q;
@@ -159,6 +164,7 @@ module mhc_status (
   assign count_lookup_select = decode(1'b1, count_lookup_slot);
   assign stage_lookup_select = decode(1'b1, stage_lookup_slot);
   assign test_lookup_select  = decode(1'b1, test_lookup_slot);
+  assign launch_lookup_select = decode(1'b1, launch_lookup_slot);
 
   always_comb begin
     hit_lookup_open       = 2'b00;
@@ -169,6 +175,7 @@ module mhc_status (
     stage_lookup_depth    = 4'd0;
     test_lookup_state     = 2'd0;
     test_lookup_depth     = 4'd0;
+    launch_lookup_idle    = 1'b0;
     for (int i = 0; i < 256; i++) begin
       hit_lookup_open[0]    = hit_lookup_open[0]    | (hit_lookup_select[0][i] & open_table[i]);
       hit_lookup_open[1]    = hit_lookup_open[1]    | (hit_lookup_select[1][i] & open_table[i]);
@@ -180,6 +187,7 @@ module mhc_status (
       stage_lookup_depth    = stage_lookup_depth    | ({4{stage_lookup_select[i]}} & depth_table[i]);
       test_lookup_state     = test_lookup_state     | ({2{test_lookup_select[i]}} & state_table[i]);
       test_lookup_depth     = test_lookup_depth     | ({4{test_lookup_select[i]}} & depth_table[i]);
+      launch_lookup_idle    = launch_lookup_idle    | (launch_lookup_select[i] & idle_table[i]);
     end
   end
 

@@ -99,9 +99,15 @@ reason = "configuration-missing level, set by a core reset and cleared when the 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset.u_stage2"]
-to     = ["u_apb.u_core_reset_sync.u_stage1"]
-reason = "core domain reset level, read by the APB side as STATUS bit 0 and to hold requests while the core is in reset"
+from   = ["u_apb.reset_flag_q_reg"]
+to     = ["u_apb.u_reset_flag_sync.u_stage1"]
+reason = "core reset flag, a level set in every core reset and cleared only after the APB side has turned its acknowledge three times since, so even a short reset is seen there; read as STATUS bit 0, to end a counter read and to hold requests"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.flag_ack_q_reg"]
+to     = ["u_apb.u_flag_ack_sync.u_stage1"]
+reason = "acknowledge of the core reset flag, a level that the APB side turns on each edge at which it sees the flag"
 
 [[crossing]]
 scheme = "qualified"
@@ -111,4 +117,4 @@ reason = "request payload, loaded only when a request starts and held while it i
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb.read_data_q*_reg", "u_apb.read_error_q_reg"]
-reason = "answer payload, written before the acknowledge rises and held while it is high; the APB side takes it on the synchronized acknowledge"
+reason = "answer payload, written only with a rising acknowledge and held until the request has fallen, across a core reset too; the APB side takes it on the synchronized acknowledge"
