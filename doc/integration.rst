@@ -330,12 +330,12 @@ from the pin and no hold check.
 Each reset pin is active low and enters a two-flop synchronizer on its own
 clock, which asserts and releases the domain reset on clock edges. The clock
 must run for at least four cycles with the pin low. The domain is in reset
-from edge a, the second rising edge at which the pin is sampled low, to edge
-r, the second at which it is sampled high. Just after edge a every ready and
-valid output of the domain falls, no transfer is taken up to and including
-edge r, and at power-up the outputs are unknown until edge a. SRAM contents
-are never cleared. The effect of each reset alone is listed below
-(Interface Specification, sections 8.2 and 8.3).
+from edge a, the rising edge after the first one at which the pin is sampled
+low, to edge r, the rising edge after the first one at which it is sampled
+high. Just after edge a every ready and valid output of the domain falls, no
+transfer is taken up to and including edge r, and at power-up the outputs are
+unknown until edge a. SRAM contents are never cleared. The effect of each
+reset alone is listed below (Interface Specification, sections 8.2 and 8.3).
 
 .. list-table::
    :header-rows: 1
@@ -349,9 +349,11 @@ are never cleared. The effect of each reset alone is listed below
        the counters return to 0. The hit, push and pop request readies are
        high in the first cycle after edge r. ``launch_ready`` stays low until
        the APB side has sent the configuration again, which it does without
-       a register access. The APB registers keep their values, and counter
-       accesses end with ``pslverr`` while the APB side sees the core in
-       reset (``STATUS`` bit 0) and for up to three APB cycles after.
+       a register access, or the core has loaded a transfer that was under
+       way at the reset (section 7.2). The APB registers keep their values,
+       and counter accesses end with ``pslverr`` while ``STATUS`` bit 0
+       reads 1, which every core reset causes, however short, until up to nine
+       APB cycles after it ends.
    * - ``apb_presetn``
      - ``HITS_N`` returns to ``RANKS`` and ``ENABLE`` to 0x7, ``pready`` is
        held low and an access under way is abandoned. The core runs on with
@@ -366,9 +368,12 @@ At power-up both clocks must run while both pins are held low for at least
 four cycles of their own clock, and the pins may then be released in any
 order. The core takes its first launch only after the APB domain has sent it
 the configuration, so ``apb_pclk`` must run and ``apb_presetn`` be high for
-``launch_ready`` to rise after any core reset. No register access is needed
-before the first launch. A counter read that overlaps a core reset ends with
-``pslverr`` or with a value read before the reset.
+``launch_ready`` to rise after a core reset. The exception is a configuration
+transfer under way when the core reset comes, which the core loads after the
+reset because its payload is held. ``launch_ready`` can then rise with no
+further ``apb_pclk`` edge (Interface Specification, section 8.2). No register
+access is needed before the first launch. A counter read that overlaps a core
+reset ends with ``pslverr`` or with a value read before the reset.
 
 8. Scan
 =======
@@ -438,7 +443,8 @@ Address        Name               Access  Reset
 
 An access to an unmapped address, a write to a read-only register and a write
 of N outside 1 to ``RANKS`` end with ``pslverr``. A counter read crosses to
-the core domain and takes about four to six APB cycles.
+the core domain, and its wait states are given in the Interface
+Specification, section 6.3.
 
 10. SRAM Macros
 ===============

@@ -116,7 +116,11 @@ Port               Dir  Width  Clock         Meaning
 ``pop_req_valid``  in   1      ``core_clk``  pop requested
 ``pop_req_ready``  out  1      ``core_clk``  request can be taken; low while the
                                              response buffer could not hold
-                                             every pop in flight
+                                             every pop in flight. At most 5
+                                             pops are in flight, each from the
+                                             edge that accepts its request to
+                                             the edge at which its response is
+                                             taken.
 ``pop_req_slot``   in   8      ``core_clk``  ray slot
 ``pop_valid``      out  1      ``core_clk``  response offered
 ``pop_ready``      in   1      ``core_clk``  response can be taken
@@ -275,8 +279,8 @@ distance at rank N-1.
 
 A hit for an idle or draining slot, or taken while collect is disabled, is
 discarded and counted in ``CNT_HIT_DISCARD``. A hit with a bad distance counts
-in ``CNT_HIT_BAD`` whatever the state. Every hit taken therefore counts in
-exactly one of the four hit counters.
+in ``CNT_HIT_BAD`` whatever the slot state and the enables. Every hit taken
+therefore counts in exactly one of the four hit counters.
 
 Hits are inserted in the order in which they were accepted, over both ports.
 Only two hits accepted at the same edge, one on each port, are inserted in a
@@ -347,8 +351,12 @@ holds no hits drains with ``drain_count`` = 0 and all-zero data.
 Finished rays are taken in round-robin order of slot number, from the slot
 after the last one drained, and from slot 0 after a core reset. A ray's finish
 depends on the traffic, so a neighbour must not rely on the order of rays. The
-next ray's drain read starts only after the last beat of the previous ray has
-been accepted.
+next ray is picked one edge before the first beat of the previous ray is
+offered, among the rays finished before that edge, or else it is the first ray
+to finish from that edge on. A ray that finishes after another ray has been
+picked therefore waits for the following pick, even when it comes first in
+round-robin order. The next ray's drain read starts only after the last beat
+of the previous ray has been accepted.
 
 A drain read takes a bank read that no hit needs: a cycle with no hit to
 insert, or the read of an insertion whose ray holds no hits or that directly
@@ -356,7 +364,10 @@ follows an insertion of its own ray. When none comes within 63 insertion slots
 (126 cycles), it takes an insertion slot, which delays the hits behind it. A
 ray that finishes while the drain port is idle, no other finished ray is
 waiting and no hit of the ray is left in the block is offered its first beat at
-most 137 cycles after its ending pop was accepted, whatever the hit traffic.
+most 137 cycles after its ending pop was accepted, whatever the hit traffic of
+other rays. Hits for the ray itself that keep arriving after its ending pop,
+which rule 1 of section 5 excludes, hold its drain back for as long as they
+come, and the ray drains with those hits inserted once they stop.
 
 4.7 Enables
 -----------
@@ -408,6 +419,11 @@ The neighbouring units keep three rules, on which the results above depend.
    accepted. The block then orders them, and a push accepted at the same edge
    as the pop request counts as earlier.
 
+A request that breaks a rule (a launch to a slot that is not idle, a hit for a
+draining slot, a push accepted after a pop request of its slot) still gets the
+outcome and the count that sections 4, 7 and 10 give for it. Only the hits and
+results of the ray concerned rest on the rules.
+
 6. Registers
 ============
 
@@ -430,9 +446,8 @@ Address        Name                  Access  Reset       Fields
 0x010          ``HITS_N``            RW      ``RANKS``   3:0 N, 31:4 ignored
 0x014          ``ENABLE``            RW      0x7         0 collect, 1 cull,
                                                          2 prune
-0x018          ``STATUS``            RO      n/a         0 core domain in
-                                                         reset, as seen through
-                                                         a synchronizer,
+0x018          ``STATUS``            RO      n/a         0 core reset seen
+                                                         (section 6.3),
                                                          1 configuration waiting
                                                          or being sent
 0x100 - 0x130  counters              RO      0           section 6.2
@@ -519,21 +534,25 @@ are meaningful only in the cycle in which the access completes.
      - 1
      - 0
    * - counter read interrupted by a core reset
-     - until the reset is seen, or the core answers after it
+     - until ``STATUS`` bit 0 rises
      - 1
      - 0
 
 A counter read crosses the handshake, so its wait states are not fixed. It
-takes the two synchronizers in each direction, about four to six APB cycles in
-all, and waits for any configuration transfer under way. A counter read that
+takes the two synchronizers in each direction, and it waits for a
+configuration transfer under way or waiting to start, such as the one sent at
+the end of an APB reset. In simulation it takes 4 wait states with the request
+channel idle, and at most 11 behind such a transfer. A counter read that
 overlaps a core reset ends either normally, with a value read before the reset,
 or with ``pslverr`` and ``prdata`` 0. It never returns a value read after the
 reset.
 
-``STATUS`` bit 0 follows the core domain reset through a two-flop synchronizer
-on ``apb_pclk``, so it lags the core reset by up to three APB cycles at each
-end. A counter access therefore ends with ``pslverr`` for up to three APB
-cycles after the core reset ends. An access that starts while the APB domain is
+``STATUS`` bit 0 is set by every core reset, however short, and reaches the
+APB side through a two-flop synchronizer on ``apb_pclk``. It rises up to three
+APB cycles after the core reset starts and falls up to nine APB cycles after it
+ends, because the core keeps it set until the APB side has acknowledged it
+after the reset. A counter access ends with ``pslverr`` while it reads 1, so for
+up to nine APB cycles after the core reset ends. An access that starts while the APB domain is
 still in reset is held with ``pready`` low until the domain leaves reset, and
 then completes.
 
@@ -562,7 +581,8 @@ therefore keeps the N of its launch, late hits included. Draining rays do not
 hold N back, because their counts are already fixed. A transfer whose N equals
 the core's N cancels a pending change. While the configuration is missing
 ``launch_ready`` is low. ``apb_pclk`` must therefore run for the core to take
-launches after a core reset.
+launches after a core reset, unless a transfer was under way when the reset
+came (section 8.2).
 
 7. Meeting Requests
 ===================
@@ -600,9 +620,10 @@ pop is the one it finds in the stack arbitration, both later than acceptance.
        per cycle.
    * - Insertion and drain of one slot
      - The drain read waits until no hit for the slot is in the intake or the
-       insertion pipeline, so every hit taken while the slot was active or
-       finished is drained. A hit that reaches the pipeline after the drain
-       read started is discarded and counted in ``CNT_HIT_DISCARD``.
+       insertion pipeline, so every hit taken before the edge that grants the
+       drain read (three edges before the first beat is offered) is drained.
+       A hit taken at that edge or later is discarded and counted in
+       ``CNT_HIT_DISCARD``.
    * - Launch and insertion on the culling store
      - One write per cycle, with the insertion first and the launch waiting
        at most one cycle. For one slot the launch's write always lands before
@@ -625,7 +646,9 @@ pop is the one it finds in the stack arbitration, both later than acceptance.
        One accepted after the launch edge is applied to the new ray, and a pop
        sees its t_max.
    * - Hit for an idle or draining slot
-     - Discarded and counted in ``CNT_HIT_DISCARD``.
+     - Discarded and counted in ``CNT_HIT_DISCARD``. For a draining slot this
+       holds while a launch of the slot is in flight too, because that launch
+       is discarded.
    * - Hit for a finished slot
      - Inserted, because the drain read waits for it.
    * - Push for an idle, finished or draining slot
@@ -636,7 +659,11 @@ pop is the one it finds in the stack arbitration, both later than acceptance.
    * - A new enable and traffic in flight
      - Requests that reach their decision after the core loads the transfer
        follow the new value. The edge lies between the write and the clearing
-       of ``STATUS`` bit 1, and it is free within that time.
+       of ``STATUS`` bit 1, and it is free within that time. A hit meets two
+       decisions three edges apart, collect when it enters the insertion
+       pipeline and cull when its culling write is issued (section 4.5), so
+       one hit can be inserted under the old collect and write its culling
+       distance under the new cull.
    * - A new N and rays in flight
      - Pending until no slot is active or finished and no launch is in
        flight, with launches held (section 6.4).
@@ -654,9 +681,13 @@ pop is the one it finds in the stack arbitration, both later than acceptance.
 
 Each reset pin is sampled by a two-flop synchronizer on its own clock, for
 assertion and release alike. The clock must run for at least four cycles with
-the pin low. The domain reset is asserted from edge a, the second rising edge
-at which the pin is sampled low, to edge r, the second rising edge at which it
-is sampled high.
+the pin low. The domain reset is asserted from edge a, the rising edge after
+the first one at which the pin is sampled low, to edge r, the rising edge after
+the first one at which it is sampled high. A pin that is high at a single
+sampling edge between two resets therefore releases the domain for one cycle,
+from edge r to the next edge a. In the core domain the hit, push and pop
+request readies are high in that cycle, and a transfer taken then is lost to
+the second reset.
 
 * Just after edge a every ready and valid output of the domain falls, and the
   domain's control state is cleared at the next edge. Data registers behind
@@ -686,8 +717,12 @@ After edge r the hit, push and pop request ports take transfers again.
 ``launch_ready`` stays low until the APB side has sent the configuration, which
 it does without any register access, so the rays that follow run with the N and
 enables held in the APB registers. Meanwhile the APB registers keep their
-values, register writes complete normally and reach the core with that
-transfer. While the APB side sees the core in reset (``STATUS`` bit 0 at 1,
+values, and register writes complete normally and reach the core with the next
+transfer. A configuration transfer under way when the core reset comes is the
+exception. The core loads it after the reset, since its payload is held, and it
+counts as the configuration, so ``launch_ready`` can rise with no further
+``apb_pclk`` edge and the rays run with the values that the transfer carried.
+While the APB side sees the core in reset (``STATUS`` bit 0 at 1,
 section 6.3) counter accesses end at once with ``pslverr``.
 
 8.3 APB reset alone
@@ -715,9 +750,11 @@ Figure                   Measurement                                      Bound
                          a window of at least 2,000 cycles in which both
                          hit ports are offered a hit every cycle, no hit
                          is discarded, at least 20 rays that hold hits
-                         drain, and the insertions whose read a drain
-                         can take (section 4.6) at least match the
-                         drains
+                         drain, and every drain finds, while it waits,
+                         an insertion whose read it can take or an
+                         insertion slot with no hit (section 4.6). Any
+                         other window of such traffic gives at least
+                         0.5 x 63/64 = 0.492.
 ``stack_rate``           launches, pushes and pops accepted per cycle,    >= 1.0
                          over a window in which each is offered every
                          cycle for distinct slots

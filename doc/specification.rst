@@ -88,7 +88,7 @@ Unit                Function and storage
 
 The first integration runs of the flow at ``RANKS`` = 8 gave the figures below.
 They were made on an earlier revision of the RTL with 8,355 flops. The RTL at
-this revision holds 8,998 flops (12 of them in synchronizers) and 297 clock
+this revision holds 9,006 flops (14 of them in synchronizers) and 297 clock
 gates (256 in the status table, 41 on wide data registers), so the counts will
 move when the stages are run again. The drain port's gate is counted once here
 and as its eight gate cells in section 9.1.
@@ -223,10 +223,15 @@ neighbour select and the 128-bit select with its fan-out.
 --------------------------------
 
 At the grant a hit is discarded and counted when collection is disabled or its
-slot is idle or draining. A slot whose launch has been accepted but not yet
-executed counts as open, so a hit accepted one edge after its launch is kept. A
-finished ray still takes insertions until its drain read starts, because its
-last hits can still be in the intake when its final pop ends it.
+slot is idle or draining. An idle slot whose launch has been accepted but not
+yet executed counts as open, so a hit accepted one edge after its launch is
+kept. A launch to a slot that is not idle will be discarded, so it opens
+nothing. A finished ray still takes the hits accepted before the edge that
+grants its drain read, because its last hits can still be in the intake when
+its final pop ends it, and the drain read waits for them. The ray becomes
+draining at the edge after that grant, which is a head check edge, and the
+head check registered there takes the draining state, so a hit accepted at the
+grant edge is discarded.
 
 When the ray holds N hits after an insertion and cull is enabled, stage C
 issues the culling write of rank N-1's distance. Issuing it from stage C and
@@ -312,8 +317,9 @@ arbitration follows these rules:
 A pop waits in the two-entry pop buffer until its bank edge. Its test is then
 made one edge after its bank read and uses every culling write issued up to the
 edge before the test. A pop request is accepted only while the pops in flight
-(pop buffer, both test stages and response buffer) will be fewer than 5 after
-the edge. The response buffer holds 5, so pops alone run at one per cycle with
+(pop buffer, both test stages and response buffer) are fewer than 5 before the
+edge and the pop buffer has a free entry, so at most 5 are in flight after it.
+The response buffer holds 5, so pops alone run at one per cycle with
 ``pop_ready`` held high.
 
 5. Culling Store
@@ -443,9 +449,10 @@ different ray that already holds hits, makes each drain wait the full 63 grant
 edges and then take one insertion slot. At most one slot in 64 grant edges is
 then lost, and the rate stays at or above 0.5 x 63/64 = 0.492.
 
-The rate of 0.5 therefore holds while lent reads keep up with drains, as in
-the workload, and the floor of 0.492 holds for any traffic. The Interface
-Specification states the window that the bound of 0.5 applies to.
+The rate of 0.5 therefore holds while every drain finds a lent read or a grant
+edge with no hit as it waits, as in the workload, and the floor of 0.492 holds
+for any traffic. The Interface Specification states the window that the bound
+of 0.5 applies to.
 
 A drain granted at edge g is read at g+1 and captured at g+2, and its beats
 are offered from g+3 and accepted at g+4 to g+3+``RANKS/2`` at the earliest.
@@ -473,8 +480,10 @@ Instance                   Clock         Carries
 ``u_apb_reset``            ``apb_pclk``  ``apb_presetn``, the APB domain reset
 ``u_request_sync``         ``core_clk``  the request
 ``u_ack_sync``             ``apb_pclk``  the acknowledge
-``u_core_reset_sync``      ``apb_pclk``  the core domain reset, read as
+``u_reset_flag_sync``      ``apb_pclk``  the core reset flag, read as
                                          ``STATUS`` bit 0
+``u_flag_ack_sync``        ``core_clk``  the APB side's turns of the flag
+                                         acknowledge
 ``u_config_missing_sync``  ``apb_pclk``  the core's configuration-missing level
 =========================  ============  ======================================
 
@@ -482,23 +491,34 @@ The payload (operation, counter index, N and the enables) is loaded only when a
 request starts and is stable while the request is high. The core answers in the
 cycle in which the synchronized request is high and its acknowledge is low. It
 loads the configuration or latches the counter into ``read_data_q``, then
-raises the acknowledge, which from then on follows the synchronized request.
+raises the acknowledge, which falls when the synchronized request falls.
 The APB side samples ``read_data_q`` when it sees the acknowledge high, drops
 the request, and starts nothing new until it sees the acknowledge low. A
 counter read waits for a configuration transfer under way. Requests start only
-while the APB side sees the core out of reset.
+while the APB side sees no core reset flag.
 
-A core reset alone clears the acknowledge. A request already raised is
-answered after the reset ends, since its payload is still held. The core sets a
-flag at reset and clears it once it has seen the request low, and a counter
-read answered while the flag is set carries an error. A read interrupted by a
-core reset therefore ends with ``pslverr``. If the core had answered and the
-reset cut the acknowledge short before the APB side saw it, the core answers
-again after the reset, with the error. While the APB side sees the core in
-reset, a counter access ends at once with ``pslverr``, a read already waiting
-included, and the handshake then finishes unobserved. The APB side sees the
-core reset through ``u_core_reset_sync``, so a counter read can still end with
-``pslverr`` for up to three APB cycles after the core reset ends.
+Every core reset, however short, sets the core reset flag
+(``reset_flag_q``), which reaches the APB side through ``u_reset_flag_sync``
+and reads as ``STATUS`` bit 0. While the APB side sees the flag it turns its
+acknowledge of the flag (``flag_ack_q``) at every edge. The core counts only
+the turns that reach it after the reset ends and clears the flag at the third,
+so the APB side has sampled the flag after the reset however short it was. The
+flag rises on the APB side up to three APB cycles after the core reset starts
+and falls up to nine APB cycles after it ends. While the APB side sees it, a
+counter access ends at once with ``pslverr``, a read already waiting included,
+no request starts, and a read request already raised is dropped.
+
+A core reset alone clears the acknowledge. The core answers a read request only
+once it has seen the request low since its reset, so a read request that was
+high across the reset is never answered again, and ``read_data_q`` and
+``read_error_q`` never change while a request that the core has answered is
+still high. The APB side ends such a read itself when it sees the flag. A
+configuration request that was high across the reset is answered after it,
+since its payload is still held and it writes nothing back. A counter read that
+the core answers before any other request after a core reset carries an error,
+which covers a read whose request reached the core before the APB side saw the
+flag. A counter read that overlaps a core reset therefore ends with
+``pslverr`` or with a value read before the reset.
 
 An APB reset alone drops the request, and the channel starts by waiting for
 the acknowledge to be low. Because the APB reset lasts at least four APB
@@ -513,10 +533,11 @@ once the channel is free.
 
 The configuration is sent after every accepted write to ``HITS_N`` or
 ``ENABLE``, after an APB reset, and whenever the synchronized
-configuration-missing level is high while the channel is idle and the core is
-seen out of reset. A core reset sets that level and the core clears it when it
-loads a configuration, so ``launch_ready`` never rises before the APB side has
-seen the core leave reset.
+configuration-missing level is high while the channel is idle. It starts only
+while no core reset flag is seen. A core reset sets that level and the core
+clears it when it loads a configuration, so ``launch_ready`` rises after a core
+reset only once the APB side has seen the flag fall, or once the core has
+loaded a transfer that was under way at the reset.
 
 The enables take effect on the answer edge. A new N is held as pending, with
 ``launch_ready`` low, and is applied on the first edge at which no slot is
@@ -706,8 +727,13 @@ each is written before it is used.
      - Held across an APB reset, so that a core answering a dropped request
        never samples a changing bus.
    * - core read data and error flag
-     - Held across a core reset, so that a reset never changes the bus while
-       the APB side takes the acknowledge.
+     - Held across a core reset and written only by an answer, which never
+       comes while a request that the core has answered is still high, so that
+       a reset never changes the bus while the APB side takes the acknowledge.
+   * - last turn seen of the core reset flag acknowledge (``flag_ack_seen_q``)
+     - Follows the synchronized acknowledge in reset too, so that only turns
+       after the reset are counted. It is known from the second ``core_clk``
+       edge after the APB domain reset, like a synchronizer stage.
 
 11. Modes and Scan
 ==================
@@ -730,7 +756,7 @@ Chain       Clock         Ports               Length
                           ``scan_out[8]``
 ==========  ============  ==================  ==============================
 
-No chain crosses a clock domain. The 12 synchronizer flops (``mhc_sync`` and
+No chain crosses a clock domain. The 14 synchronizer flops (``mhc_sync`` and
 ``mhc_reset_sync``) instantiate ``DFFHQNx1_ASAP7_75t_R`` directly and are left
 out of scan, to keep their settling time and to keep asynchronous captures out
 of the chains. A load of the longest chain takes 1,035 x 10 ns = 10.35 us. That
