@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 6
 
 export RANKS THREADS BUILD_DIR
 
-.PHONY: all ci function eco-function early floorplan-check model-check model-check-eco four-state scan-shift clock-report clock-report-eco signoff signoff-mhc signoff-eco clean
+.PHONY: all ci function eco-function early floorplan-check model-check model-check-eco four-state probe scan-shift clock-report clock-report-eco signoff signoff-mhc signoff-eco clean
 
 all: gds views
 
@@ -43,6 +43,30 @@ floorplan-check: $(BUILD_DIR)/3_place.odb
 
 four-state:
 	$(PYTHON) scripts/four_state.py
+
+# The bench's white-box checks on the RTL (tb/mhc_tb_probe.svh), which the
+# sign-off bench leaves out because it also runs on netlists. Built without
+# optimization, since at -O1 the compiler takes some 13 minutes on the largest
+# generated file.
+PROBE_DIR   := build/checks/probe
+PROBE_RTL   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+PROBE_TESTS := core_reset
+
+probe:
+	rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)
+	verilator --cc --main --exe --timing --timescale 1ns/1ps --top-module mhc_tb -o bench \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  -DFUNCTIONAL -DUNIT_DELAY= -DMHC_TB_PROBE --Mdir $(PROBE_DIR)/obj -Itb \
+	  tb/mhc_tb_cells.sv $(PROBE_RTL) models/*.v tb/mhc_tb.sv > $(PROBE_DIR)/build.log 2>&1
+	$(MAKE) -s -C $(PROBE_DIR)/obj -f Vmhc_tb.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O0 >> $(PROBE_DIR)/build.log 2>&1
+	@for test in $(PROBE_TESTS); do \
+	  $(PROBE_DIR)/obj/bench +test=$$test > $(PROBE_DIR)/$$test.log 2>&1; \
+	  if grep -q "BENCH FAIL" $(PROBE_DIR)/$$test.log || ! grep -q "^BENCH PASS" $(PROBE_DIR)/$$test.log; then \
+	    grep "BENCH FAIL" $(PROBE_DIR)/$$test.log | head -5; echo "FAIL probe $$test"; exit 1; \
+	  fi; \
+	  echo "PASS probe $$test"; \
+	done
 
 scan-shift: $(BUILD_DIR)/3_place.odb
 	$(PYTHON) scripts/scan_shift.py $(BUILD_DIR)/3_place.odb
@@ -104,7 +128,7 @@ signoff-eco: eco-count eco-check eco-gds eco-views clock-report-eco
 ci:
 	$(MAKE) model-check model-check-eco
 	$(MAKE) -j2 function place
-	$(MAKE) early floorplan-check check-vt scan-shift four-state
+	$(MAKE) early floorplan-check check-vt scan-shift four-state probe
 
 clean:
 	rm -rf build/mhc build/signoff

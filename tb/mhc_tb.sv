@@ -170,10 +170,24 @@ module mhc_tb;
     end
   endfunction
 
+  // A wrong outcome in a sweep, reported at once while the sweep goes on
+  int misses = 0;
+
+  function automatic void miss(string message);
+    misses++;
+    $display("BENCH FAIL test=%s seed=%0d t=%0.3fns cycle=%0d: %s", test_name, seed, $realtime, cycle, message);
+  endfunction
+
   `include "mhc_tb_model.svh"
   `include "mhc_tb_traffic.svh"
   `include "mhc_tb_apb.svh"
   `include "mhc_tb_cases.svh"
+
+  // The sign-off bench also runs on netlists, where these names do not exist, so the white-box checks are built
+  // only on request
+`ifdef MHC_TB_PROBE
+  `include "mhc_tb_probe.svh"
+`endif
 
   // ==========================================================================
   // Clock generators
@@ -229,8 +243,13 @@ module mhc_tb;
       "config":     run_config();
       "core_reset": run_core_reset();
       "apb_reset":  run_apb_reset();
+      "late_hit":   case_late_hit_drain();
+      "draining":   case_launch_while_draining();
+      "reset_read": case_reset_across_read();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
+    if (misses > 0)
+      fail($sformatf("%0d wrong outcomes in the sweeps", misses));
     finish_run();
     finished = 1'b1;
     $display("BENCH PASS");

@@ -174,6 +174,15 @@
                      longint'(value[C_HIT]) + longint'(value[C_HIT_CULLED]), hits_resolved));
   endtask
 
+  // One counter, read by a caller that stands just after an APB edge
+  task automatic counter_read(int index, output logic [31:0] value);
+    bit error;
+    int waits;
+    apb_read(A_COUNTERS + 12'(4 * index), value, error, waits);
+    if (error)
+      fail($sformatf("read of %s ended with pslverr", counter_name[index]));
+  endtask
+
   // Bounds in mid-traffic: no less than the model held well before the read, no more than it holds after
   task automatic check_counters_live(string where);
     logic [31:0] value;

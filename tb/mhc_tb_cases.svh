@@ -20,9 +20,9 @@
     $display("CASE %s at cycle %0d", name, cycle);
   endfunction
 
-  // Every run ends well within 20 us of simulated time
+  // Every run ends well within 300 us of simulated time
   function automatic real watchdog_ns();
-    return 40000.0;
+    return 500000.0;
   endfunction
 
   // Stop new traversal rays and let a launch already offered be taken
@@ -1065,6 +1065,7 @@
   localparam int SCRIPT_PAIR  = 1;
   localparam int SCRIPT_STEER = 2;
   localparam int SCRIPT_LAST  = 3;
+  localparam int SCRIPT_TIMED = 4;
 
   int           script_mode = 0;
   int           script_step = 0;
@@ -1159,9 +1160,55 @@
           script_count++;
         end
       end
+      SCRIPT_TIMED:
+        timed_step();
       default: ;
     endcase
   endfunction
+
+  // Offers at set edges, each queued on the edge before the one that should take it
+  localparam int OFFER_LAUNCH = 0;
+  localparam int OFFER_HIT    = 1;
+  localparam int OFFER_POP    = 2;
+
+  typedef struct {
+    int           at;
+    int           kind;
+    int           port;
+    int           slot;
+    logic [127:0] record;
+  } timed_offer_t;
+
+  timed_offer_t timed_offers[$];
+
+  function automatic void timed_step();
+    for (int i = timed_offers.size() - 1; i >= 0; i--)
+      if (timed_offers[i].at == cycle + 1) begin
+        timed_offer_t offer = timed_offers[i];
+        case (offer.kind)
+          OFFER_LAUNCH: q_launch(offer.slot, fp(9), 32'hE000_0000 + 32'(offer.slot));
+          OFFER_HIT:    hit_q[offer.port].push_front(case_hit(offer.slot, offer.record));
+          default:      pop_q.push_front('{offer.slot, OWN_CASE, 0});
+        endcase
+        timed_offers.delete(i);
+      end
+  endfunction
+
+  // Send the timed offers and wait until every one is taken, with the hit log on for their edges
+  task automatic run_timed(string name);
+    int start = cycle;
+    start_hit_log();
+    script_mode = SCRIPT_TIMED;
+    hit_script_on = 1'b1;
+    while (timed_offers.size() > 0 || !ports_empty()) begin
+      tick();
+      if (cycle - start > 200)
+        fail($sformatf("bench: %s timed offers not taken", name));
+    end
+    hit_script_on = 1'b0;
+    script_mode = 0;
+    hit_log_on = 1'b0;
+  endtask
 
   function automatic int script_end(int mode);
     return mode == SCRIPT_PAIR ? 3 : mode == SCRIPT_STEER ? 5 : 2;
@@ -1389,6 +1436,70 @@
     settle(20);
     end_ray(forwarded);
     expect_drain(forwarded, prior_forwarded, 4, '{fp(5), fp(10), fp(20), fp(30)});
+    end_and_drain(busy);
+  endtask
+
+  // Interface Specification, section 4.6: a drain waiting for a read takes that of an insertion whose ray holds
+  // no hits, with no insertion slot lost
+  task automatic case_empty_ray_lends_read(int port);
+    int busy[$] = '{200, 201, 202, 203};
+    int lender = 206 + 2 * port;
+    int ray = 207 + 2 * port;
+    int prior = drains_done[ray];
+    int prior_lender = drains_done[lender];
+    logic [127:0] record;
+    int ended;
+    int lent;
+    int first;
+    int last;
+    trace_case($sformatf("case_empty_ray_lends_read port %0d", port));
+    foreach (busy[i])
+      launch_with_hits(busy[i], '{fp(100 + i)}, 600 + 10 * port + i);
+    launch(lender, F_INF);
+    launch_with_hits(ray, '{fp(7), fp(4), fp(9)}, 700 + 10 * port);
+    settle(30);
+    pop_wait(ray);
+
+    load_busy_hits(busy, 80, 4000 + 2000 * port);
+    tick(20);
+    start_hit_log();
+    first = cycle + 1;
+    pop_wait(ray);
+    if (!last_pop_empty[ray])
+      fail("bench: case_empty_ray_lends_read ray did not end");
+    ended = last_pop_accept[ray];
+
+    // Drain picked and waiting for a read
+    tick(16 - (cycle - ended));
+    if (m_state[ray] != ST_FINISHED)
+      fail($sformatf("case_empty_ray_lends_read: slot %0d drained before any insertion lent its read", ray));
+
+    // One hit for the ray that holds none, offered next on the port
+    record = make_hit(fp(20), 80 + port);
+    hit_q[port].push_front(case_hit(lender, record));
+    while (!hit_edge.exists(record))
+      tick();
+    lent = hit_edge[record];
+
+    // The lent read is granted 2 or 3 edges after the hit and beat 0 offered 3 edges later
+    wait_drain(ray, prior);
+    if (drain_offered[ray] < lent + 5 || drain_offered[ray] > lent + 40)
+      fail($sformatf("case_empty_ray_lends_read: slot %0d first offered %0d cycles after the lending hit was accepted, expected 5 to 40 with a lent read",
+                     ray, drain_offered[ray] - lent));
+    expect_drain(ray, prior, 3, '{fp(4), fp(7), fp(9)});
+    if (hit_q[0].size() == 0 || hit_q[1].size() == 0)
+      fail("bench: case_empty_ray_lends_read ran out of hits");
+    tick(40);
+    last = first + 2 * ((cycle - first) / 2) - 1;
+    hit_log_on = 1'b0;
+    if (slots_lost(first, last) != 0)
+      fail($sformatf("case_empty_ray_lends_read: %0d insertion slots lost while the drain borrowed a read",
+                     slots_lost(first, last)));
+
+    wait_ports();
+    settle(20);
+    end_ray(lender);
+    expect_drain(lender, prior_lender, 1, '{fp(20)});
     end_and_drain(busy);
   endtask
 
@@ -1873,6 +1984,182 @@
     expect_drain(ray_b, prior_b, ranks, want_b);
   endtask
 
+  // Interface Specification, section 7: a hit taken after the ending pop is drained when it comes before the edge
+  // that grants the drain read, three edges ahead of beat 0, and is otherwise discarded and counted. It comes 4 to
+  // 14 edges after the ending pop, on both phases, to a ray that holds no hit or one.
+  task automatic case_late_hit_drain();
+    int slot = 44;
+    int index = 0;
+    int wrong = misses;
+    int taken = 0;
+    trace_case("case_late_hit_drain");
+    set_config(ranks, 7);
+    late_hits_on = 1'b1;
+    for (int held_before = 0; held_before < 2; held_before++)
+      for (int phase = 0; phase < 2; phase++)
+        for (int delay = 4; delay <= 14; delay++) begin
+          logic [127:0] early = make_hit(fp(2), 12000 + 4 * index);
+          logic [127:0] late = make_hit(32'h3F00_0000, 12002 + 4 * index);
+          logic [31:0] hits_before, discards_before, hits_after, discards_after;
+          int prior = drains_done[slot];
+          int ending;
+          int hits;
+          int discards;
+          int grant;
+          bit drained;
+
+          launch(slot, fp(6));
+          if (held_before)
+            q_hit(0, slot, early);
+          settle(12);
+          apb_align();
+          counter_read(C_HIT, hits_before);
+          counter_read(C_HIT_DISCARD, discards_before);
+          pop_wait(slot);
+          if (last_pop_empty[slot] || last_pop_node[slot] != 32'hB000_0000 + 32'(slot))
+            fail("case_late_hit_drain: first pop did not return the root");
+
+          // Ending pop at edge p, the hit on port 1 at edge p + delay
+          while (cycle % 2 != phase)
+            tick();
+          ending = cycle + 2;
+          timed_offers = '{'{ending, OFFER_POP, 0, slot, 128'h0}, '{ending + delay, OFFER_HIT, 1, slot, late}};
+          run_timed("case_late_hit_drain");
+          wait_drain(slot, prior);
+          if (last_pop_accept[slot] != ending || !last_pop_empty[slot] || hit_edge[late] != ending + delay)
+            fail($sformatf("bench: case_late_hit_drain ending pop at cycle %0d, hit at %0d, planned %0d and %0d",
+                           last_pop_accept[slot], hit_edge[late], ending, ending + delay));
+          settle(10);
+          apb_align();
+          counter_read(C_HIT, hits_after);
+          counter_read(C_HIT_DISCARD, discards_after);
+
+          // Drained and counted as inserted, or left out and counted as discarded
+          hits = int'(hits_after - hits_before);
+          discards = int'(discards_after - discards_before);
+          drained = last_drain_count[slot] == held_before + 1 && last_drain_rank[slot][0] == late;
+          if (drained ? hits != 1 || discards != 0
+                      : hits != 0 || discards != 1 || last_drain_count[slot] != held_before)
+            miss($sformatf("case_late_hit_drain: hit taken %0d edges after the ending pop (cycle %0d, %0d held before) gave drain_count %0d, rank 0 distance %08h, CNT_HIT +%0d, CNT_HIT_DISCARD +%0d; expected the hit drained with CNT_HIT +1, or left out with CNT_HIT_DISCARD +1",
+                           delay, ending, held_before, last_drain_count[slot], last_drain_rank[slot][0][31:0], hits,
+                           discards));
+
+          // Which of the two, from the edge that granted the drain read
+          grant = drain_offered[slot] - 3;
+          if (drained != (ending + delay < grant))
+            miss($sformatf("case_late_hit_drain: hit taken %0d edges after the ending pop (cycle %0d, %0d held before) was %s, but the drain read was granted at cycle %0d",
+                           delay, ending, held_before, drained ? "drained" : "left out", grant));
+          taken += drained;
+          index++;
+        end
+    late_hits_on = 1'b0;
+    $display("STATS case_late_hit_drain %0d of %0d late hits drained, %0d wrong outcomes", taken, index,
+             misses - wrong);
+  endtask
+
+  // Interface Specification, sections 4.3 and 7: while a ray waits on the drain port, a launch of its slot and a
+  // hit for it are taken, discarded and counted, and neither its drain nor the next ray of the slot changes. The
+  // launch comes 2 to 14 edges after beat 0 is offered, and the hit from 2 edges before the launch to 1 edge after.
+  task automatic case_launch_while_draining();
+    int slot = 46;
+    int counters[3] = '{C_LAUNCH_DISCARD, C_HIT, C_HIT_DISCARD};
+    int lag[2];
+    int index = 0;
+    int wrong = misses;
+    trace_case("case_launch_while_draining");
+    set_config(ranks, 7);
+    late_hits_on = 1'b1;
+
+    // Edges from the ending pop to beat 0 of a ray like those below, on each phase
+    for (int phase = 0; phase < 2; phase++) begin
+      int prior = drains_done[slot];
+      int ending;
+      launch(slot, F_INF);
+      q_hit(0, slot, make_hit(fp(3), 12900 + 2 * phase));
+      settle(12);
+      pop_wait(slot);
+      while (cycle % 2 != phase)
+        tick();
+      ending = cycle + 2;
+      timed_offers = '{'{ending, OFFER_POP, 0, slot, 128'h0}};
+      run_timed("case_launch_while_draining");
+      wait_drain(slot, prior);
+      lag[phase] = drain_offered[slot] - ending;
+    end
+
+    for (int phase = 0; phase < 2; phase++)
+      for (int gap = 2; gap <= 14; gap++)
+        for (int shift = -2; shift <= 1; shift++) begin
+          logic [127:0] kept = make_hit(fp(3), 13000 + 4 * index);
+          logic [127:0] stray = make_hit(32'h3F00_0000, 13002 + 4 * index);
+          logic [31:0] start_value[3];
+          logic [31:0] end_value[3];
+          int prior = drains_done[slot];
+          int port = gap % 2;
+          int ending;
+          int offered;
+          int relaunch;
+
+          // The ray holds one hit, and its drain also shows that the last trial left the slot undisturbed
+          launch(slot, F_INF);
+          q_hit(1 - port, slot, kept);
+          settle(12);
+          apb_align();
+          foreach (counters[i])
+            counter_read(counters[i], start_value[i]);
+          pop_wait(slot);
+
+          // Beat 0 waits on the port while the launch and the hit come
+          drain_ready_force = 0;
+          while (cycle % 2 != phase)
+            tick();
+          ending = cycle + 2;
+          offered = ending + lag[phase];
+          relaunch = offered + gap;
+          timed_offers = '{'{ending, OFFER_POP, 0, slot, 128'h0}, '{relaunch, OFFER_LAUNCH, 0, slot, 128'h0},
+                           '{relaunch + shift, OFFER_HIT, port, slot, stray}};
+          run_timed("case_launch_while_draining");
+          if (drain_offered[slot] != offered || last_launch_cycle != relaunch || hit_edge[stray] != relaunch + shift)
+            fail($sformatf("bench: case_launch_while_draining beat 0 from cycle %0d, launch at %0d, hit at %0d, planned %0d, %0d and %0d",
+                           drain_offered[slot], last_launch_cycle, hit_edge[stray], offered, relaunch,
+                           relaunch + shift));
+          while (cycle < relaunch + 12)
+            tick();
+          drain_ready_force = 1;
+          wait_drain(slot, prior);
+          settle(10);
+          apb_align();
+          foreach (counters[i])
+            counter_read(counters[i], end_value[i]);
+
+          if (end_value[0] - start_value[0] != 1 || end_value[1] != start_value[1] || end_value[2] - start_value[2] != 1)
+            miss($sformatf("case_launch_while_draining: launch %0d edges after beat 0 (ending pop at cycle %0d), hit %0d edges from it on port %0d gave CNT_LAUNCH_DISCARD +%0d, CNT_HIT +%0d, CNT_HIT_DISCARD +%0d; expected +1, +0, +1",
+                           gap, ending, shift, port, end_value[0] - start_value[0], end_value[1] - start_value[1],
+                           end_value[2] - start_value[2]));
+          if (last_drain_count[slot] != 1 || last_drain_rank[slot][0] != kept)
+            miss($sformatf("case_launch_while_draining: drain after the launch %0d edges after beat 0 shows count %0d and rank 0 distance %08h, expected 1 and %08h",
+                           gap, last_drain_count[slot], last_drain_rank[slot][0][31:0], kept[31:0]));
+          index++;
+        end
+
+    // The next ray of the slot
+    begin
+      logic [127:0] kept = make_hit(fp(3), 13000 + 4 * index);
+      int prior = drains_done[slot];
+      launch(slot, F_INF);
+      q_hit(0, slot, kept);
+      settle(12);
+      end_ray(slot);
+      wait_drain(slot, prior);
+      if (last_drain_count[slot] != 1 || last_drain_rank[slot][0] != kept)
+        miss($sformatf("case_launch_while_draining: next ray drains count %0d and rank 0 distance %08h, expected 1 and %08h",
+                       last_drain_count[slot], last_drain_rank[slot][0][31:0], kept[31:0]));
+    end
+    late_hits_on = 1'b0;
+    $display("STATS case_launch_while_draining %0d wrong outcomes in %0d launches to a draining slot",
+             misses - wrong, index);
+  endtask
+
   task automatic run_states();
     case_idle_slots();
     case_finished_and_draining();
@@ -1888,6 +2175,10 @@
     case_u5_last_hit_seen();
     case_u6_drain_held();
     case_r7_reset_quiet();
+    case_late_hit_drain();
+    case_launch_while_draining();
+    case_empty_ray_lends_read(0);
+    case_empty_ray_lends_read(1);
   endtask
 
   // ==========================================================================
@@ -2309,6 +2600,66 @@
     case_c3_config_after_core_reset(first, 3, 1'b1);
   endtask
 
+  // Interface Specification, section 6.3: a counter read that a core reset overlaps ends with the count from
+  // before the reset, or with pslverr and data 0. The reset pin falls in either half of each of the 55 core cycles
+  // after psel rises, so before, during and after each phase of the handshake, and stays low for 4 to 12 core
+  // cycles.
+  task automatic case_reset_across_read();
+    int slots[$] = '{250, 251, 252};
+    int trials = 0;
+    int errors = 0;
+    int wrong = misses;
+    trace_case("case_reset_across_read");
+    unit_on = 1'b0;
+    pop_ready_force = 1;
+    drain_ready_force = 1;
+    core_reset_pulse(8, 1'b0);
+    for (int low = 4; low <= 12; low++)
+      for (int step = 0; step < 110; step++) begin
+        logic [31:0] value;
+        bit error;
+        int waits;
+        realtime selected;
+        realtime fall;
+
+        // Launches wait for the configuration that the APB side sends after the reset, and the read for STATUS
+        // to show the reset over
+        foreach (slots[i])
+          launch(slots[i], F_INF);
+        tick(4);
+        if (cnt_lo[C_LAUNCH] != 3 || cnt_hi[C_LAUNCH] != 3)
+          fail("bench: case_reset_across_read needs three launches since the reset");
+        apb_align();
+        wait_config();
+
+        apb_align();
+        selected = $realtime;
+        fork
+          apb_read(A_COUNTERS + 12'(4 * C_LAUNCH), value, error, waits);
+          begin
+            @(posedge core_clk);
+            repeat (step / 2) @(posedge core_clk);
+            #(core_period * (step % 2 == 0 ? 0.3 : 0.8));
+            fall = $realtime;
+            core_rst_n = 1'b0;
+            repeat (low) @(posedge core_clk);
+            #(core_period * 0.37);
+            core_rst_n = 1'b1;
+          end
+        join
+        if (error ? value != 0 : value != 3)
+          miss($sformatf("case_reset_across_read: CNT_LAUNCH read with the reset pin falling %0.2f ns after psel and low for %0d core cycles ended with pslverr %0d and %0d after %0d waits; expected 3, or pslverr with 0",
+                         fall - selected, low, error, value, waits));
+        errors += error;
+        trials++;
+      end
+    foreach (slots[i])
+      launch(slots[i], F_INF);
+    end_and_drain(slots);
+    $display("STATS case_reset_across_read %0d of %0d counter reads across a core reset ended with pslverr, %0d wrong",
+             errors, trials, misses - wrong);
+  endtask
+
   task automatic run_core_reset();
     int first = 210;
     set_config(2, 3);
@@ -2362,6 +2713,7 @@
     unit_on = 1'b1;
     unit_reset();
     repeat (800) tick();
+    case_reset_across_read();
   endtask
 
   task automatic apb_reset_pulse(int cycles);

@@ -90,6 +90,10 @@
   // Set by the cases that request a slot's next pop before its previous one has answered
   bit pop_trains = 1'b0;
 
+  // Hits taken after the ending pop, allowed by the cases that send them, and settled by the drain count
+  bit           late_hits_on = 1'b0;
+  logic [127:0] late_rec [SLOTS][$];
+
   // Counters, with bounds where the order of two hits in one cycle is free
   longint cnt_lo [COUNTERS];
   longint cnt_hi [COUNTERS];
@@ -200,6 +204,7 @@
       last_pop_empty[s] = 1'b0;
       last_pop_accept[s] = 0;
       pops_done[s] = 0;
+      late_rec[s].delete();
       for (int r = 0; r < 10; r++)
         last_drain_rank[s][r] = '0;
     end
@@ -234,6 +239,7 @@
       d_open[s] = 1'b0;
       d_next[s] = 0;
       d_swap[s] = 1'b0;
+      late_rec[s].delete();
     end
     drain_current = -1;
     pop_fifo.delete();
@@ -320,8 +326,14 @@
       count(C_HIT_BAD);
       return 0;
     end
-    if (m_state[slot] == ST_FINISHED)
-      fail($sformatf("bench: hit for finished slot %0d accepted after its ending pop", slot));
+    if (m_state[slot] == ST_FINISHED) begin
+      if (!late_hits_on)
+        fail($sformatf("bench: hit for finished slot %0d accepted after its ending pop", slot));
+      if (core_collect) begin
+        late_rec[slot].push_back(record);
+        return 1;
+      end
+    end
     if (!core_collect || m_state[slot] == ST_IDLE || m_state[slot] == ST_DRAINING) begin
       count(C_HIT_DISCARD);
       return 1;
@@ -686,6 +698,18 @@
 
   int drain_current = -1;
 
+  // A hit taken after the ending pop is either held in the drain or discarded, and the drain count tells which
+  function automatic void late_resolve(int slot, int total);
+    if (late_rec[slot].size() == 0)
+      return;
+    if (total == held(slot) + late_rec[slot].size())
+      foreach (late_rec[slot][i])
+        insert_one(slot, late_rec[slot][i]);
+    else
+      count(C_HIT_DISCARD, late_rec[slot].size());
+    late_rec[slot].delete();
+  endfunction
+
   function automatic void model_drain_beat(int slot, int beat, bit last, int total, bit overflow,
                                            logic [255:0] data, bit accepted);
     if (drain_current >= 0 && drain_current != slot)
@@ -694,6 +718,7 @@
     if (!d_open[slot]) begin
       if (beat != 0)
         fail($sformatf("drain of slot %0d starts at beat %0d", slot, beat));
+      late_resolve(slot, total);
       drain_open(slot);
     end
     if (!accepted)
