@@ -243,9 +243,10 @@ bound, which sign-off's goals check judges.
        0.4929, a window that the Interface Specification's definition
        allowed.
      - medium
-     - The bound of 0.5 is stated for windows in which the insertions whose
-       read a drain can take at least match the drains, and the floor of
-       0.5 x 63/64 = 0.492 for any traffic (Interface Specification,
+     - The bound of 0.5 is stated for windows in which every drain finds,
+       while it waits, an insertion whose read it can take or an insertion
+       slot with no hit, and the floor of 0.5 x 63/64 = 0.492 for any other
+       window of such traffic (Interface Specification,
        section 9; Specification, section 6.2). The traffic itself is not
        changed.
      - ``test=states``, ``case_drain_patience``, for the floor. Open: the

@@ -57,6 +57,11 @@ check                      bad input                                   output
 ``settings.tcl``           the kit's RC script without its M6 line,    ``signal estimates: 6 of 7 kit figures found
                            read by ``set_signal_estimates`` on a       in setRC.tcl``; on the kit's own script the
                            one-buffer design                           figures are scaled without an error
+``make probe``             the bench's white-box checks on the RTL     ``BENCH FAIL test=core_reset ... core answered
+                           before ``8062adc``, whose core answers a    one counter read request 2 times, rewriting
+                           read request again after a short core       its read data``, ``FAIL probe core_reset``,
+                           reset                                       exit 2; on ``8062adc``: ``PASS probe
+                                                                       core_reset``
 =========================  ==========================================  ===============================================
 
 3. A real fault

@@ -111,6 +111,9 @@ R3E    ECO repair round 1, routed    ce4dfc8+p   +15.14     n/m         +8.14   
 R3E    sign-off of mhc_eco           ce4dfc8+p   +13.86     0.0         +8.14       n/a       0      n/m
 R1     detailed route, extracted     ce4dfc8     -46.77     n/m         0.00        n/a       0      n/m
 R1     sign-off of mhc               ce4dfc8     +3.22      0.0         +7.73       n/a       0      n/m
+R4     placement (empty folder)      8062adc     -50.2      -217.7      not run     0         n/r    25,052
+R4     clock tree, repaired          8062adc     -126.86    -31,581.4   -4.06       0         n/r    26,282
+R4     global route, repaired        8062adc     -2.36      -2.39       +7.30       0         n/r    26,532
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and
@@ -151,6 +154,10 @@ flow was fixed after each (``1fa5281``, ``6618dd4``, ``c270dbb``,
 ``518a2d8``). It reached SIGNOFF PASS on ``mhc``, and its rows R3E are
 the clamp ECO that the same ``make signoff`` ran on R3's final database,
 which reached SIGNOFF PASS on ``mhc_eco``.
+R4 (section 21) is ``make signoff SIGNOFF_FLAGS=--record`` of
+``8062adc``, the mended RTL with R3's flow, from an empty build folder;
+its rows give the stages that it had finished when this table was
+written.
 
 The correlation studies of ``correlation.rst`` time one routed database
 under each estimate and under extraction at SS. Their rows give the paths
@@ -207,7 +214,8 @@ the first placed and repaired on trial routes (section 13).
   estimates to global routing (section 16), and R1 rebuilds release 1.0
   from an empty folder (section 17); F8 is routed and signed off in
   section 18 and F9 (with R2) in section 19; R3 builds the flow with trial
-  global routes in section 20.
+  global routes in section 20, and R4 lays out the mended RTL of
+  ``8062adc`` in section 21.
 - ``eco_trial.rst``: the functional ECO's scripts on a toy change (X1).
 - ``rebuild.rst``: the rebuild F2 by ``make signoff`` from a clean checkout,
   and the ECO stage's trials E1 and E2 on the routed databases of F1 and F2.

@@ -162,12 +162,56 @@ R3's final database: the routed ECO read -34.46 ps before repair and
 passed (386 of the 400 cells allowed, 41 changed endpoints proved
 equal), and sign-off read SIGNOFF PASS on `mhc_eco` (29 passed), its
 figures recorded too. The flow of the head is therefore signed off on
-both revisions from an empty build folder.
+both revisions from an empty build folder, on the RTL before `8062adc`.
+
+**RTL mend after R3.** Commit `8062adc` mends three faults that both
+steppings share. A hit accepted at the edge that grants its ray's drain
+read was lost while counted in `CNT_HIT`: the head check now takes the
+drain's state write of its own edge, so such a hit is discarded and
+counted in `CNT_HIT_DISCARD` (Interface Specification, section 7). A hit
+for a draining slot was inserted and counted in `CNT_HIT` while a launch
+of the slot, which would be discarded, was in flight: only a launch to an
+idle slot now opens the slot. The stack's own uses of the launch in
+flight only make a push or pop wait until the launch has executed or
+been discarded, and needed no change. A counter read across a core
+reset of a few core cycles could end without `pslverr` and with the
+count after the reset, and after such a reset the core answered the
+still-high read request again and rewrote the answer payload while the
+APB side could be taking it: every core reset now sets a flag that the
+core clears only after the APB side has acknowledged it, the APB side
+ends a read itself once it sees the flag, and the core never answers
+again a read request that was high across its reset (Specification,
+section 7.1; Interface Specification, section 6.3, with `STATUS` bit 0
+now falling up to nine APB cycles after the reset, three before). Three
+bench cases fail on the RTL before `8062adc` and pass on it:
+`case_late_hit_drain` (4 of 44 trials wrong before) and
+`case_launch_while_draining` (52 of 104) at the end of the `states`
+run, and `case_reset_across_read` (40 of 990) at the end of the
+`core_reset` run. `make probe`, part of `make ci`, builds the bench with
+its white-box check that the core answers a counter read request at
+most once while it is high, which the sign-off bench cannot carry since
+it also runs on netlists; on the RTL before `8062adc` it fails at the
+bench's mid-read reset case. The layout change for the mended RTL on
+both revisions is a new run, R4: `make signoff SIGNOFF_FLAGS=--record`
+of `8062adc` (the flow of `518a2d8`) in a clean clone with an empty
+build folder (`runs/closure.rst`, section 21). At this commit R4 has
+finished synthesis, floorplan, placement (-50.2 ps on its trial route,
+within the placed bound of -53 ps), the
+clock tree and global routing (-2.36 ps at SS, hold +7.30 ps, no
+overflow, R3: -19.41 ps), and was in its detailed routing when this
+commit was made. Its sign-off on `mhc`, the clamp ECO on its final
+database and the sign-off on `mhc_eco` are still to come. The
+mended RTL is therefore not yet signed off on either revision, and every
+figure in the table below is R3's, on the RTL before `8062adc`. No
+earlier ECO script or patch is left unused by the new layout: the clamp
+ECO (`eco/`, `flow/eco*.tcl`) runs on R4's base as on R3's, with
+`eco/tb.patch` made again for the new bench.
 
 ## Targets and results
 
 The `mhc` figures are run R3's, the closing run of the flow at the head
-(`runs/closure.rst`, section 20), from its sign-off unless the row says
+on the RTL before `8062adc` (`runs/closure.rst`, section 20), from its
+sign-off unless the row says
 otherwise, and equal `runs/signoff.csv`; the `mhc_eco` figures are R3's
 clamp ECO, run by the same `make signoff` on R3's final database. Run
 F9's figures (flow of `37384bd`) are in section 19 and release 1.0's
@@ -200,7 +244,7 @@ F9's figures (flow of `37384bd`) are in section 19 and release 1.0's
 Closed: the specification (`doc/`), the reference model with its directed
 cases (base and clamp stepping), the full RTL at `RANKS` = 8 with the changes
 after the freeze listed in the Specification, section 18, the self-checking
-testbench (eleven runs, all passing, with the drain change's cases), line and branch coverage of 100% in CI,
+testbench (eleven runs, all passing, with the drain change's cases and the three cases of the RTL mend), line and branch coverage of 100% in CI,
 mutant analysis within its bars (29 of 30 and 19 of 20 caught), the
 constraints for both modes with every clock-domain crossing listed, and the
 flow from synthesis to GDS and hand-off views (GDS, LEF with the keep-out,
@@ -235,6 +279,14 @@ hand-off views of both revisions are
 built by `make signoff` and checked by `scripts/check_views.py`.
 
 Open:
+
+- The RTL of `8062adc` (the three mended faults above) is not signed off
+  on either revision. Its layout run R4 (`runs/closure.rst`, section 21)
+  has finished placement, the clock tree and global routing and was in
+  its detailed routing at this commit; R4's sign-off on `mhc`, its clamp
+  ECO and the sign-off on `mhc_eco` remain. Until then the signed-off
+  figures are R3's, on the RTL before `8062adc`, and `runs/signoff.csv`
+  holds them.
 
 - Release 1.0's ECO revision has not been rebuilt from an empty build
   folder. F7 kept, by content stamps, every stage whose inputs had not
@@ -314,8 +366,9 @@ Open:
   hold on placement estimates and routes afresh. The tree's
   non-default clock rules are taken off while the incremental router runs,
   since a second router session reads their M1 spacing as violations.
-- `hit_rate` is 0.5 only while insertions whose read a drain can take keep
-  up with drains; on traffic where none does, it is 0.492 (review finding
+- `hit_rate` is 0.5 only while every drain finds, as it waits, an
+  insertion whose read it can take or an insertion slot with no hit; on
+  traffic where none does, it is 0.492 (review finding
   D1-1). The review's cases U1 to U6 are testbench cases of the states
   run; U2 depends on the configuration transfer's latency and is fragile
   (`doc/design_review.rst`).
@@ -323,7 +376,11 @@ Open:
   configuration-missing synchronizer's second stage clocked on the falling
   edge (only moves a latency that the specification leaves free), and the
   default of `farther_at_n`, which needs an N of 0 or above `RANKS` that the
-  register refuses.
+  register refuses. The mutant sample of the RTL of `8062adc` left a third
+  alive (the write-pending term of port 1's empty test stuck at 0, which
+  only stops an empty ray's insertion from lending its read to a waiting
+  drain); `case_empty_ray_lends_read` now kills it, and the functional
+  sign-off of both steppings leaves the two above.
 - The SRAM macros have typical views only, so timing at their pins, power
   and IR drop are estimates.
 - The detailed router does not repeat bit for bit at 14 threads (F5
@@ -355,7 +412,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the reference model's cases, `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through placement (synthesis, floorplan, placement at 8 threads),
 `signoff run --early` on the placed database, the floorplan and scan target
-check, the SLVT share check and the four-state simulation. It takes
+check, the SLVT share check, the four-state simulation and `make probe`
+(the bench with its white-box checks, about two minutes). It takes
 about 40 minutes, above the 20 that CI aims at: the placement stage
 repairs timing on a trial global route, which adds some 20 minutes to
 it (CI of `19e3f1b` passed in 2,363 s; a clean-clone run of `.ci/run`
