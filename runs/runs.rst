@@ -114,6 +114,8 @@ R1     sign-off of mhc               ce4dfc8     +3.22      0.0         +7.73   
 R4     placement (empty folder)      8062adc     -50.2      -217.7      not run     0         n/r    25,052
 R4     clock tree, repaired          8062adc     -126.86    -31,581.4   -4.06       0         n/r    26,282
 R4     global route, repaired        8062adc     -2.36      -2.39       +7.30       0         n/r    26,532
+R4     detailed route, extracted     8062adc     +7.93      0.0         +0.55       n/a       0      n/m
+R4     sign-off of mhc               8062adc     +21.21     0.0         +8.28       n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and

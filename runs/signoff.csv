@@ -2,19 +2,19 @@ name,figure,value
 mhc,bench_cull_latency_cycles,7
 mhc,bench_hit_rate,0.5
 mhc,bench_stack_rate,1
-mhc,cell_area_um2,9178.78
+mhc,cell_area_um2,9188.78
 mhc,core_area_um2,47701.1
 mhc,die_area_um2,48675.3
-mhc,excepted_endpoints,340
+mhc,excepted_endpoints,352
 mhc,exceptions,10
-mhc,hold_slack_ns,0.008525
+mhc,hold_slack_ns,0.008282
 mhc,max_delays_ns,1.0667
 mhc,period_ns,1.0667
-mhc,power_mw,114.676
-mhc,setup_slack_ns,0.016619
-mhc,synth_cells,53381
-mhc,timed_endpoints,41618
-mhc,wire_length_um,838385
+mhc,power_mw,114.664
+mhc,setup_slack_ns,0.021209
+mhc,synth_cells,53996
+mhc,timed_endpoints,41664
+mhc,wire_length_um,829673
 mhc_eco,bench_clamp_cull_latency_cycles,7
 mhc_eco,bench_cull_latency_cycles,7
 mhc_eco,bench_hit_rate,0.5

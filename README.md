@@ -8,13 +8,15 @@ traversal stack in eight 256x64 banks and prunes entries beyond the culling
 distance, and sends each finished ray to the SM in four 256-bit beats. It is
 one flat block in ASAP7 at 937.5 MHz with 17 SRAM macros.
 
-![Final database of run R3, cells coloured by unit, clock tree cells in white](runs/mhc_route_r3.png)
+![Final database of run R4, cells coloured by unit, clock tree cells in white](runs/mhc_route_r4.png)
 
-The picture is the final database of run R3 (`runs/closure.rst`, section
-20), the closing run of the flow at the head, drawn by
+The picture is the final database of run R4 (`runs/closure.rst`, section
+21), the layout of the RTL of `8062adc` with the flow at the head, drawn by
 `scripts/layout_picture.py`: hit banks above, stack banks below, the
 culling store at the east end of the stack row, the northeast keep-out in
 dark green, and the clock tree's buffers in white.
+`runs/mhc_route_r3.png` is the final database of run R3 (section 20), on
+the RTL before `8062adc`, and
 `runs/mhc_eco_route_r3.png` shows R3's clamp ECO against that base, its
 new and changed cells in magenta. `runs/mhc_route_f9.png`
 is run F9's final database (section 19), and
@@ -194,50 +196,53 @@ it also runs on netlists; on the RTL before `8062adc` it fails at the
 bench's mid-read reset case. The layout change for the mended RTL on
 both revisions is a new run, R4: `make signoff SIGNOFF_FLAGS=--record`
 of `8062adc` (the flow of `518a2d8`) in a clean clone with an empty
-build folder (`runs/closure.rst`, section 21). At this commit R4 has
-finished synthesis, floorplan, placement (-50.2 ps on its trial route,
-within the placed bound of -53 ps), the
-clock tree and global routing (-2.36 ps at SS, hold +7.30 ps, no
-overflow, R3: -19.41 ps), and was in its detailed routing when this
-commit was made. Its sign-off on `mhc`, the clamp ECO on its final
-database and the sign-off on `mhc_eco` are still to come. The
-mended RTL is therefore not yet signed off on either revision, and every
-figure in the table below is R3's, on the RTL before `8062adc`. No
-earlier ECO script or patch is left unused by the new layout: the clamp
-ECO (`eco/`, `flow/eco*.tcl`) runs on R4's base as on R3's, with
-`eco/tb.patch` made again for the new bench.
+build folder (`runs/closure.rst`, section 21). Its synthesis, floorplan,
+placement (-50.2 ps on its trial route, within the placed bound of
+-53 ps), clock tree and global routing (-2.36 ps at SS, hold +7.30 ps, no
+overflow) ran in one session; its detailed routing was stopped by the end
+of that session and started again from the global-route database by the
+content stamps in the same clone at `08b30e9` (the commits after
+`8062adc` change no layout input), and it ended with 0 violations in 3 h 51. The extracted
+block met setup (+7.93 ps) before one post-route round (+21.21 ps), and
+R4's sign-off on `mhc` reads SIGNOFF PASS (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record), with every project check in `make signoff-mhc` passing, and `--record` wrote its figures to the `mhc` rows of `runs/signoff.csv`. The clamp ECO on R4's
+final database and the sign-off on `mhc_eco` were started by the same
+`make signoff` and had not ended at this commit, so the mended RTL is not
+yet signed off on the ECO revision, whose figures in the table below are
+R3's, on the RTL before `8062adc`. No earlier ECO script or patch is left
+unused by the new layout: the clamp ECO (`eco/`, `flow/eco*.tcl`) runs on
+R4's base as on R3's, with `eco/tb.patch` made again for the new bench.
 
 ## Targets and results
 
-The `mhc` figures are run R3's, the closing run of the flow at the head
-on the RTL before `8062adc` (`runs/closure.rst`, section 20), from its
-sign-off unless the row says
-otherwise, and equal `runs/signoff.csv`; the `mhc_eco` figures are R3's
-clamp ECO, run by the same `make signoff` on R3's final database. Run
+The `mhc` figures are run R4's, the flow at the head on the RTL of
+`8062adc` (`runs/closure.rst`, section 21), from its sign-off unless the
+row says otherwise, and equal the `mhc` rows of `runs/signoff.csv`; the
+`mhc_eco` figures are still R3's clamp ECO, on the RTL before `8062adc`
+(section 20), since R4's ECO had not ended at this commit. Run
 F9's figures (flow of `37384bd`) are in section 19 and release 1.0's
 (run F7 at `23153ed`) in section 15.
 
-| target | specification | `mhc` (R3) | `mhc_eco` (R3) |
+| target | specification | `mhc` (R4) | `mhc_eco` (R3, RTL before `8062adc`) |
 |---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +16.62 ps at SS, +158.6 ps at TT, +234.1 ps at FF; shift mode +417.0 ps at SS | setup +13.86 ps at SS, +158.7 ps at TT, +233.9 ps at FF; shift mode +413.7 ps at SS |
-| hold, 8 ps uncertainty | no violation at any corner | +8.53 ps at FF, +13.96 ps at TT, +13.47 ps at SS | +8.14 ps at FF, +14.25 ps at TT, +11.61 ps at SS |
-| placed timing bound before the clock tree | WNS no worse than -53 ps | -18.4 ps on the placement stage's trial global route (the single signal figure reads the same netlist -83.6 ps) | base's |
-| slew and capacitance | 320 ps, 23.04 fF | no pin over; worst 289.1 ps and 16.9 fF | no pin over; worst 294.4 ps and 16.9 fF |
-| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | port skew 43.7 ps at SS, 33.0 ps at FF; register clock pins 40.2 ps at TT (sign-off). The project's clock report: no clock pin over 60 ps at any corner (worst 52.4 ps at SS, 40.2 ps at TT, 35.9 ps at FF); registers spread by 76.3 ps at SS; SRAM clock pins 18.3 to 57.6 ps before the register mean at SS, 15.0 to 31.7 ps at FF; 56 SRAM input pins with a hold buffer | tree unchanged (frozen); port skew 43.9 ps at SS, 32.6 ps at FF; register clock pins 40.2 ps at TT; the project's clock report: no clock pin over 60 ps at any corner (57.3 ps at SS, 40.2 ps at TT, 35.9 ps at FF) |
-| instances | about 48,000 placed, within a factor of two | 67,425 placed, of which 48,418 logic cells; 53,381 from synthesis | 67,469 placed, 48,402 logic cells |
+| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +21.21 ps at SS, +150.07 ps at TT, +206.57 ps at FF; shift mode +372.1 ps at SS | setup +13.86 ps at SS, +158.7 ps at TT, +233.9 ps at FF; shift mode +413.7 ps at SS |
+| hold, 8 ps uncertainty | no violation at any corner | +8.28 ps at FF, +18.45 ps at TT, +26.19 ps at SS | +8.14 ps at FF, +14.25 ps at TT, +11.61 ps at SS |
+| placed timing bound before the clock tree | WNS no worse than -53 ps | -50.2 ps on the placement stage's trial global route (the single signal figure reads the same netlist -49.3 ps) | base's |
+| slew and capacitance | 320 ps, 23.04 fF | no pin over (sign-off's electrical check, 13 of 13 items) | no pin over; worst 294.4 ps and 16.9 fF |
+| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | sign-off's clock checks passed (16 of 16 items; register clock pins 39.0 ps at TT). The project's clock report: no clock pin over 60 ps at any corner (worst 57.5 ps at SS, 39.0 ps at TT, 31.8 ps at FF); registers spread by 44.3 ps at SS; SRAM clock pins 22.7 to 52.6 ps before the register mean at SS, 11.1 to 31.7 ps at FF | tree unchanged (frozen); port skew 43.9 ps at SS, 32.6 ps at FF; register clock pins 40.2 ps at TT; the project's clock report: no clock pin over 60 ps at any corner (57.3 ps at SS, 40.2 ps at TT, 35.9 ps at FF) |
+| instances | about 48,000 placed, within a factor of two | 67,735 placed, of which 48,863 logic cells; 53,996 from synthesis | 67,469 placed, 48,402 logic cells |
 | ECO size | at most 400 cells added plus moved, at most 4 new flops | - | 345 added, 8 moved, 33 resized (386 by `scripts/eco_count.py`); 301 removed; no new flop |
 | SRAM macros | 17 | 17 | 17 |
-| SLVT share | at most 28% of instances | 1.3% | 1.5% |
+| SLVT share | at most 28% of instances | 1.6% | 1.5% |
 | outline | about 1.6:1 at 52% starting utilization, die at most 48,700 um2 | same outline (frozen), 55.6% utilization at the end | same outline (frozen) |
 | keep-out | northeast, 1/4 of north by 1/5 of east, no cells, no M1 to M3 | unchanged, empty (floorplan check) | unchanged |
-| scan | full scan, 8 core chains and 1 APB chain | 9,053 scan flops in 9 chains, all traced by the shift simulation on the final netlist | the same, traced on the ECO's netlist |
-| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 838,385 um of wire; routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins | 0 router violations, 847,598 um; routing, DRC and LVS pass |
-| static IR drop | 2.5% per rail | 0.83% on VDD, 0.81% on VSS at 114.68 mW | 0.83% at 114.61 mW |
-| hit rate | at least 0.5 insertions per cycle | 0.5 in the workload run; 0.492 on traffic that lends no read, as in release 1.0 (D1-1, open) | 0.5 |
+| scan | full scan, 8 core chains and 1 APB chain | 9,059 scan flops in 9 chains, all traced by the shift simulation on the final netlist | 9,053 scan flops in 9 chains, traced on R3's ECO netlist |
+| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 829,673 um of wire; routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins | 0 router violations, 847,598 um; routing, DRC and LVS pass |
+| static IR drop | 2.5% per rail | 0.82% at 114.66 mW | 0.83% at 114.61 mW |
+| hit rate | at least 0.5 insertions per cycle | 0.5 in the workload run; 0.492 on traffic that lends no read (D1-1, open) | 0.5 |
 | stack rate | at least 1.0 operations per cycle | 1.0 | 1.0 |
 | culling latency | at most 8 cycles | 7 | 7, and 7 from an opaque hit |
-| synthesis repeats | one netlist for one commit | R3's synthesis netlist and floorplan, from an empty folder, are byte-identical to F8's, F9's and R2's; two syntheses of F3's commit byte-identical; R1, from an empty folder, repeated F5 and F6 to sign-off; R2, from an empty folder, repeated F8's synthesis and placement and F9's later databases to sign-off | - |
-| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | SIGNOFF PASS on `mhc` (R3) | SIGNOFF PASS on `mhc_eco` (R3) |
+| synthesis repeats | one netlist for one commit | R4's detailed routing, stopped and started again from the same database, read the same violation counts at the three passes that both starts ran; R3's synthesis netlist and floorplan, from an empty folder, are byte-identical to F8's, F9's and R2's; R1 and R2, from empty folders, repeated earlier runs to sign-off | - |
+| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | SIGNOFF PASS on `mhc` (R4, 28 passed) | SIGNOFF PASS on `mhc_eco` (R3) |
 
 ## What is closed and what is open
 
@@ -262,8 +267,10 @@ databases and reached SIGNOFF PASS on `mhc` and `mhc_eco` too. Run R3,
 `make signoff` of the head's flow (placement and clock tree timed on
 trial global routes) from an empty build folder, reached SIGNOFF PASS on
 `mhc` and on its clamp ECO, `mhc_eco`, with every project check passing
-(`runs/closure.rst`, section 20), and `runs/signoff.csv` holds its
-figures for both.
+(`runs/closure.rst`, section 20). Run R4, `make signoff` of the mended
+RTL of `8062adc` with the same flow from an empty build folder, reached
+SIGNOFF PASS on `mhc` with every project check passing (section 21), and
+`runs/signoff.csv` holds R4's figures for `mhc` and R3's for `mhc_eco`.
 The clamp stepping
 is specified (Interface Specification, section 10), modelled, and
 delivered as `eco/rtl.patch` and `eco/tb.patch`, whose functional sign-off
@@ -281,12 +288,12 @@ built by `make signoff` and checked by `scripts/check_views.py`.
 Open:
 
 - The RTL of `8062adc` (the three mended faults above) is not signed off
-  on either revision. Its layout run R4 (`runs/closure.rst`, section 21)
-  has finished placement, the clock tree and global routing and was in
-  its detailed routing at this commit; R4's sign-off on `mhc`, its clamp
-  ECO and the sign-off on `mhc_eco` remain. Until then the signed-off
-  figures are R3's, on the RTL before `8062adc`, and `runs/signoff.csv`
-  holds them.
+  on the ECO revision. Its layout run R4 (`runs/closure.rst`, section 21)
+  has routed, repaired and finished the base, whose sign-off on `mhc` reads
+  SIGNOFF PASS (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record), with every project check in `make signoff-mhc` passing, and `--record` wrote its figures to the `mhc` rows of `runs/signoff.csv`; the clamp ECO on R4's final database and the sign-off on
+  `mhc_eco` had not ended at this commit. The `mhc_eco` figures below and
+  the `mhc_eco` rows of `runs/signoff.csv` are therefore still R3's, on
+  the RTL before `8062adc`.
 
 - Release 1.0's ECO revision has not been rebuilt from an empty build
   folder. F7 kept, by content stamps, every stage whose inputs had not
