@@ -249,7 +249,7 @@ F9's figures (flow of `37384bd`) are in section 19 and release 1.0's
 Closed: the specification (`doc/`), the reference model with its directed
 cases (base and clamp stepping), the full RTL at `RANKS` = 8 with the changes
 after the freeze listed in the Specification, section 18, the self-checking
-testbench (eleven runs, all passing, with the drain change's cases and the three cases of the RTL mend), line and branch coverage of 100% in CI,
+testbench (eleven runs, all passing, with the drain change's cases and the three cases of the RTL mend), line coverage of 100% and branch coverage of 299 of 300 branches (R4's sign-off; the miss is listed under Open),
 mutant analysis within its bars (29 of 30 and 19 of 20 caught), the
 constraints for both modes with every clock-domain crossing listed, and the
 flow from synthesis to GDS and hand-off views (GDS, LEF with the keep-out,
@@ -295,6 +295,13 @@ Open:
   the `mhc_eco` rows of `runs/signoff.csv` are therefore still R3's, on
   the RTL before `8062adc`.
 
+- Branch coverage misses one branch since `8062adc`: in `mhc_apb`, a
+  counter read answered with the core's error flag set (`read_error_q`
+  high when `read_answered`) is never reached by the bench (R4's sign-off
+  coverage check, 299 of 300, above its bar of 90%). Whether that answer
+  can occur at all under the mended crossing, where the APB side ends a
+  read itself while it sees a core reset, has not been worked out; until
+  it is, it is either a bench gap or a dead branch.
 - Release 1.0's ECO revision has not been rebuilt from an empty build
   folder. F7 kept, by content stamps, every stage whose inputs had not
   changed, and run R1 has rebuilt the base from an empty folder with F7's
