@@ -298,10 +298,13 @@ Open:
 - Branch coverage misses one branch since `8062adc`: in `mhc_apb`, a
   counter read answered with the core's error flag set (`read_error_q`
   high when `read_answered`) is never reached by the bench (R4's sign-off
-  coverage check, 299 of 300, above its bar of 90%). Whether that answer
-  can occur at all under the mended crossing, where the APB side ends a
-  read itself while it sees a core reset, has not been worked out; until
-  it is, it is either a bench gap or a dead branch.
+  coverage check, 299 of 300, above its bar of 90%). By the RTL, the core
+  sets that flag on the first counter read that it answers after a core
+  reset when no configuration transfer was answered before it, so the
+  branch is reachable and the miss is a bench gap: a case that reads a
+  counter right after a core reset, with no configuration write between,
+  is still to be written (this reading of the RTL was not yet checked by a
+  run).
 - Release 1.0's ECO revision has not been rebuilt from an empty build
   folder. F7 kept, by content stamps, every stage whose inputs had not
   changed, and run R1 has rebuilt the base from an empty folder with F7's
