@@ -12,7 +12,7 @@ SIGNOFF_CORES ?= 6
 
 export RANKS THREADS BUILD_DIR
 
-.PHONY: all ci function eco-function early floorplan-check model-check model-check-eco four-state probe scan-shift clock-report clock-report-eco signoff signoff-mhc signoff-eco clean
+.PHONY: all ci function eco-function early floorplan-check model-check model-check-eco four-state probe scan-shift clock-report clock-report-eco signoff signoff-mhc signoff-eco formal clean
 
 all: gds views
 
@@ -85,6 +85,36 @@ clock-report-eco: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final_slow.spef $(ECO_DIR)
 	openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 # ----------------------------------------------------------------------------
+# Formal checks
+# ----------------------------------------------------------------------------
+
+# The counter read's error answer in mhc_apb, proved
+# unreachable at the specified clock ratio, and a run with a four-flop reset
+# flag synchronizer must end with a counterexample. About 7 minutes at one
+# core per proof, so outside make ci.
+FORMAL_DIR    := build/formal
+FORMAL_PROOFS := mhc_apb_read_error:prove_real_clocks mhc_apb_read_error:prove_short_resets \
+                 mhc_apb_read_answer:prove_real_clocks
+
+formal:
+	rm -rf $(FORMAL_DIR) && mkdir -p $(FORMAL_DIR)
+	@for proof in $(FORMAL_PROOFS); do \
+	  check=$${proof%%:*}; task=$${proof##*:}; \
+	  sby -f --prefix $(FORMAL_DIR)/$$check formal/$$check.sby $$task > $(FORMAL_DIR)/$$check-$$task.log 2>&1; \
+	  if ! grep -q "DONE (PASS" $(FORMAL_DIR)/$$check-$$task.log; then \
+	    tail -3 $(FORMAL_DIR)/$$check-$$task.log; echo "FAIL formal $$check $$task"; exit 1; \
+	  fi; \
+	  echo "PASS formal $$check $$task"; \
+	done
+	@sby -f --prefix $(FORMAL_DIR)/mhc_apb_read_error formal/mhc_apb_read_error.sby prove_flag_four \
+	  > $(FORMAL_DIR)/mhc_apb_read_error-prove_flag_four.log 2>&1; \
+	if ! grep -q "DONE (FAIL" $(FORMAL_DIR)/mhc_apb_read_error-prove_flag_four.log; then \
+	  tail -3 $(FORMAL_DIR)/mhc_apb_read_error-prove_flag_four.log; \
+	  echo "FAIL formal mhc_apb_read_error prove_flag_four: no counterexample for the four-flop synchronizer"; exit 1; \
+	fi; \
+	echo "PASS formal mhc_apb_read_error prove_flag_four: the four-flop synchronizer fails, as it must"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -105,6 +135,7 @@ early: $(BUILD_DIR)/3_place.odb
 SIGNOFF_FLAGS ?=
 signoff:
 	status=0; \
+	$(MAKE) formal || status=1; \
 	$(MAKE) signoff-mhc || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	exit $$status

@@ -737,6 +737,12 @@ traffic, rays and counters are not disturbed. After edge r the APB side sends
 the reset values, the enables apply when the core loads them, and N follows the
 pending rule of section 6.4.
 
+The handshake completes across an APB reset only while ``core_clk`` runs with at
+least one edge in every ``apb_pclk`` period, as it does at the frequencies of
+section 1.2. With a slower core clock the core can answer a request that the
+reset abandoned after the APB side has left reset, and that acknowledge can end
+a later transfer in place of its own.
+
 9. Figures
 ==========
 
