@@ -44,13 +44,17 @@ eval [string range $post_route_text 0 $rounds_section]
 # ----------------------------------------------------------------------------
 
 # The router runs with the clock nets' non-default spacing taken off
-# (reroute.tcl), so the ECO's new wires may take the track beside a clock
-# wire that the base's router kept clear. On R4's ECO two such wires beside
-# one clock gate's 13 sinks raised its extracted wire load from 9.5 to 11.0
-# fF and its slew at SS from 57.5 to 62.4 ps, over the clock report's 60 ps.
-# A round therefore also judges every clock pin at SS, as the clock report
-# does, and routes again with a spacing rule of their own the ECO's nets
-# whose wires lie within the spacing rule of a clock net over the limit.
+# (reroute.tcl), so the ECO's new wires and the wires that the router moves
+# may take the track beside a clock wire that the base's router kept clear.
+# On R4's ECO that raised one clock gate's leaf net from 9.5 to 11.0 fF of
+# wire load and its 13 sinks from 57.5 to 62.4 ps at SS, over the clock
+# report's 60 ps, and routing the ECO nets beside it again with more spacing
+# let the router move base nets into the freed tracks (62.9 ps). A round
+# therefore also judges every clock pin at SS, as the clock report does, and
+# routes each clock net over the limit afresh under a rule of its own, with
+# double spacing above M1, which keeps the router's new wire away from its
+# neighbours. The net's tree rule is put back before the round's database
+# is written.
 set clock_slew_limit 60.0
 set clock_slew_scene slow
 set spacing_rule_name ECO_CLOCK_SPACING
@@ -86,99 +90,6 @@ proc clock_slew_nets {} {
   puts [format "Clock pins over %.1f ps at %s: %d on %d nets, worst %.1f ps" \
     $clock_slew_limit $clock_slew_scene $pins [dict size $nets] $worst]
   return [list [dict keys $nets] $pins $worst]
-}
-
-# The wire shapes of a net as {layer xmin ymin xmax ymax}, vias left out
-proc wire_shapes {net} {
-  set shapes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $shapes
-  }
-  set path_iterator [odb::dbWirePathItr]
-  $path_iterator begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        continue
-      }
-      lappend shapes [list [[$shape getTechLayer] getName] \
-        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return $shapes
-}
-
-# The clock net's own spacing on a layer, or twice the kit's without a rule
-proc clock_spacing {net layer_name} {
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule ne "NULL"} {
-      return [$layer_rule getSpacing]
-    }
-  }
-  return [expr {2 * [$layer getSpacing]}]
-}
-
-# The ECO's signal nets with a wire on the same layer as a wire of a clock
-# net named, running beside it closer than the clock net's spacing
-proc nets_within_clock_spacing {clock_nets scope_nets} {
-  global block
-  set victims {}
-  foreach name $clock_nets {
-    set net [$block findNet $name]
-    set box [$net getTermBBox]
-    lappend victims [list $net [wire_shapes $net] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set found {}
-  foreach name $scope_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set shapes [wire_shapes $net]
-    foreach victim $victims {
-      lassign $victim clock_net clock_shapes x0 y0 x1 y1
-      set box [$net getTermBBox]
-      if {[$box xMin] > $x1 + 20000 || [$box xMax] < $x0 - 20000 ||
-          [$box yMin] > $y1 + 20000 || [$box yMax] < $y0 - 20000} {
-        continue
-      }
-      foreach shape $shapes {
-        lassign $shape layer ax0 ay0 ax1 ay1
-        foreach clock_shape $clock_shapes {
-          lassign $clock_shape clock_layer bx0 by0 bx1 by1
-          if {$layer ne $clock_layer} {
-            continue
-          }
-          set gap_x [expr {max($ax0 - $bx1, $bx0 - $ax1)}]
-          set gap_y [expr {max($ay0 - $by1, $by0 - $ay1)}]
-          # Side by side: overlapping in one direction, apart in the other
-          if {$gap_x < 0 && $gap_y > 0} {
-            set gap $gap_y
-          } elseif {$gap_y < 0 && $gap_x > 0} {
-            set gap $gap_x
-          } else {
-            continue
-          }
-          if {$gap < [clock_spacing $clock_net $layer]} {
-            dict set found $name 1
-            break
-          }
-        }
-        if {[dict exists $found $name]} {
-          break
-        }
-      }
-    }
-  }
-  return [dict keys $found]
 }
 
 # Kit widths and twice the kit's spacing above M1, as the tree builder's
@@ -383,22 +294,17 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
+# Each clock net over the limit keeps its tree rule here, to be put back
+set tree_rules {}
 if {[llength $clock_nets]} {
-  set spaced [nets_within_clock_spacing $clock_nets [concat $eco_scope_nets $changed_nets]]
   set rule [clock_spacing_rule]
-  foreach name $spaced {
-    [$block findNet $name] setNonDefaultRule $rule
+  foreach name $clock_nets {
+    set net [$block findNet $name]
+    lappend tree_rules [list $net [$net getNonDefaultRule]]
+    $net setNonDefaultRule $rule
   }
-  lappend lines "clock nets over the slew limit [llength $clock_nets]: [lrange $clock_nets 0 9]"
-  lappend lines "ECO nets within their spacing [llength $spaced], routed again with $spacing_rule_name: [lrange $spaced 0 19]"
-  set changed_nets [lsort -unique [concat $changed_nets $spaced]]
-  if {![llength $changed_nets] && $timing_met} {
-    # No ECO wire to move: the miss stands for the clock report
-    write_db $round_db
-    append_report $changes_report [concat $lines [list "no ECO net beside those clock nets, nothing rerouted"]]
-    write_status kept
-    exit
-  }
+  lappend lines "clock nets over the slew limit, routed again with $spacing_rule_name: [llength $clock_nets]: [lrange $clock_nets 0 9]"
+  set changed_nets [lsort -unique [concat $changed_nets $clock_nets]]
 }
 
 # What this round added or changed joins the scope of the next
@@ -426,6 +332,10 @@ lappend lines "scan enable nets rerouted $scan_enable_nets"
 append_report $changes_report $lines
 
 set violations [detailed_route_changes $round]
+foreach pair $tree_rules {
+  lassign $pair net tree_rule
+  $net setNonDefaultRule $tree_rule
+}
 global_connect
 write_db $round_db
 append_report $changes_report [list "router violations     $violations"]
