@@ -39,84 +39,6 @@ eval [string range $post_route_text 0 $rounds_section]
 # cells inside the scope (a swap outside stopped with ODB-0368 in the
 # second round of the first full try of this stage).
 
-# ----------------------------------------------------------------------------
-# Clock pin slew
-# ----------------------------------------------------------------------------
-
-# The router runs with the clock nets' non-default spacing taken off
-# (reroute.tcl), so the ECO's new wires and the wires that the router moves
-# may take the track beside a clock wire that the base's router kept clear.
-# On R4's ECO that raised one clock gate's leaf net from 9.5 to 11.0 fF of
-# wire load and its 13 sinks from 57.5 to 62.4 ps at SS, over the clock
-# report's 60 ps, and routing the ECO nets beside it again with more spacing
-# let the router move base nets into the freed tracks (62.9 ps). A round
-# therefore also judges every clock pin at SS, as the clock report does, and
-# routes each clock net over the limit afresh under a rule of its own, with
-# double spacing above M1, which keeps the router's new wire away from its
-# neighbours. The net's tree rule is put back before the round's database
-# is written.
-set clock_slew_limit 60.0
-set clock_slew_scene slow
-set spacing_rule_name ECO_CLOCK_SPACING
-
-proc clock_pin_slew {pin scene} {
-  set vertex [lindex [$pin vertices] 0]
-  set worst 0.0
-  foreach edge {rise fall} {
-    set slew [$vertex slew_scenes_string $edge [get_scenes $scene] max 0 2]
-    set worst [expr {max($worst, $slew)}]
-  }
-  return $worst
-}
-
-# The clock nets that drive a register or macro clock pin over the limit
-proc clock_slew_nets {} {
-  global block clock_slew_limit clock_slew_scene
-  set nets {}
-  set pins 0
-  set worst 0.0
-  foreach clock [all_clocks] {
-    foreach pin [concat [all_registers -clock $clock -clock_pins] [macro_clock_pins $clock]] {
-      set slew [clock_pin_slew $pin $clock_slew_scene]
-      set worst [expr {max($worst, $slew)}]
-      if {$slew <= $clock_slew_limit} {
-        continue
-      }
-      incr pins
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      dict set nets [$net getName] 1
-    }
-  }
-  puts [format "Clock pins over %.1f ps at %s: %d on %d nets, worst %.1f ps" \
-    $clock_slew_limit $clock_slew_scene $pins [dict size $nets] $worst]
-  return [list [dict keys $nets] $pins $worst]
-}
-
-# Kit widths and twice the kit's spacing above M1, as the tree builder's
-# clock rules; M1 keeps the kit's spacing, since the doubled M1 spacing
-# reads the access shapes of neighbouring pins as violations (reroute.tcl)
-proc clock_spacing_rule {} {
-  global block spacing_rule_name
-  set rule [$block findNonDefaultRule $spacing_rule_name]
-  if {$rule ne "NULL"} {
-    return $rule
-  }
-  set rule [odb::dbTechNonDefaultRule_create $block $spacing_rule_name]
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getRoutingLevel] == 0} {
-      continue
-    }
-    set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-    $layer_rule setWidth [$layer getWidth]
-    set spacing [$layer getSpacing]
-    if {[$layer getRoutingLevel] > 1} {
-      set spacing [expr {2 * $spacing}]
-    }
-    $layer_rule setSpacing $spacing
-  }
-  return $rule
-}
-
 set max_rounds     3
 set input_db       $build_dir/5_3_eco_route.odb
 set round_db       $build_dir/5_3_eco_repair.odb
@@ -215,9 +137,7 @@ if {$round eq "final"} {
   set title "Routed ECO after the last round"
 }
 lassign [judge_routed $input $title [expr {$round eq "1" ? "eco_before" : "eco_after"}]] setup hold slew_pins
-lassign [clock_slew_nets] clock_nets clock_pins clock_worst
 set judged "routed ECO            setup [format %.2f $setup] ps, hold [format %.2f $hold] ps, [llength $slew_pins] slew pins"
-append judged ", [format "%d clock pins over %.0f ps at SS (worst %.1f ps)" $clock_pins $clock_slew_limit $clock_worst]"
 
 if {$round eq "final"} {
   # Fill of a prefix of its own, so that no name of the base's fill is
@@ -234,8 +154,7 @@ if {$round eq "final"} {
   write_status final
   exit
 }
-set timing_met [expr {$setup >= 0 && $hold >= 0 && ![llength $slew_pins]}]
-if {$timing_met && ![llength $clock_nets]} {
+if {$setup >= 0 && $hold >= 0 && ![llength $slew_pins]} {
   if {$round eq "1"} {
     write_db $round_db
   }
@@ -282,29 +201,12 @@ foreach net [$block getNets] {
 puts "Outside the ECO's scope: $kept_cells cells and $kept_nets nets kept"
 
 set instances_before [instance_state]
-set changed_nets {}
-set lines {}
-if {!$timing_met} {
-  lassign [repair_round $round $slew_pins $setup $hold] changed_nets lines
-}
+lassign [repair_round $round $slew_pins $setup $hold] changed_nets lines
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
-}
-
-# Each clock net over the limit keeps its tree rule here, to be put back
-set tree_rules {}
-if {[llength $clock_nets]} {
-  set rule [clock_spacing_rule]
-  foreach name $clock_nets {
-    set net [$block findNet $name]
-    lappend tree_rules [list $net [$net getNonDefaultRule]]
-    $net setNonDefaultRule $rule
-  }
-  lappend lines "clock nets over the slew limit, routed again with $spacing_rule_name: [llength $clock_nets]: [lrange $clock_nets 0 9]"
-  set changed_nets [lsort -unique [concat $changed_nets $clock_nets]]
 }
 
 # What this round added or changed joins the scope of the next
@@ -332,10 +234,6 @@ lappend lines "scan enable nets rerouted $scan_enable_nets"
 append_report $changes_report $lines
 
 set violations [detailed_route_changes $round]
-foreach pair $tree_rules {
-  lassign $pair net tree_rule
-  $net setNonDefaultRule $tree_rule
-}
 global_connect
 write_db $round_db
 append_report $changes_report [list "router violations     $violations"]
