@@ -46,7 +46,7 @@ bound, which sign-off's goals check judges.
        FF, and 87 hold buffers at the SRAM inputs, one a pin at most
        (``runs/rebuild.rst``). The offset is judged by the slack and the
        hold cells at the macro pins (Specification, section 9.3): the
-       closing run R3 signed off with the SRAM clock pins 18.3 to 57.6 ps
+       run R3 signed off with the SRAM clock pins 18.3 to 57.6 ps
        early at SS and 15.0 to 31.7 ps at FF, hold +8.5 ps at the worst
        macro input at FF, setup +57.8 ps into the macros and +38.3 ps
        from them at SS, and 56 of 1,840 SRAM inputs with a hold cell

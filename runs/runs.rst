@@ -116,6 +116,12 @@ R4     clock tree, repaired          8062adc     -126.86    -31,581.4   -4.06   
 R4     global route, repaired        8062adc     -2.36      -2.39       +7.30       0         n/r    26,532
 R4     detailed route, extracted     8062adc     +7.93      0.0         +0.55       n/a       0      n/m
 R4     sign-off of mhc               8062adc     +21.21     0.0         +8.28       n/a       0      n/m
+R4E    ECO placed, before repair     8062adc+p   -144.38    n/r         n/m         not run   n/r    n/m
+R4E    ECO placed, repaired          8062adc+p   +50.37     n/r         +8.28       n/r       n/r    n/m
+R4E    ECO routed, extracted         8062adc+p   +9.75      0.0         +8.30       n/a       0      n/m
+R4E    sign-off of mhc_eco           8062adc+p   +9.75      0.0         +8.30       n/a       0      n/m
+R4Eb   ECO repair round 1, routed    8062adc+p   +23.00     n/m         +8.31       n/a       0      n/m
+R4Ec   ECO repair round 1, routed    8062adc+p   +12.93     n/m         +8.31       n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and
@@ -157,9 +163,13 @@ flow was fixed after each (``1fa5281``, ``6618dd4``, ``c270dbb``,
 the clamp ECO that the same ``make signoff`` ran on R3's final database,
 which reached SIGNOFF PASS on ``mhc_eco``.
 R4 (section 21) is ``make signoff SIGNOFF_FLAGS=--record`` of
-``8062adc``, the mended RTL with R3's flow, from an empty build folder;
-its rows give the stages that it had finished when this table was
-written.
+``8062adc``, the mended RTL with R3's flow, from an empty build folder,
+and reached SIGNOFF PASS on ``mhc``; its rows R4E are the clamp ECO on R4's
+final database, run again by ``make signoff-eco`` at ``310d168`` after a
+session's end had stopped it, which reached SIGNOFF PASS on ``mhc_eco``.
+R4Eb and R4Ec are two tries at the clock pin slew of R4E's database in the
+routed ECO's repair, stopped in their second round, with the figures that
+round read.
 
 The correlation studies of ``correlation.rst`` time one routed database
 under each estimate and under extraction at SS. Their rows give the paths

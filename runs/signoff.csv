@@ -19,16 +19,16 @@ mhc_eco,bench_clamp_cull_latency_cycles,7
 mhc_eco,bench_cull_latency_cycles,7
 mhc_eco,bench_hit_rate,0.5
 mhc_eco,bench_stack_rate,1
-mhc_eco,cell_area_um2,9186.61
+mhc_eco,cell_area_um2,9195.15
 mhc_eco,core_area_um2,47701.1
 mhc_eco,die_area_um2,48675.3
-mhc_eco,excepted_endpoints,340
+mhc_eco,excepted_endpoints,352
 mhc_eco,exceptions,10
-mhc_eco,hold_slack_ns,0.008139
+mhc_eco,hold_slack_ns,0.0083
 mhc_eco,max_delays_ns,1.0667
 mhc_eco,period_ns,1.0667
-mhc_eco,power_mw,114.614
-mhc_eco,setup_slack_ns,0.013858
-mhc_eco,synth_cells,53303
-mhc_eco,timed_endpoints,41618
-mhc_eco,wire_length_um,847598
+mhc_eco,power_mw,114.798
+mhc_eco,setup_slack_ns,0.009748
+mhc_eco,synth_cells,53898
+mhc_eco,timed_endpoints,41664
+mhc_eco,wire_length_um,838021

@@ -15,6 +15,8 @@ The picture is the final database of run R4 (`runs/closure.rst`, section
 `scripts/layout_picture.py`: hit banks above, stack banks below, the
 culling store at the east end of the stack row, the northeast keep-out in
 dark green, and the clock tree's buffers in white.
+`runs/mhc_eco_route_r4.png` shows R4's clamp ECO against that base, its
+new and changed cells in magenta.
 `runs/mhc_route_r3.png` is the final database of run R3 (section 20), on
 the RTL before `8062adc`, and
 `runs/mhc_eco_route_r3.png` shows R3's clamp ECO against that base, its
@@ -205,51 +207,63 @@ content stamps in the same clone at `08b30e9` (the commits after
 `8062adc` change no layout input), and it ended with 0 violations in 3 h 51. The extracted
 block met setup (+7.93 ps) before one post-route round (+21.21 ps), and
 R4's sign-off on `mhc` reads SIGNOFF PASS (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record), with every project check in `make signoff-mhc` passing, and `--record` wrote its figures to the `mhc` rows of `runs/signoff.csv`. The clamp ECO on R4's
-final database and the sign-off on `mhc_eco` were started by the same
-`make signoff` and had not ended at this commit, so the mended RTL is not
-yet signed off on the ECO revision, whose figures in the table below are
-R3's, on the RTL before `8062adc`. No earlier ECO script or patch is left
-unused by the new layout: the clamp ECO (`eco/`, `flow/eco*.tcl`) runs on
-R4's base as on R3's, with `eco/tb.patch` made again for the new bench.
+final database was started by the same `make signoff`, stopped by the end
+of a session in its ECO stage, and run again by `make signoff-eco
+SIGNOFF_FLAGS=--record` in a clean clone of `310d168` with R4's build
+folder, so that the base's stages stood by their content stamps and every
+ECO stage ran afresh. The routed ECO met setup before any repair
+(+9.75 ps), and sign-off read SIGNOFF PASS on `mhc_eco` (29 passed; not
+applicable: antenna, rebuilt, levels, faults, record), with every project
+check in `make signoff-eco` passing (309 of the 400 cells allowed, 41
+changed endpoints proved equal), and `--record` wrote its figures to the
+`mhc_eco` rows of `runs/signoff.csv`. The mended RTL is therefore signed
+off on both revisions. The project's clock report reads 13 clock pins of
+R4's ECO over 60 ps at SS (worst 62.4 ps, listed under Open); sign-off's
+clock pin slew at TT passes (42.3 ps). No earlier ECO script or patch is
+left unused by the new layout: the clamp ECO (`eco/`, `flow/eco*.tcl`)
+runs on R4's base as on R3's, with `eco/tb.patch` made again for the new
+bench.
 
 ## Targets and results
 
 The `mhc` figures are run R4's, the flow at the head on the RTL of
 `8062adc` (`runs/closure.rst`, section 21), from its sign-off unless the
 row says otherwise, and equal the `mhc` rows of `runs/signoff.csv`; the
-`mhc_eco` figures are still R3's clamp ECO, on the RTL before `8062adc`
-(section 20), since R4's ECO had not ended at this commit. Run
+`mhc_eco` figures are R4's clamp ECO on that base (section 21), made by
+the flow of `310d168`, whose ECO scripts are those of the head, and equal
+the `mhc_eco` rows. R3's figures, on the RTL before `8062adc`, are in
+section 20. Run
 F9's figures (flow of `37384bd`) are in section 19 and release 1.0's
 (run F7 at `23153ed`) in section 15.
 
-| target | specification | `mhc` (R4) | `mhc_eco` (R3, RTL before `8062adc`) |
+| target | specification | `mhc` (R4) | `mhc_eco` (R4) |
 |---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +21.21 ps at SS, +150.07 ps at TT, +206.57 ps at FF; shift mode +372.1 ps at SS | setup +13.86 ps at SS, +158.7 ps at TT, +233.9 ps at FF; shift mode +413.7 ps at SS |
-| hold, 8 ps uncertainty | no violation at any corner | +8.28 ps at FF, +18.45 ps at TT, +26.19 ps at SS | +8.14 ps at FF, +14.25 ps at TT, +11.61 ps at SS |
+| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +21.21 ps at SS, +150.07 ps at TT, +206.57 ps at FF; shift mode +372.1 ps at SS | setup +9.75 ps at SS, +149.72 ps at TT, +206.32 ps at FF; shift mode +373.0 ps at SS |
+| hold, 8 ps uncertainty | no violation at any corner | +8.28 ps at FF, +18.45 ps at TT, +26.19 ps at SS | +8.30 ps at FF, +18.47 ps at TT, +26.19 ps at SS |
 | placed timing bound before the clock tree | WNS no worse than -53 ps | -50.2 ps on the placement stage's trial global route (the single signal figure reads the same netlist -49.3 ps) | base's |
-| slew and capacitance | 320 ps, 23.04 fF | no pin over (sign-off's electrical check, 13 of 13 items) | no pin over; worst 294.4 ps and 16.9 fF |
-| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | sign-off's clock checks passed (16 of 16 items; register clock pins 39.0 ps at TT). The project's clock report: no clock pin over 60 ps at any corner (worst 57.5 ps at SS, 39.0 ps at TT, 31.8 ps at FF); registers spread by 44.3 ps at SS; SRAM clock pins 22.7 to 52.6 ps before the register mean at SS, 11.1 to 31.7 ps at FF | tree unchanged (frozen); port skew 43.9 ps at SS, 32.6 ps at FF; register clock pins 40.2 ps at TT; the project's clock report: no clock pin over 60 ps at any corner (57.3 ps at SS, 40.2 ps at TT, 35.9 ps at FF) |
-| instances | about 48,000 placed, within a factor of two | 67,735 placed, of which 48,863 logic cells; 53,996 from synthesis | 67,469 placed, 48,402 logic cells |
-| ECO size | at most 400 cells added plus moved, at most 4 new flops | - | 345 added, 8 moved, 33 resized (386 by `scripts/eco_count.py`); 301 removed; no new flop |
+| slew and capacitance | 320 ps, 23.04 fF | no pin over (sign-off's electrical check, 13 of 13 items) | no pin over; worst 287.7 ps and 20.05 fF (electrical check, 13 of 13 items) |
+| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | sign-off's clock checks passed (16 of 16 items; register clock pins 39.0 ps at TT). The project's clock report: no clock pin over 60 ps at any corner (worst 57.5 ps at SS, 39.0 ps at TT, 31.8 ps at FF); registers spread by 44.3 ps at SS; SRAM clock pins 22.7 to 52.6 ps before the register mean at SS, 11.1 to 31.7 ps at FF | tree unchanged (frozen); port skew 19.3 ps at SS, 12.9 ps at FF; register clock pins 42.3 ps at TT (clock checks, 16 of 16 items). The project's clock report: 13 clock pins over 60 ps at SS, the sinks of one clock gate (worst 62.4 ps, listed under Open), none at TT (42.3 ps) or FF (32.5 ps) |
+| instances | about 48,000 placed, within a factor of two | 67,735 placed, of which 48,863 logic cells; 53,996 from synthesis | 67,775 placed, 48,802 logic cells; 53,898 from synthesis |
+| ECO size | at most 400 cells added plus moved, at most 4 new flops | - | 293 added, 5 moved, 11 resized (309 by `scripts/eco_count.py`); 253 removed; no new flop |
 | SRAM macros | 17 | 17 | 17 |
-| SLVT share | at most 28% of instances | 1.6% | 1.5% |
+| SLVT share | at most 28% of instances | 1.6% | 1.7% |
 | outline | about 1.6:1 at 52% starting utilization, die at most 48,700 um2 | same outline (frozen), 55.6% utilization at the end | same outline (frozen) |
 | keep-out | northeast, 1/4 of north by 1/5 of east, no cells, no M1 to M3 | unchanged, empty (floorplan check) | unchanged |
-| scan | full scan, 8 core chains and 1 APB chain | 9,059 scan flops in 9 chains, all traced by the shift simulation on the final netlist | 9,053 scan flops in 9 chains, traced on R3's ECO netlist |
-| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 829,673 um of wire; routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins | 0 router violations, 847,598 um; routing, DRC and LVS pass |
-| static IR drop | 2.5% per rail | 0.82% at 114.66 mW | 0.83% at 114.61 mW |
+| scan | full scan, 8 core chains and 1 APB chain | 9,059 scan flops in 9 chains, all traced by the shift simulation on the final netlist | 9,059 scan flops in 9 chains, traced on R4's ECO netlist |
+| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 829,673 um of wire; routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins | 0 router violations, 838,021 um; routing, DRC and LVS pass |
+| static IR drop | 2.5% per rail | 0.82% at 114.66 mW | 0.82% at 114.80 mW |
 | hit rate | at least 0.5 insertions per cycle | 0.5 in the workload run; 0.492 on traffic that lends no read (D1-1, open) | 0.5 |
 | stack rate | at least 1.0 operations per cycle | 1.0 | 1.0 |
 | culling latency | at most 8 cycles | 7 | 7, and 7 from an opaque hit |
 | synthesis repeats | one netlist for one commit | R4's detailed routing, stopped and started again from the same database, read the same violation counts at the three passes that both starts ran; R3's synthesis netlist and floorplan, from an empty folder, are byte-identical to F8's, F9's and R2's; R1 and R2, from empty folders, repeated earlier runs to sign-off | - |
-| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | SIGNOFF PASS on `mhc` (R4, 28 passed) | SIGNOFF PASS on `mhc_eco` (R3) |
+| sign-off | SIGNOFF PASS on `mhc` and `mhc_eco` | SIGNOFF PASS on `mhc` (R4, 28 passed) | SIGNOFF PASS on `mhc_eco` (R4, 29 passed) |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the reference model with its directed
 cases (base and clamp stepping), the full RTL at `RANKS` = 8 with the changes
 after the freeze listed in the Specification, section 18, the self-checking
-testbench (eleven runs, all passing, with the drain change's cases and the three cases of the RTL mend), line coverage of 100% and branch coverage of 299 of 300 branches (R4's sign-off; the miss is listed under Open),
+testbench (eleven runs, all passing, with the drain change's cases and the three cases of the RTL mend), line coverage of 100% and branch coverage of 299 of 300 branches (R4's sign-off; the one branch missed is unreachable at the specified clocks, which `make formal` proves, listed under Open),
 mutant analysis within its bars (29 of 30 and 19 of 20 caught), the
 constraints for both modes with every clock-domain crossing listed, and the
 flow from synthesis to GDS and hand-off views (GDS, LEF with the keep-out,
@@ -269,8 +283,9 @@ trial global routes) from an empty build folder, reached SIGNOFF PASS on
 `mhc` and on its clamp ECO, `mhc_eco`, with every project check passing
 (`runs/closure.rst`, section 20). Run R4, `make signoff` of the mended
 RTL of `8062adc` with the same flow from an empty build folder, reached
-SIGNOFF PASS on `mhc` with every project check passing (section 21), and
-`runs/signoff.csv` holds R4's figures for `mhc` and R3's for `mhc_eco`.
+SIGNOFF PASS on `mhc` and on its clamp ECO, `mhc_eco`, with every project
+check passing (section 21), and `runs/signoff.csv` holds R4's figures for
+both.
 The clamp stepping
 is specified (Interface Specification, section 10), modelled, and
 delivered as `eco/rtl.patch` and `eco/tb.patch`, whose functional sign-off
@@ -281,30 +296,41 @@ port buffers, and the routed ECO is repaired in rounds inside the ECO's
 scope (`flow/eco_repair.tcl`, `runs/closure.rst`, section 15), from
 -85.19 ps routed to +6.85 ps; in run F9 the routed ECO met setup before
 repair (+1.69 ps) and signed off at +19.12 ps. The clock tree target of
-no clock pin over 60 ps at any corner is met on F9's and R3's bases and ECOs. The
+no clock pin over 60 ps at any corner is met on F9's and R3's bases and ECOs
+and on R4's base; R4's ECO misses it at SS (listed under Open). The
 hand-off views of both revisions are
 built by `make signoff` and checked by `scripts/check_views.py`.
 
 Open:
 
-- The RTL of `8062adc` (the three mended faults above) is not signed off
-  on the ECO revision. Its layout run R4 (`runs/closure.rst`, section 21)
-  has routed, repaired and finished the base, whose sign-off on `mhc` reads
-  SIGNOFF PASS (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record), with every project check in `make signoff-mhc` passing, and `--record` wrote its figures to the `mhc` rows of `runs/signoff.csv`; the clamp ECO on R4's final database and the sign-off on
-  `mhc_eco` had not ended at this commit. The `mhc_eco` figures below and
-  the `mhc_eco` rows of `runs/signoff.csv` are therefore still R3's, on
-  the RTL before `8062adc`.
-
 - Branch coverage misses one branch since `8062adc`: in `mhc_apb`, a
-  counter read answered with the core's error flag set (`read_error_q`
-  high when `read_answered`) is never reached by the bench (R4's sign-off
-  coverage check, 299 of 300, above its bar of 90%). By the RTL, the core
-  sets that flag on the first counter read that it answers after a core
-  reset when no configuration transfer was answered before it, so the
-  branch is reachable and the miss is a bench gap: a case that reads a
-  counter right after a core reset, with no configuration write between,
-  is still to be written (this reading of the RTL was not yet checked by a
-  run).
+  counter read ended by the core's answer with its error flag set
+  (`read_error_q` high when `read_answered`, R4's sign-off coverage
+  check, 299 of 300 on `mhc` and 303 of 304 on `mhc_eco`, above its bar
+  of 90%). `make formal` (run FM1, `formal/README.rst`; part of `make
+  signoff` from `2fe8ab1` on, after R4, so FM1 ran it alone on R4's RTL)
+  proves that state unreachable at the specified clocks, with resets of
+  any length: the
+  core's reset flag reaches the APB side at least one APB edge before any
+  acknowledge after the reset, and the channel drops the read request
+  when it sees the flag. No bench case can therefore cover it, and the
+  earlier reading that a counter read right after a core reset reaches it
+  was wrong. The flag and its branch stay in the RTL of the signed-off
+  layout. With a core clock slower than `apb_pclk` the branch is reached,
+  and a counter read can end on the acknowledge of an earlier request
+  that an APB reset abandoned; the handshake relies on `core_clk` running
+  at least as fast as `apb_pclk`, also during an APB reset, which the
+  Interface Specification, section 8.3, now states.
+- Comments of `rtl/mhc_apb.sv` that are not true as written, left as they
+  are since the RTL is an input of the signed-off layout: the comment on
+  an access being taken reads "taken on its take_access edge ... when its
+  take_access fell", where the setup edge is meant; the channel comment's
+  claim that an APB reset of four cycles lets the core see the request
+  drop holds only with the clock relation above; and by reading alone,
+  not checked by a run, the reset flag's last-turn register follows the
+  synchronizer's output, so a turn still inside that synchronizer when
+  the core reset ends is counted, against the comment (the proofs above
+  hold with it).
 - Release 1.0's ECO revision has not been rebuilt from an empty build
   folder. F7 kept, by content stamps, every stage whose inputs had not
   changed, and run R1 has rebuilt the base from an empty folder with F7's
@@ -314,12 +340,12 @@ Open:
   as dont-use before its session reads the libraries, so that line has no
   effect (STA-0353) and the base's post-route repair could resize
   registers. Fixed at `4047b59`, which run F8 used.
-- The ECO adds 345 cells for a change of about 41 endpoints (R3; 339 in
-  F9, 315 in release 1.0), since `scripts/eco_diff.py` takes the
-  resynthesized cones (386 of the 400 allowed are used in R3, 382 in F9,
-  355 in release 1.0), and it removes and places again the fill of the
-  whole die, so fill names differ from the base's. The margin to the
-  limit is 14 cells.
+- The ECO adds 293 cells for a change of about 41 endpoints (R4; 345 in
+  R3, 339 in F9, 315 in release 1.0), since `scripts/eco_diff.py` takes
+  the resynthesized cones (309 of the 400 allowed are used in R4, 386 in
+  R3, 382 in F9, 355 in release 1.0), and it removes and places again the
+  fill of the whole die, so fill names differ from the base's. The margin
+  to the limit is 91 cells in R4.
 - Clock pin slew at every corner. Sign-off judges the register clock
   pins at TT (52.3 ps in release 1.0, 37.7 ps in F9). The project's clock
   report also reads the SRAM clock pins and the other corners: in
@@ -330,7 +356,24 @@ Open:
   one leaf buffer across 89 um; F9, with `37384bd`, has no clock pin over
   60 ps at any corner (51.8 ps at SS), nor does its ECO revision, nor
   does R3 (52.4 ps at SS; its ECO revision 57.3 ps, 2.7 ps inside the
-  limit). Met in F9 and R3; release 1.0 keeps its figures.
+  limit), nor R4's base (57.5 ps at SS). R4's ECO revision has 13 pins
+  over 60 ps at SS (62.4 ps), none at TT or FF: the 13 sinks of one copy
+  of the stack's push-stage clock gate
+  (`clone_247_u_stack.u_push_stage_gate.u_icg`, ICGx5), which read 57.5 ps
+  on the base. Its leaf net kept its 68 um of wire, but two ECO nets took
+  tracks beside it (its extracted coupling 3.9 to 5.4 fF, wire load 9.5 to
+  11.0 fF), because the ECO's router runs with the tree's spacing rules
+  lifted (below). Two scripted tries in the routed ECO's repair did not
+  bring it under the limit, so the first pass stands: routing the eight
+  ECO nets beside it again with doubled spacing let the router move base
+  nets into the freed tracks (62.9 ps, `0b1405d`), and routing the leaf net
+  itself afresh under doubled spacing lengthened it to 81 um (64.2 ps,
+  `24cd534`); both were stopped in their second round and the repair
+  script is back at its content of `310d168` (`runs/closure.rst`, section
+  21). The clock tree is frozen for the ECO, so its gate cannot be sized
+  up. Sign-off judges clock pin slew at TT, where R4's ECO reads 42.3 ps.
+  Met in F9, R3 and R4's base; open on R4's ECO at SS; release 1.0 keeps
+  its figures.
 - Estimates against extraction (the correlation item). Open for the
   placement estimate. Global routes meet the bar: on F8 124 of 125 paths
   lie within 30 ps of extraction (K5), on F9 the global-route WNS lies
@@ -431,13 +474,16 @@ the flow through placement (synthesis, floorplan, placement at 8 threads),
 `signoff run --early` on the placed database, the floorplan and scan target
 check, the SLVT share check, the four-state simulation and `make probe`
 (the bench with its white-box checks, about two minutes). It takes
-about 40 minutes, above the 20 that CI aims at: the placement stage
-repairs timing on a trial global route, which adds some 20 minutes to
-it (CI of `19e3f1b` passed in 2,363 s; a clean-clone run of `.ci/run`
+about an hour on the CI machine, above the 20 minutes that CI aims at:
+the placement stage repairs timing on a trial global route, which adds
+some 20 minutes to it (CI of `310d168` passed in 4,030 s and the landing
+before it in 3,642 s, against 2,363 s for `19e3f1b`, a rise whose cause
+was not looked into; a clean-clone run of `.ci/run`
 at `608fa0e` with an empty home took 2,514 s and made R3's placement
 database byte for byte; at `9137690`, before the trial routes, 1,619 s). `make signoff`
 rebuilds everything to GDS and the hand-off views, runs the project's checks
-(scan shift on the final netlist, four-state, SLVT share, floorplan and scan
+(the formal checks of the counter read crossing, `make formal`, about 7
+minutes; scan shift on the final netlist, four-state, SLVT share, floorplan and scan
 targets, and the clock tree report of insertion delay, skew and SRAM offsets
 at each corner) and then the full sign-off, for the base and then for the
 clamp ECO, whose layout stages are `make eco-apply` (patch, repair on
@@ -447,8 +493,8 @@ placement estimates, global routes), `eco-route` (detailed routing),
 renews `runs/signoff.csv` from that run's figures.
 
 The project needs these tools on the PATH: `signoff` (the sign-off command,
-which judges every check), OpenROAD, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout and Python 3, with the ASAP7 platform of
+which judges every check), OpenROAD, Yosys with `read_slang`, SymbiYosys
+with ABC (`make formal`), Verilator, Icarus Verilog, KLayout and Python 3, with the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Repository
@@ -462,6 +508,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | the project's own checks and the layout picture |
+| `formal/` | formal checks of the counter read crossing |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records and the layout picture |
