@@ -66,6 +66,9 @@ check                      bad input                                   output
                            of four flops instead of two                assertion fails at step 517 and the task
                                                                        ends ``DONE (FAIL, rc=2)``, as the make
                                                                        target requires
+``eco_repair.tcl``         clock pin slew of R4's routed ECO before    ``Clock pins over 60.0 ps at slow: 13 on 1
+                           its first round, with two ECO wires beside  nets, worst 62.4 ps``, and the round routed
+                           one clock gate's leaf net                   8 ECO nets again
 =========================  ==========================================  ===============================================
 
 3. A real fault

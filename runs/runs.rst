@@ -119,9 +119,11 @@ R4     sign-off of mhc               8062adc     +21.21     0.0         +8.28   
 R4E    ECO placed, before repair     8062adc+p   -144.38    n/r         n/m         not run   n/r    n/m
 R4E    ECO placed, repaired          8062adc+p   +50.37     n/r         +8.28       n/r       n/r    n/m
 R4E    ECO routed, extracted         8062adc+p   +9.75      0.0         +8.30       n/a       0      n/m
-R4E    sign-off of mhc_eco           8062adc+p   +9.75      0.0         +8.30       n/a       0      n/m
+R4Ea   sign-off of mhc_eco           8062adc+p   +9.75      0.0         +8.30       n/a       0      n/m
 R4Eb   ECO repair round 1, routed    8062adc+p   +23.00     n/m         +8.31       n/a       0      n/m
 R4Ec   ECO repair round 1, routed    8062adc+p   +12.93     n/m         +8.31       n/a       0      n/m
+R4E    ECO repair round 1, routed    8062adc+p   +23.37     n/m         +8.31       n/a       0      n/m
+R4E    sign-off of mhc_eco           8062adc+p   +23.37     0.0         +8.31       n/a       0      n/m
 =====  ============================  ==========  =========  ==========  ==========  ========  =====  ============
 
 Area is the design area reported by the stage (standard cells, taps and
@@ -166,10 +168,12 @@ R4 (section 21) is ``make signoff SIGNOFF_FLAGS=--record`` of
 ``8062adc``, the mended RTL with R3's flow, from an empty build folder,
 and reached SIGNOFF PASS on ``mhc``; its rows R4E are the clamp ECO on R4's
 final database, run again by ``make signoff-eco`` at ``310d168`` after a
-session's end had stopped it, which reached SIGNOFF PASS on ``mhc_eco``.
-R4Eb and R4Ec are two tries at the clock pin slew of R4E's database in the
-routed ECO's repair, stopped in their second round, with the figures that
-round read.
+session's end had stopped it; R4Ea is its first pass, which reached
+SIGNOFF PASS on ``mhc_eco`` with 13 clock pins over 60 ps at SS, and R4Eb,
+R4Ec and R4E are three rounds at that clock pin slew in the routed ECO's
+repair on the same routed database, R4Eb and R4Ec stopped in their second
+round, with the figures that round read. R4E (``8b40950``) reached SIGNOFF
+PASS on ``mhc_eco`` with no clock pin over 60 ps.
 
 The correlation studies of ``correlation.rst`` time one routed database
 under each estimate and under extraction at SS. Their rows give the paths

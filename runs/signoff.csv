@@ -24,11 +24,11 @@ mhc_eco,core_area_um2,47701.1
 mhc_eco,die_area_um2,48675.3
 mhc_eco,excepted_endpoints,352
 mhc_eco,exceptions,10
-mhc_eco,hold_slack_ns,0.0083
+mhc_eco,hold_slack_ns,0.008315
 mhc_eco,max_delays_ns,1.0667
 mhc_eco,period_ns,1.0667
-mhc_eco,power_mw,114.798
-mhc_eco,setup_slack_ns,0.009748
+mhc_eco,power_mw,114.797
+mhc_eco,setup_slack_ns,0.023369
 mhc_eco,synth_cells,53898
 mhc_eco,timed_endpoints,41664
-mhc_eco,wire_length_um,838021
+mhc_eco,wire_length_um,838120

@@ -212,14 +212,19 @@ of a session in its ECO stage, and run again by `make signoff-eco
 SIGNOFF_FLAGS=--record` in a clean clone of `310d168` with R4's build
 folder, so that the base's stages stood by their content stamps and every
 ECO stage ran afresh. The routed ECO met setup before any repair
-(+9.75 ps), and sign-off read SIGNOFF PASS on `mhc_eco` (29 passed; not
-applicable: antenna, rebuilt, levels, faults, record), with every project
-check in `make signoff-eco` passing (309 of the 400 cells allowed, 41
-changed endpoints proved equal), and `--record` wrote its figures to the
-`mhc_eco` rows of `runs/signoff.csv`. The mended RTL is therefore signed
-off on both revisions. The project's clock report reads 13 clock pins of
-R4's ECO over 60 ps at SS (worst 62.4 ps, listed under Open); sign-off's
-clock pin slew at TT passes (42.3 ps). No earlier ECO script or patch is
+(+9.75 ps), and that first pass reached SIGNOFF PASS on `mhc_eco`, but the
+project's clock report read 13 clock pins over 60 ps at SS (62.4 ps), the
+sinks of one clock gate beside which the ECO's router had laid new wires.
+The routed ECO's repair now also judges clock pins at SS and routes again
+the ECO nets inside such a clock net's spacing while the clock net keeps
+its wires under doubled spacing (`8b40950`); on the same routed ECO it
+took them to 59.5 ps with setup at +23.37 ps, and sign-off read SIGNOFF
+PASS on `mhc_eco` (29 passed; not applicable: antenna, rebuilt,
+levels, faults, record), with every project check in `make signoff-eco`
+passing (309 of the 400 cells allowed, 41 changed endpoints proved equal,
+no clock pin over 60 ps at any corner), and `--record` wrote its figures
+to the `mhc_eco` rows of `runs/signoff.csv`. The mended RTL is therefore
+signed off on both revisions. No earlier ECO script or patch is
 left unused by the new layout: the clamp ECO (`eco/`, `flow/eco*.tcl`)
 runs on R4's base as on R3's, with `eco/tb.patch` made again for the new
 bench.
@@ -230,19 +235,19 @@ The `mhc` figures are run R4's, the flow at the head on the RTL of
 `8062adc` (`runs/closure.rst`, section 21), from its sign-off unless the
 row says otherwise, and equal the `mhc` rows of `runs/signoff.csv`; the
 `mhc_eco` figures are R4's clamp ECO on that base (section 21), made by
-the flow of `310d168`, whose ECO scripts are those of the head, and equal
-the `mhc_eco` rows. R3's figures, on the RTL before `8062adc`, are in
+the flow of `310d168` with the routed ECO's repair of `8b40950`, which
+is the head's flow, and equal the `mhc_eco` rows. R3's figures, on the RTL before `8062adc`, are in
 section 20. Run
 F9's figures (flow of `37384bd`) are in section 19 and release 1.0's
 (run F7 at `23153ed`) in section 15.
 
 | target | specification | `mhc` (R4) | `mhc_eco` (R4) |
 |---|---|---|---|
-| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +21.21 ps at SS, +150.07 ps at TT, +206.57 ps at FF; shift mode +372.1 ps at SS | setup +9.75 ps at SS, +149.72 ps at TT, +206.32 ps at FF; shift mode +373.0 ps at SS |
-| hold, 8 ps uncertainty | no violation at any corner | +8.28 ps at FF, +18.45 ps at TT, +26.19 ps at SS | +8.30 ps at FF, +18.47 ps at TT, +26.19 ps at SS |
+| core clock | 937.5 MHz (1.0667 ns), SS 0.63 V 100 C, 5% OCV, 32 ps setup uncertainty | setup +21.21 ps at SS, +150.07 ps at TT, +206.57 ps at FF; shift mode +372.1 ps at SS | setup +23.37 ps at SS, +151.06 ps at TT, +206.30 ps at FF; shift mode +373.1 ps at SS |
+| hold, 8 ps uncertainty | no violation at any corner | +8.28 ps at FF, +18.45 ps at TT, +26.19 ps at SS | +8.31 ps at FF, +18.47 ps at TT, +26.18 ps at SS |
 | placed timing bound before the clock tree | WNS no worse than -53 ps | -50.2 ps on the placement stage's trial global route (the single signal figure reads the same netlist -49.3 ps) | base's |
-| slew and capacitance | 320 ps, 23.04 fF | no pin over (sign-off's electrical check, 13 of 13 items) | no pin over; worst 287.7 ps and 20.05 fF (electrical check, 13 of 13 items) |
-| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | sign-off's clock checks passed (16 of 16 items; register clock pins 39.0 ps at TT). The project's clock report: no clock pin over 60 ps at any corner (worst 57.5 ps at SS, 39.0 ps at TT, 31.8 ps at FF); registers spread by 44.3 ps at SS; SRAM clock pins 22.7 to 52.6 ps before the register mean at SS, 11.1 to 31.7 ps at FF | tree unchanged (frozen); port skew 19.3 ps at SS, 12.9 ps at FF; register clock pins 42.3 ps at TT (clock checks, 16 of 16 items). The project's clock report: 13 clock pins over 60 ps at SS, the sinks of one clock gate (worst 62.4 ps, listed under Open), none at TT (42.3 ps) or FF (32.5 ps) |
+| slew and capacitance | 320 ps, 23.04 fF | no pin over (sign-off's electrical check, 13 of 13 items) | no pin over; worst 288.0 ps and 20.05 fF (electrical check, 13 of 13 items) |
+| clock tree | port skew within 53.3 ps; clock pin slew within 60 ps | sign-off's clock checks passed (16 of 16 items; register clock pins 39.0 ps at TT). The project's clock report: no clock pin over 60 ps at any corner (worst 57.5 ps at SS, 39.0 ps at TT, 31.8 ps at FF); registers spread by 44.3 ps at SS; SRAM clock pins 22.7 to 52.6 ps before the register mean at SS, 11.1 to 31.7 ps at FF | tree unchanged (frozen); port skew 19.3 ps at SS, 12.9 ps at FF; register clock pins 40.8 ps at TT (clock checks, 16 of 16 items). The project's clock report: no clock pin over 60 ps at any corner (worst 59.5 ps at SS, 40.8 ps at TT, 31.8 ps at FF) |
 | instances | about 48,000 placed, within a factor of two | 67,735 placed, of which 48,863 logic cells; 53,996 from synthesis | 67,775 placed, 48,802 logic cells; 53,898 from synthesis |
 | ECO size | at most 400 cells added plus moved, at most 4 new flops | - | 293 added, 5 moved, 11 resized (309 by `scripts/eco_count.py`); 253 removed; no new flop |
 | SRAM macros | 17 | 17 | 17 |
@@ -250,7 +255,7 @@ F9's figures (flow of `37384bd`) are in section 19 and release 1.0's
 | outline | about 1.6:1 at 52% starting utilization, die at most 48,700 um2 | same outline (frozen), 55.6% utilization at the end | same outline (frozen) |
 | keep-out | northeast, 1/4 of north by 1/5 of east, no cells, no M1 to M3 | unchanged, empty (floorplan check) | unchanged |
 | scan | full scan, 8 core chains and 1 APB chain | 9,059 scan flops in 9 chains, all traced by the shift simulation on the final netlist | 9,059 scan flops in 9 chains, traced on R4's ECO netlist |
-| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 829,673 um of wire; routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins | 0 router violations, 838,021 um; routing, DRC and LVS pass |
+| detailed routing, SRAM pins reached | no violation, all | 0 router violations, 829,673 um of wire; routing, DRC and LVS pass; 3,458 of 3,458 SRAM pins | 0 router violations, 838,120 um; routing, DRC and LVS pass |
 | static IR drop | 2.5% per rail | 0.82% at 114.66 mW | 0.82% at 114.80 mW |
 | hit rate | at least 0.5 insertions per cycle | 0.5 in the workload run; 0.492 on traffic that lends no read (D1-1, open) | 0.5 |
 | stack rate | at least 1.0 operations per cycle | 1.0 | 1.0 |
@@ -297,7 +302,8 @@ scope (`flow/eco_repair.tcl`, `runs/closure.rst`, section 15), from
 -85.19 ps routed to +6.85 ps; in run F9 the routed ECO met setup before
 repair (+1.69 ps) and signed off at +19.12 ps. The clock tree target of
 no clock pin over 60 ps at any corner is met on F9's and R3's bases and ECOs
-and on R4's base; R4's ECO misses it at SS (listed under Open). The
+and on R4's base and ECO (59.5 ps at SS on the ECO, after the routed ECO's
+repair moved the wires that crowded one clock gate's leaf net). The
 hand-off views of both revisions are
 built by `make signoff` and checked by `scripts/check_views.py`.
 
@@ -356,24 +362,20 @@ Open:
   one leaf buffer across 89 um; F9, with `37384bd`, has no clock pin over
   60 ps at any corner (51.8 ps at SS), nor does its ECO revision, nor
   does R3 (52.4 ps at SS; its ECO revision 57.3 ps, 2.7 ps inside the
-  limit), nor R4's base (57.5 ps at SS). R4's ECO revision has 13 pins
-  over 60 ps at SS (62.4 ps), none at TT or FF: the 13 sinks of one copy
-  of the stack's push-stage clock gate
-  (`clone_247_u_stack.u_push_stage_gate.u_icg`, ICGx5), which read 57.5 ps
-  on the base. Its leaf net kept its 68 um of wire, but two ECO nets took
-  tracks beside it (its extracted coupling 3.9 to 5.4 fF, wire load 9.5 to
-  11.0 fF), because the ECO's router runs with the tree's spacing rules
-  lifted (below). Two scripted tries in the routed ECO's repair did not
-  bring it under the limit, so the first pass stands: routing the eight
-  ECO nets beside it again with doubled spacing let the router move base
-  nets into the freed tracks (62.9 ps, `0b1405d`), and routing the leaf net
-  itself afresh under doubled spacing lengthened it to 81 um (64.2 ps,
-  `24cd534`); both were stopped in their second round and the repair
-  script is back at its content of `310d168` (`runs/closure.rst`, section
-  21). The clock tree is frozen for the ECO, so its gate cannot be sized
-  up. Sign-off judges clock pin slew at TT, where R4's ECO reads 42.3 ps.
-  Met in F9, R3 and R4's base; open on R4's ECO at SS; release 1.0 keeps
-  its figures.
+  limit), nor R4's base (57.5 ps at SS), nor R4's ECO revision (59.5 ps
+  at SS, 0.5 ps inside the limit). R4's ECO first read 13 pins over 60 ps
+  at SS (62.4 ps): the sinks of one copy of the stack's push-stage clock
+  gate, whose leaf net kept its 68 um of wire but took two ECO wires on
+  the tracks beside it (coupling 3.9 to 5.4 fF), because the ECO's router
+  runs with the tree's spacing rules lifted (below). Of three scripted
+  rounds of the routed ECO's repair, routing the eight ECO nets beside it
+  again with doubled spacing let the router move base nets into the freed
+  tracks (62.9 ps, `0b1405d`), routing the leaf net itself afresh under
+  doubled spacing lengthened it to 81 um (64.2 ps, `24cd534`), and doing
+  the first with the leaf net keeping its wires and that spacing while the
+  router runs brought it to 59.5 ps (`8b40950`, `runs/closure.rst`,
+  section 21). Sign-off judges clock pin slew at TT, where R4's ECO reads
+  40.8 ps. Met in F9, R3 and R4; release 1.0 keeps its figures.
 - Estimates against extraction (the correlation item). Open for the
   placement estimate. Global routes meet the bar: on F8 124 of 125 paths
   lie within 30 ps of extraction (K5), on F9 the global-route WNS lies
