@@ -2160,6 +2160,50 @@
              misses - wrong, index);
   endtask
 
+  // Interface Specification, section 4.6: the next ray is picked in round-robin order from the slot after the ray
+  // picked last. The drain port holds the first ray's beats while the second is picked, then three rays finish,
+  // above the second and below it, so that the following picks pass over the lower slots and then wrap.
+  task automatic case_drain_order();
+    int held = 70;
+    int picked = 80;
+    int waiting[$] = '{3, 250, 40};
+    int order[$] = '{70, 80, 250, 3, 40};
+    int prior[$];
+    int start;
+    trace_case("case_drain_order");
+    settle(40);
+    foreach (order[i]) begin
+      if (m_state[order[i]] != ST_IDLE)
+        fail($sformatf("bench: case_drain_order slot %0d is not idle", order[i]));
+      prior.push_back(drains_done[order[i]]);
+    end
+    drain_ready_force = 0;
+    foreach (order[i])
+      launch(order[i], F_INF);
+    settle(20);
+
+    // First ray held on the port, second picked behind it
+    end_ray(held);
+    start = cycle;
+    while (!(drain_valid && int'(drain_slot) == held)) begin
+      tick();
+      if (cycle - start > 200)
+        fail("case_drain_order: first ray not offered on the drain port");
+    end
+    end_ray(picked);
+    tick(20);
+    end_rays(waiting);
+    tick(20);
+
+    drain_ready_force = 1;
+    foreach (order[i])
+      wait_drain(order[i], prior[i]);
+    for (int i = 1; i < order.size(); i++)
+      if (drain_offered[order[i]] <= drain_offered[order[i - 1]])
+        fail($sformatf("case_drain_order: slot %0d drained at cycle %0d, before slot %0d at cycle %0d, against the round-robin order 70 80 250 3 40",
+                       order[i], drain_offered[order[i]], order[i - 1], drain_offered[order[i - 1]]));
+  endtask
+
   task automatic run_states();
     case_idle_slots();
     case_finished_and_draining();
@@ -2179,6 +2223,7 @@
     case_launch_while_draining();
     case_empty_ray_lends_read(0);
     case_empty_ray_lends_read(1);
+    case_drain_order();
   endtask
 
   // ==========================================================================

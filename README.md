@@ -229,6 +229,16 @@ left unused by the new layout: the clamp ECO (`eco/`, `flow/eco*.tcl`)
 runs on R4's base as on R3's, with `eco/tb.patch` made again for the new
 bench.
 
+**Drain order.** `case_drain_order`, at the end of the `states` run, holds
+the drain port while one ray is offered and the next is picked, lets three
+rays finish above and below the picked slot, and checks the round-robin
+order of the Interface Specification, section 4.6 (slots 70, 80, 250, 3,
+40). On a scratch copy of the RTL without the pick above the pointer
+(`first_above` in `rtl/mhc_drain.sv` left undriven, so that the lowest
+finished slot is always taken) it fails. R4's sign-off verdicts on both
+revisions were made with the bench before this case; `make function` and
+`make eco-function` pass with it, leaving the two listed mutant survivors.
+
 ## Targets and results
 
 The `mhc` figures are run R4's, the flow at the head on the RTL of
@@ -268,7 +278,7 @@ F9's figures (flow of `37384bd`) are in section 19 and release 1.0's
 Closed: the specification (`doc/`), the reference model with its directed
 cases (base and clamp stepping), the full RTL at `RANKS` = 8 with the changes
 after the freeze listed in the Specification, section 18, the self-checking
-testbench (eleven runs, all passing, with the drain change's cases and the three cases of the RTL mend), line coverage of 100% and branch coverage of 299 of 300 branches (R4's sign-off; the one branch missed is unreachable at the specified clocks, which `make formal` proves, listed under Open),
+testbench (eleven runs, all passing, with the drain change's cases, the three cases of the RTL mend and the drain order case), line coverage of 100% and branch coverage of 299 of 300 branches (R4's sign-off; the one branch missed is unreachable at the specified clocks, which `make formal` proves, listed under Open),
 mutant analysis within its bars (29 of 30 and 19 of 20 caught), the
 constraints for both modes with every clock-domain crossing listed, and the
 flow from synthesis to GDS and hand-off views (GDS, LEF with the keep-out,
